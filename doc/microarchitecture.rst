@@ -1,0 +1,137 @@
+Stonington-EPP microarchitecture
+================================
+
+The RTL follows the units of the specification, one module per file, with
+shared widths, configuration field offsets and GF(16) helpers in
+``rtl/epp_pkg.sv``. This document gives the pipeline and the signals between
+units. Lane ``t`` is track ``t``. Every stage after the deskew buffer advances
+in every cycle and carries a valid bit per lane.
+
+Pipeline
+--------
+
+==================  ===================  ======  =========================================
+unit                module               cycles  notes
+==================  ===================  ======  =========================================
+input               epp_input            1       port registers, reset gating of det_valid
+deskew              epp_deskew (x2)      2       registers for D < 4, macro pairs above
+formatter           epp_formatter        1       alignment taps, framing, tag, bank bit
+residual            epp_residual (x2)    2       reconstruction and subtraction
+window              epp_window           1       three-beat lookahead and end flush
+matched filter      epp_matched_filter   2       both lanes' residuals, positions 4b..4b+8
+single metrics      epp_event_metric     2       lane 0: 4 positions, lane 1: 6 positions
+matrix and bins     epp_cross_matrix,    2       joint metrics, compare trees, bin rotation
+                    epp_syndrome_bins
+selector            epp_selector         2       bin read, zero cases, choice
+corrector, output   epp_corrector        3       staging read, flips, output registers
+==================  ===================  ======  =========================================
+
+From the last beat of a codeword on the ``det_`` ports the first corrected
+beat reaches the ``ldpc_`` ports after about 20 cycles, within the 24 allowed.
+
+Configuration banks
+-------------------
+
+A bank is a flat vector of ``cfg_bits(J) = 648 + 110 J^2`` bits (2,408 for
+``J = 4``), each field at its exact width:
+
+=========================  ===========================  =====
+field                      offset (function in epp_pkg)  bits
+=========================  ===========================  =====
+``h_t[k]``                 cfg_h(t, k)                   6
+``g_t[k]``                 cfg_g(t, k)                   6
+``f_t[k]``                 cfg_f(t, k)                   6
+``c_t[k]``                 cfg_c(t, k)                   6
+``E_t[e]``                 cfg_energy(t, e)              10
+``Eend_t[e][n]``           cfg_energy_end(t, e, n)       10
+``T_single``               CFG_T_SINGLE                  12
+``T_double``               CFG_T_DOUBLE                  12
+``X[x]``                   cfg_cross(J, x)               11
+``Xend[x]``                cfg_cross_end(J, x)           11
+=========================  ===========================  =====
+
+``epp_config_ring`` drives ``cfg_bank_a`` and ``cfg_bank_b``, and every beat
+carries a ``bank`` bit (0: A, 1: B). A unit takes each field from the bank that
+its beat carries. The deskew delays are separate 11-bit outputs,
+``cfg_delay0`` and ``cfg_delay1``.
+
+Tag handshake
+-------------
+
+* ``epp_config_ring`` raises ``cfg_pending`` after a copy into the bank that is
+  not current, and holds ``cfg_bank_sel`` (the current bank).
+* ``epp_formatter`` pulses ``cfg_tag`` in the first eligible cycle while
+  ``cfg_pending`` is 1. The slot that leaves the formatter in that cycle, and
+  every later one, carries ``bank = ~cfg_bank_sel`` as sampled in the tag
+  cycle. The ring unit flips ``cfg_bank_sel`` at that edge and clears
+  ``cfg_pending``.
+* Busy lasts ``BUSY_CYCLES`` cycles after the tag, a parameter that the top
+  sets to the formatter-to-decision depth plus the two flush cycles. A copy
+  while busy is rejected.
+
+Formatter to residual, staging and corrector
+--------------------------------------------
+
+Per lane ``t`` (arrays ``[1:0]``): ``fmt_valid``, ``fmt_first`` (beat 0),
+``fmt_last`` (beat 63), ``fmt_beat[5:0]``, ``fmt_sample[27:0]``,
+``fmt_hard[3:0]``, ``fmt_rel[19:0]``, ``fmt_partner``, ``fmt_seq`` (codeword
+parity of the lane, the staging half), ``fmt_bank``. The formatter also
+drives ``fmt_idle`` (neither lane inside a codeword) and the sticky-flag set
+pulses ``frame_error[1:0]``.
+
+Residual to window
+------------------
+
+Per lane: ``res_valid``, ``res_first``, ``res_last``, ``res_beat``,
+``res_partner``, ``res_bank``, ``res_r[31:0]`` (four 8-bit residuals) and
+``res_hard[3:0]``.
+
+Window to matched filter
+------------------------
+
+The window releases beat ``b`` of a lane when beat ``b + 2`` of the same
+codeword arrives, and releases beats 62 and 63 in the two cycles after beat 63
+arrives, with residuals and decisions past bit 255 as zero. A new codeword's
+beats 0 and 1 wait for their own lookahead, so at most one beat per lane
+leaves per cycle. Per lane: ``win_valid``, ``win_beat``, ``win_last``,
+``win_partner``, ``win_bank``, ``win_r[95:0]`` (residuals at positions 4b to
+4b+11, own lane), ``win_hard[11:0]`` (decisions at 4b to 4b+11). The matched
+filter takes the other lane's ``win_r`` as well, and uses it only when
+``win_partner`` is 1.
+
+Matched filter to single metrics
+--------------------------------
+
+Per lane: ``mf_valid``, ``mf_beat``, ``mf_last``, ``mf_partner``, ``mf_bank``,
+``mf_m[89:0]`` (nine 10-bit values at positions 4b to 4b+8, 0 past bit 255),
+``mf_hard[8:0]`` (decisions at 4b to 4b+8, 0 past bit 255).
+
+Single metrics to matrix and bins
+---------------------------------
+
+Per lane: ``met_valid``, ``met_beat``, ``met_last``, ``met_partner``,
+``met_bank``, ``met_hard[3:0]`` (bits 4b to 4b+3 for the syndrome), and for
+each type ``e`` and position ``4b + j``: ``met_lambda`` (12 bits) and
+``met_cand`` (candidate valid). Lane 0 gives ``j`` = 0 to 3 and lane 1 ``j`` = 0
+to 5. The matrix keeps lane 1's positions ``4b - 2`` and ``4b - 1`` from the
+previous beat of the same codeword.
+
+Selector to corrector
+---------------------
+
+Per lane, in the cycle of the decision: ``dec_valid``, ``dec_apply``,
+``dec_type[2:0]``, ``dec_pos[7:0]``, ``dec_rel[4:0]`` (reliability of flipped
+bits) and ``dec_status[1:0]``. Decisions come in each lane's codeword order.
+The corrector starts the lane's 64-beat burst from the staging half that its
+own read pointer selects.
+
+Memories
+--------
+
+``epp_sram_sp`` wraps ``fakeram_256x64`` (one port, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``, read data one cycle after
+the access). ``epp_sram_tp`` wraps ``fakeregfile_128x64`` (``rclk``/``wclk``,
+``ren_in``/``wen_in``, ``raddr_in``/``waddr_in[6:0]``, ``wdata_in``,
+``wmask_in``, ``rdata_out``). The wrappers gate the macro clock through
+``epp_clock_gate`` in cycles without an access. The project's own simulation
+models of both macros are in ``tb/models/``.

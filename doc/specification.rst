@@ -1,0 +1,351 @@
+Stonington-EPP specification
+============================
+
+Stonington-EPP (level and top module ``epp``) is the two-track intertrack
+error-event postprocessor of the read channel. Two readers straddle adjacent
+tracks. Each chclk cycle the block takes one beat per track from the detector,
+delays the leading track in a deskew buffer, frames 256-bit codewords on both
+tracks, scores single-track and joint error events against each codeword's
+4-bit parity, and sends four corrected decisions with 5-bit reliabilities per
+track to the LDPC decoder. A 264-bit write-path bus crosses the block from
+north to south through two register stages. The block is one flat ASAP7
+level closed at 1.45 GHz (chclk period 689.6 ps).
+
+This document fixes widths, formats and behavior. Ports and the configuration
+register map are in the interface document (``doc/interface.rst``). Where the
+two meet, the interface document gives the bit positions and this document the
+arithmetic. The reference model (``model/epp_model.py``) implements this
+document bit for bit, and the RTL is compared with it.
+
+Conventions
+-----------
+
+* Arithmetic is two's complement. ``sat_n(x)`` clamps ``x`` to the range of an
+  ``n``-bit signed number, ``[-2^(n-1), 2^(n-1)-1]``. ``x >>> k`` is an
+  arithmetic right shift (rounding toward minus infinity).
+* A beat carries four bits of one track. Bit ``j`` of a beat (``j`` = 0 to 3)
+  uses sample field ``[7j+6:7j]``, hard decision bit ``j`` and reliability
+  field ``[5j+4:5j]``. Bit 0 is the earliest in time.
+* A codeword is 64 beats, 256 bits. Codeword bit ``i = 4b + j`` is bit ``j`` of
+  beat ``b``. Beat 0 carries the ``first`` flag.
+* The hard decision ``a_i`` (0 or 1) maps to ``d_i = 2a_i - 1`` (+1 or -1).
+* ``J`` is the parameter ``JOINT_TYPES`` (2 to 5). The block is built with
+  ``J = 4`` unless the sizing record in ``runs/`` says otherwise.
+
+Data flow
+---------
+
+=====================  ==========================================================
+unit                   function
+=====================  ==========================================================
+input                  west-edge registers for both tracks
+deskew (per track)     delay line of ``D_t`` valid beats, 0 to 1,024
+formatter              alignment of the tracks' codeword markers, framing,
+                       beat index, configuration bank tag, staging write
+residual (per track)   sample minus the on-track and intertrack reconstruction
+matched filter         3-tap filter over both tracks' residuals
+single metrics         eight event types at four positions per beat
+cross-track matrix     joint metrics for type pairs below ``J`` at offsets -2 to +2
+syndrome bins          best candidate per syndrome (single) and per syndrome pair (joint)
+selector               decision at the codeword's end
+corrector              staging read, bit flips and reliabilities, output registers
+configuration ring     8-bit shift chain on ``ring_clk``, two configuration banks
+write path             two chclk register stages, no reset
+=====================  ==========================================================
+
+All stages after the deskew buffer advance one beat per cycle and never stall.
+Nothing in the block applies back-pressure to the detector.
+
+Deskew
+------
+
+Each track ``t`` has its own delay ``D_t`` (0 to 1,024 beats; a programmed
+value above 1,024 is taken as 1,024). Delays count valid beats: a beat enters
+on every cycle in which ``det_valid`` is accepted, and the beat that leaves in
+that cycle is the one that entered ``D_t`` accepted beats earlier. The leading
+track is delayed and the other normally runs with ``D = 0``.
+
+A fill count per track counts accepted beats since the track's delay line was
+last cleared, saturating at 1,024. While the fill count is below ``D_t`` the
+beat that leaves is empty (the track's lane is not valid in that slot). The
+delay line is cleared by ``ch_rst_n`` and by a change of ``D_t``.
+
+``D_t`` must not exceed the smallest reader offset that the system expects.
+The deskewed track then reaches the formatter first or level with the other,
+and the last codeword of a read leaves the block once the trailing track's
+last beat has been accepted. A ``D_t`` that is too large leaves the leading
+track's last beats in the delay line when ``det_valid`` falls. They leave at
+the start of the next read, where the formatter treats them as it treats any
+beat (see framing errors below).
+
+A new delay is not switched by the configuration tag. The deskew unit loads
+the delays of the most recently copied configuration in the first cycle in
+which all of the following hold: ``det_valid`` has been low for at least the
+four previous cycles, no beat is in flight between the input registers and the
+formatter, and neither formatter lane is inside a codeword. A track whose delay
+changes has its delay line cleared, and the formatter returns to its unlocked
+state. In sustained traffic a new delay therefore waits for the next gap of
+four or more cycles.
+
+The deskew unit passes each beat as 53 bits: 28 sample bits, 4 hard decisions,
+20 reliability bits and the ``first`` flag. Its latency is 2 cycles for every
+``D_t``.
+
+Formatter
+---------
+
+The formatter sees one slot per accepted cycle (``det_valid`` at its input),
+with one lane per track. A lane is valid in a slot when its deskew output is
+not empty.
+
+Alignment. The formatter holds each lane in a delay line of slots and reads
+lane ``t`` at tap ``h_t`` (0 to ``W``, ``W`` = 4). At most one ``h_t`` is
+nonzero. After ``ch_rst_n`` and after a change of delay the formatter is
+unlocked and passes nothing on. When unlocked, the first valid slot in which a
+lane carries ``first`` starts a window. If the other lane carries ``first`` in
+the same slot, both taps are 0. If it carries ``first`` ``k`` slots later
+(``k`` = 1 to 4), the earlier lane's tap becomes ``k``, so that both markers
+leave in the same slot. If neither happens within 4 slots after the first
+marker, the earlier lane's tap becomes 4 and the other's 0. The formatter is
+then locked. The taps hold until the next reset or change of delay. In the
+same slot as the lock decision, lane output starts at the taps. Slots are
+counted only when ``det_valid`` is accepted, so a gap does not end the window.
+
+Framing. After the taps each lane is framed independently. A lane that is
+outside a codeword starts one at a valid beat with ``first`` set. The codeword
+then takes the lane's next 63 valid beats, whatever their ``first`` flag.
+Beats of a lane outside a codeword without ``first`` are dropped. Two events
+set the lane's sticky framing flag: a dropped beat, and a ``first`` flag on
+beats 1 to 63 of a codeword (the flag is then ignored).
+
+Partners. Two codewords are partners when they start in the same slot. A
+codeword with no partner is corrected as a single-track codeword. Partners
+stay in step: every later beat of one comes in the same slot as the same beat
+of the other, because after the deskew fill both lanes are valid in the same
+slots.
+
+Each beat leaving the formatter carries its lane valid, beat index (0 to 63),
+partner flag, codeword sequence bit (toggles per codeword per lane) and the
+configuration bank bit (below).
+
+Residual
+--------
+
+For codeword bit ``i`` of track ``t`` with other track ``o``::
+
+    r_t[i] = sat_8( y_t[i] - sum_{k=0..2} ( h_t[k] * d_t[i-k] + g_t[k] * d_o[i-k] ) )
+
+``y`` is the 7-bit signed sample, ``h_t`` and ``g_t`` the programmed 6-bit
+signed on-track and intertrack targets. Decisions with index below 0 (before
+the codeword's first bit) count as 0, and so does every ``d_o`` when the
+codeword has no partner.
+
+Matched filter
+--------------
+
+::
+
+    m_t[i] = sat_10( ( sum_{k=0..2} ( f_t[k] * r_t[i+k] + c_t[k] * r_o[i+k] ) ) >>> 4 )
+
+``f_t`` and ``c_t`` are programmed 6-bit signed taps. Residuals with index
+above 255 count as 0 (the window is truncated at the codeword's end), and so
+does every ``r_o`` when the codeword has no partner.
+
+Events and single metrics
+-------------------------
+
+An event of type ``e`` at position ``i`` flips codeword bits ``i + j`` for each
+``j`` in its mask. The first flipped bit is always ``j = 0``.
+
+====  ============  ===========  ============================
+type  mask (j)      last ``j``   E(x)
+====  ============  ===========  ============================
+0     0             0            1
+1     0 1           1            1 + x
+2     0 1 2         2            1 + x + x^2
+3     0 1 2 3       3            1 + x + x^2 + x^3
+4     0 2           2            1 + x^2
+5     0 3           3            1 + x^3
+6     0 1 3         3            1 + x + x^3
+7     0 2 3         3            1 + x^2 + x^3
+====  ============  ===========  ============================
+
+A candidate ``(t, e, i)`` is valid when its last flipped bit ``i + last_e`` is
+at most 255, and for every ``j`` with both ``j`` and ``j+1`` in the mask the
+hard decisions ``a_t[i+j]`` and ``a_t[i+j+1]`` differ (the polarity check). Its
+metric is::
+
+    lambda_t(e, i) = sat_12( sum_{j in mask_e} ( -d_t[i+j] * m_t[i+j] ) - E )
+
+where ``E`` is the programmed 10-bit unsigned energy: ``Eend_t[e][1]`` when the
+last flipped bit is 255, ``Eend_t[e][0]`` when it is 254, and ``E_t[e]``
+otherwise. The two end energies are the energies of the response truncated by
+the matched filter's window, which the host computes from the same targets.
+
+Parity and syndromes
+--------------------
+
+The parity polynomial is ``p(x) = x^4 + x + 1``, and ``alpha`` is a root of it.
+GF(16) elements are 4-bit vectors in the polynomial basis (bit ``k`` is the
+coefficient of ``alpha^k``). A codeword's syndrome on track ``t`` is::
+
+    s_t = sum over i of a_t[i] * alpha^i         (i = 0 to 255)
+
+A valid codeword has ``s_t = 0``. The syndrome of event ``(e, i)`` is
+``E_e(alpha) * alpha^i``, never 0.
+
+Cross-track matrix
+------------------
+
+A joint candidate pairs type ``p`` at position ``i`` on track 0 with type ``q``
+at position ``i + d`` on track 1, for ``p`` and ``q`` below ``J`` and offset
+``d`` from -2 to +2, in a partnered codeword. It is valid when both single
+candidates are valid. Its metric is::
+
+    mu(p, q, d, i) = sat_12( lambda_0(p, i) + lambda_1(q, i+d) - X )
+
+where ``X`` is the programmed 11-bit signed cross-energy ``Xend[p][q][d]``
+when the last flipped bit of either partner is 254 or 255, and ``X[p][q][d]``
+otherwise. Its joint index is ``(p * J + q) * 5 + (d + 2)``, and its position is
+``i`` (track 0).
+
+The single ``Xend`` per type pair and offset is exact when only one partner's
+response is truncated, or when both are truncated alike. Where the two
+partners end at different bits among 254 and 255, it is an approximation that
+the host chooses.
+
+Syndrome bins
+-------------
+
+Single bins. Per track, 15 bins by nonzero syndrome. Each keeps the best valid
+single candidate of the codeword whose syndrome equals the bin's: highest
+metric, then lowest type, then lowest position.
+
+Joint bins. 225 bins indexed by ``(s0', s1'/s0')``, where ``s0'`` and ``s1'``
+are the syndromes of the joint candidate's two events. Each keeps the best
+valid joint candidate: highest metric, then lowest joint index, then lowest
+position. Joint bins are filled only in partnered codewords.
+
+Bins are empty at a codeword's start. Every valid candidate takes part,
+whatever the sign of its metric.
+
+Selector
+--------
+
+At the end of a codeword (after its beat 63 and the two flushed windows) the
+selector reads the syndromes and bins and decides. ``T_single`` and
+``T_double`` are programmed 12-bit signed thresholds. A candidate is applied
+when its score is at least its threshold.
+
+Partnered codewords, with syndromes ``s0`` and ``s1``:
+
+1. Both zero: no correction. Both tracks are clean.
+2. One zero: the other track's single bin for its syndrome is applied if it is
+   not empty and its metric is at least ``T_single``. The track with zero
+   syndrome is clean.
+3. Both nonzero:
+
+   * The pair of singles is bin ``s0`` of track 0 with bin ``s1`` of track 1,
+     scored ``sat_12(lambda_0 + lambda_1)``. It is excluded when either bin is
+     empty, or when both types are below ``J`` and the track-1 position minus
+     the track-0 position is between -2 and +2. The joint bin already holds
+     such a combination with its cross-energy subtracted.
+   * The joint candidate is joint bin ``(s0, s1/s0)``, excluded when empty.
+   * The higher score is taken. On equal scores the pair of singles is taken.
+   * The chosen candidate is applied on both tracks if its score is at least
+     ``T_double``.
+
+Codewords without a partner follow rule 2 with their own syndrome (zero: no
+correction, clean).
+
+Each track's codeword gets a status: 0 clean (syndrome zero), 1 corrected,
+2 not corrected (syndrome nonzero and nothing applied on this track).
+
+Corrector and output
+--------------------
+
+The corrector reads the codeword's beats from the staging buffer and sends
+them to the LDPC port, one per cycle, starting in a fixed cycle after the
+decision. Each lane is sent on its own ``ldpc_tK_valid``, and beat 0 carries
+``ldpc_tK_first``. The output bit is the hard decision XOR the flip. A flipped
+bit's reliability is ``min(31, (score - T) >>> 3)`` with the score and
+threshold of the applied candidate. Every other bit keeps its detector
+reliability. ``ldpc_tK_status`` carries the codeword's status on all 64
+beats.
+
+The corrector takes the decision into its own register when the codeword's
+beat 0 enters the flip stage, so that in back-to-back traffic the next
+codeword's decision does not disturb the last beats of this one.
+
+Latency
+-------
+
+Latency is counted from the cycle in which the input beat that completes the
+codeword on both tracks (after deskew) is on the ``det_`` ports, to the cycle
+in which the codeword's first beat is on the ``ldpc_`` ports. The programmed
+delay is the only part excluded. It is at most 24 cycles. The bench reports it
+as ``FIGURE latency_cycles``.
+
+Throughput is one beat per track per cycle (4 bits at 1.45 GHz, 5.8 Gb/s per
+track), independent of ``J``. The bench reports it as ``FIGURE
+gbps_per_track``.
+
+Configuration
+-------------
+
+Values are loaded through the ring (interface document, register map). The
+ring's shadow chain is in the ``ring_clk`` domain. A ``ring_update`` pulse is
+carried into chclk, where the shadow is copied into the free configuration
+bank. The block has two banks, A and B, and a current-bank pointer.
+
+* Copy. The shadow is copied into the bank that is not current, and the
+  update is pending. A later update before the tag replaces the pending
+  values.
+* Tag. The formatter issues the tag in the first cycle after the copy in which
+  each lane is either outside a codeword or at its codeword's beat 0. This can
+  be a cycle without a valid beat. The current-bank pointer flips there. Every
+  beat carries the bank bit of the pointer at the slot in which it left the
+  formatter, and every unit uses the bank that the beat carries, so each
+  codeword sees one set of values.
+* Busy. From the tag until the tagged slot has passed the selector's decision,
+  the old bank may still be in use. An update copied in that time is rejected:
+  no bank changes, and the sticky ``rejected`` bit is set in the status byte.
+  The host reloads after busy clears.
+
+Delays ``D_t`` are taken from the most recent copy, as the deskew section
+says, not by the tag.
+
+Resets
+------
+
+``ch_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is
+synchronized in its own domain by two flip-flops (asserted at once, released
+on the second rising edge). All other registers reset synchronously. A port
+accepts a transfer at a rising edge of its clock only when its reset was high
+at the two previous rising edges.
+
+``ch_rst_n`` alone. Every chclk register with a reset returns to its reset
+value: deskew fill counts and delays (0), formatter (unlocked), bins, staging
+pointers, both configuration banks (all zero), current bank (A), busy,
+rejected and framing flags. Beats in flight are lost. A burst in progress on
+the LDPC port stops at the reset, and no later beat of it is sent. The shadow chain keeps its contents, and the host reloads by
+pulsing ``ring_update``. The write path is not reset.
+
+``ring_rst_n`` alone. The shadow chain and the ring side of the update
+crossing clear. The chclk side does not copy, and keeps both banks, the
+pointer and traffic running. ``ring_dout`` is 0 while the ring is in reset.
+
+Write path
+----------
+
+``wps_data`` and ``wps_side`` equal ``wpn_data`` and ``wpn_side`` two chclk
+cycles earlier, in every cycle, with no reset and no dependence on any other
+input.
+
+Scan
+----
+
+In the ``shift`` mode (``scan_en`` = 1) every flip-flop lies on one of the
+scan chains from ``scan_in`` to ``scan_out``. Chains hold flip-flops of one
+clock, at most 700 each. Clock gates are transparent while ``scan_en`` is 1.
+In the RTL the scan outputs are tied low. Chains are stitched after placement.
