@@ -65,9 +65,8 @@ Tag handshake
   every later one, carries ``bank = ~cfg_bank_sel`` as sampled in the tag
   cycle. The ring unit flips ``cfg_bank_sel`` at that edge and clears
   ``cfg_pending``.
-* Busy lasts ``BUSY_CYCLES`` cycles after the tag, a parameter that the top
-  sets to the formatter-to-decision depth plus the two flush cycles. A copy
-  while busy is rejected.
+* Busy lasts 64 cycles after the tag, longer than the formatter-to-decision
+  depth plus the two flush cycles. A copy while busy is rejected.
 
 Formatter to residual, staging and corrector
 --------------------------------------------

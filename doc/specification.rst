@@ -307,10 +307,12 @@ bank. The block has two banks, A and B, and a current-bank pointer.
   beat carries the bank bit of the pointer at the slot in which it left the
   formatter, and every unit uses the bank that the beat carries, so each
   codeword sees one set of values.
-* Busy. From the tag until the tagged slot has passed the selector's decision,
-  the old bank may still be in use. An update copied in that time is rejected:
-  no bank changes, and the sticky ``rejected`` bit is set in the status byte.
-  The host reloads after busy clears.
+* Busy. The old bank may be in use until the last codeword that started
+  before the tag has been decided, which takes fewer cycles than the
+  formatter-to-decision depth plus the two flush cycles. Busy therefore lasts
+  exactly 64 chclk cycles from the tag. An update copied while busy is
+  rejected: no bank changes, and the sticky ``rejected`` bit is set in the
+  status byte. The host reloads after busy clears.
 
 Delays ``D_t`` are taken from the most recent copy, as the deskew section
 says, not by the tag.
