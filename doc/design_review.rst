@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work against the
+requirements, by working concrete cases through it. A second reading of the
+plan raised further cases (S1 to S5), and writing the specification raised
+more (P1 to P5). Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Severity is high where
+the plan could not meet a requirement, medium where it failed in a stated
+case, and low otherwise. Bench runs are named by their case folder under
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A word is written to a macro pair only after its second beat, so small
+       delays miss: at D = 0 an even beat leaves two cycles late, D = 1 misses
+       every even beat, D = 2 misses after a one-cycle gap.
+     - high
+     - Delays below 4 use a four-beat register path into the same output
+       register. The deskew latency is 2 cycles for every delay.
+     - ``deskew_small`` (D = 0 to 3) and ``deskew_large`` (D = 4 and 1,024),
+       each with one-cycle and long gaps, against the model
+   * - R2
+     - Two 52-bit beats per word left no room for the codeword marker, so the
+       leading track's marker never reached the formatter, which could not
+       align codewords.
+     - high
+     - 53-bit beats, 106 of 128 bits per word. The formatter aligns markers
+       within a window of 4 slots by delaying the earlier lane. A codeword
+       without a partner is corrected alone.
+     - ``alignment``: offsets 0 to 4 on either lane and beyond the window
+   * - R3
+     - 69,000 cells east of the deskew rows at 56% density left the matrix no
+       room below the block average. At 50% for the matrix the rest reached
+       73% before scan and repair.
+     - high
+     - Residual and matched filter of each track sit in the west band beside
+       their macro row. Target densities per region are stated in the plan.
+     - placed density by region in the floorplan check, congestion and
+       overflow at global route in ``runs/``
+   * - R4
+     - In back-to-back traffic the next codeword's decision arrives while beats
+       62 and 63 of this one are still being corrected.
+     - medium
+     - The corrector takes each codeword's decision into its own register when
+       beat 0 enters the flip stage.
+     - ``workload``: corrections in the last beats of one codeword and the
+       first beats of the next
+   * - R5
+     - Events truncated at bits 252 to 255 were binned by their full pattern's
+       syndrome, and joint offsets paired bits of two codewords.
+     - medium
+     - Candidates that run past bit 255, or whose partner lies outside the
+       codeword, are masked in the model and the RTL.
+     - ``gaps``: events at bits 0 to 3 and 252 to 255, joint offsets 1 and 2
+       at both ends
+   * - R6
+     - Units that switch configuration one by one let a codeword see two
+       sets (an update in mid-traffic, during a gap, or before the last had
+       passed).
+     - medium
+     - Two banks and a tag from the formatter. Every beat carries its bank.
+     - ``config``: update in mid-traffic, in a long gap, two close together,
+       a shift while busy
+   * - R7
+     - A zero syndrome on one track had no decision path, so an error on one
+       track only was never corrected or an aliased bin flipped a clean track.
+     - medium
+     - Zero cases are decoded first. With one zero only the other track's best
+       single is taken against its threshold.
+     - ``selector``: one-track errors on each track, with the tie order
+   * - R8
+     - After a reset or a larger delay the leading track reads words that were
+       never written, and one shared output valid could not mark them.
+     - medium
+     - A fill count per track marks beats empty until D beats were written.
+       The output valid is per track.
+     - ``ch_reset`` (``ch_rst_n`` alone in mid-traffic at D = 1,024),
+       ``deskew_large`` (D raised from 0 to 1,024 in flight), and the
+       four-state run after each reset
+   * - R9
+     - The SRAM views charge 1.345 pJ per clock edge, so the macros draw up to
+       about 63 mW, not the 16 mW the grid was planned for.
+     - medium
+     - Grid and macro via arrays sized for 5.4 mW per 256x64 and 9.8 mW per
+       128x64 macro. Macro clocks are gated when idle.
+     - the sign-off ``ir`` check at SS with the stated macro power and
+       bump-site feed points, recorded in ``runs/``
+   * - R10
+     - Pair channels of 15 um become 11 um rows after the row halo and get no
+       taps.
+     - low
+     - Channels of at least 19 um, with an M9 strap pair over each.
+     - tap rule of ``signoff run --early`` in CI, and the floorplan check
+   * - R11
+     - The plan allowed two cycles for the bin read, which throughput limits
+       to one.
+     - low
+     - Wording corrected.
+     - none needed
+   * - S1
+     - The pair of single winners skips the cross-energy. With metrics 30 and
+       28, cross-energy 40 and threshold 40, the joint scores 18 and is
+       refused, but the pair scores 58 and is applied.
+     - medium
+     - The pair is excluded when both types are joint types and the track-1
+       position lies within -2 to +2 of the track-0 position.
+     - ``selector`` and the model's unit tests (the worked case)
+   * - S2
+     - A new deskew delay would wait for a tag that is created downstream of
+       the deskew buffer, or cut a codeword if applied at the copy.
+     - medium
+     - Delays leave the tag scheme. They are applied after four idle cycles
+       with nothing in flight and the formatter outside a codeword.
+     - ``deskew_large``: D raised in flight
+   * - S3
+     - With D larger than the reader offset the last codeword of a read stays
+       in the deskew buffer after ``det_valid`` falls.
+     - medium
+     - The specification requires D not to exceed the smallest expected
+       offset, so the deskewed track reaches the formatter first or level.
+       Leftover beats of a wrong D are framed as any other beats.
+     - ``deskew_large``: a read that ends on the trailing track's last beat
+       at residual offsets 0 and 4
+   * - S4
+     - Polling the busy bit shifts the shadow that a held update still has to
+       copy, and two updates before a read could hang the host.
+     - medium
+     - The shadow is copied at the request. A later update replaces a pending
+       one until its tag. While busy, an update is rejected and reported.
+     - ``config``: probe shifts while pending, replacement, rejection
+   * - S5
+     - An event ending at bit 254 or 255 gets a truncated correlation but is
+       charged its full energy, so true errors at the end lose.
+     - medium
+     - End energies per type for a last flipped bit of 254 and 255, and an end
+       cross-energy per type pair and offset. The single end energies are
+       exact. The end cross-energy is an approximation where the two partners
+       end at different bits, which stays open.
+     - ``gaps``: events ending at 254 and 255
+   * - P1
+     - An update during a long gap would wait for traffic if the tag needed a
+       valid beat.
+     - low
+     - The tag may be issued in a cycle without a valid beat.
+     - ``config``: update in a long gap
+   * - P2
+     - A ring reset returns the update toggle to zero, which the chclk side
+       could take as a request and copy a cleared shadow.
+     - medium
+     - The chclk side tracks the toggle without copying while the ring reset
+       is seen.
+     - ``ring_reset``
+   * - P3
+     - A busy window defined by a tag travelling to the selector cannot be
+       tested from outside.
+     - low
+     - Busy lasts exactly 64 cycles from the tag.
+     - ``config``: rejection
+   * - P4
+     - Codewords without partners on lanes in different phases may never give
+       an eligible tag cycle in continuous traffic.
+     - low
+     - None. The update waits for the next common boundary or gap. This is
+       listed as a known limit.
+     - ``alignment`` (observed, not fixed)
+   * - P5
+     - A delay above 1,024 would overrun the buffer.
+     - low
+     - Taken as 1,024.
+     - ``deskew_large``
