@@ -1,0 +1,76 @@
+module epp_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        res_valid,
+  input  logic        res_last,
+  input  logic [5:0]  res_beat,
+  input  logic        res_partner,
+  input  logic        res_bank,
+  input  logic [31:0] res_r,
+  input  logic [3:0]  res_hard,
+  output logic        win_valid,
+  output logic [5:0]  win_beat,
+  output logic        win_last,
+  output logic        win_partner,
+  output logic        win_bank,
+  output logic [95:0] win_r,
+  output logic [11:0] win_hard
+);
+
+  logic [31:0] older_r;
+  logic [31:0] newer_r;
+  logic [3:0]  older_hard;
+  logic [3:0]  newer_hard;
+  logic [1:0]  flush_count;
+  logic        release_beat;
+  logic        flushing;
+
+  assign release_beat = res_valid && (res_beat >= 6'd2);
+  assign flushing = (flush_count != 2'd0);
+
+  // two beats of lookahead
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      older_r <= newer_r;
+      newer_r <= res_r;
+      older_hard <= newer_hard;
+      newer_hard <= res_hard;
+    end
+  end
+
+  // beats 62 and 63 follow beat 63 by one and two cycles; the next codeword
+  // cannot release a beat before its beat 2, so the flush never collides
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flush_count <= 2'd0;
+    else if (res_valid && res_last)
+      flush_count <= 2'd2;
+    else if (flushing)
+      flush_count <= flush_count - 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      win_valid <= 1'b0;
+    else
+      win_valid <= release_beat || flushing;
+  end
+
+  // the flush shifts the last window down by one beat and fills zeros past bit 255
+  always_ff @(posedge clk) begin
+    if (release_beat) begin
+      win_r <= {res_r, newer_r, older_r};
+      win_hard <= {res_hard, newer_hard, older_hard};
+      win_beat <= res_beat - 6'd2;
+      win_last <= 1'b0;
+      win_partner <= res_partner;
+      win_bank <= res_bank;
+    end else if (flushing) begin
+      win_r <= {32'd0, win_r[95:32]};
+      win_hard <= {4'd0, win_hard[11:4]};
+      win_beat <= win_beat + 6'd1;
+      win_last <= (flush_count == 2'd1);
+    end
+  end
+
+endmodule
