@@ -418,6 +418,8 @@ module epp_tb;
   int           cut_beats [2] = '{0, 0};
   int           codewords [2] = '{0, 0};
   int           worst_latency = -1;
+  int           first_cycle_t0 [int];
+  int           first_cycle_t1 [int];
   int           run_length = 0;
   int           longest_run_beats = 0;
   int           longest_run_cycles = 0;
@@ -557,6 +559,10 @@ module epp_tb;
                      beat_text(expected[0], expected[2:1], expected[6:3], expected[26:7])));
     end
     if (first && expected[0]) begin
+      if (track == 0)
+        first_cycle_t0[int'(expected[58:27])] = cycle;
+      else
+        first_cycle_t1[int'(expected[58:27])] = cycle;
       latency = cycle - int'(expected[58:27]);
       if (latency > worst_latency)
         worst_latency = latency;
@@ -622,6 +628,12 @@ module epp_tb;
       $display("track %0d: %0d beats of %0d expected, %0d codewords, %0d mismatches, %0d beats cut by reset", t,
                expected_index[t], expected_count[t], codewords[t], mismatches[t], cut_beats[t]);
     end
+
+    // partners complete in the same input cycle and must leave together
+    foreach (first_cycle_t0[completion])
+      if (first_cycle_t1.exists(completion) && first_cycle_t1[completion] != first_cycle_t0[completion])
+        fail($sformatf("partnered codewords completed in cycle %0d leave in cycles %0d and %0d", completion,
+                       first_cycle_t0[completion], first_cycle_t1[completion]));
 
     if (ring_rst_n !== 1'b1) begin
       fail("ring still in reset at the end, status not read");
