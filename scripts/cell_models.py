@@ -60,8 +60,8 @@ def split_modules(text):
     return modules
 
 
-def build(netlists, liberty, exclude):
-    cells = used_cells(netlists) - set(exclude)
+def build(netlists, liberty, exclude, extra=()):
+    cells = (used_cells(netlists) | set(extra)) - set(exclude)
     with tempfile.TemporaryDirectory() as work:
         out = os.path.join(work, "cells.v")
         boxes = os.path.join(work, "boxes.v")
@@ -98,13 +98,16 @@ def build(netlists, liberty, exclude):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlists", nargs="*")
+    parser.add_argument("--cell", action="append", default=[], help="a cell to model besides the netlists' own")
     parser.add_argument("--liberty", action="append", help="Liberty file; default: the kit's SS views")
     parser.add_argument("--exclude", action="append", default=[], help="cell whose model comes from elsewhere")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    text, count = build(args.netlists, args.liberty or default_liberty(), args.exclude)
+    if not args.netlists and not args.cell:
+        parser.error("give a netlist or a cell")
+    text, count = build(args.netlists, args.liberty or default_liberty(), args.exclude, args.cell)
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"cell_models: {count} cell models in {args.output}")
