@@ -512,10 +512,384 @@ def case_selector():
     return case
 
 
+
+# segments of traffic with their own alignment
+
+def segmented_inputs(segments, rng):
+    """segments: (first slot, streams, offsets); track t's input n of a segment is its
+    aligned slot n + offset_t, so a track with a larger offset leads."""
+    cache = {}
+
+    def inputs(t, n):
+        for first, streams, offsets in reversed(segments):
+            if n >= first:
+                aligned = n - first + offsets[t]
+                if aligned < streams.slots(t):
+                    return streams.beat(t, aligned)
+                break
+        if (t, n) not in cache:
+            cache[(t, n)] = junk_beat(rng, 0)
+        return cache[(t, n)]
+    return inputs
+
+
+def traffic_streams(rng, channel, pairs, prefix, joint_types, lead=(0, 0)):
+    """Filler of prefix slots, then partnered pairs of random traffic.
+
+    lead: extra filler on a track so that its codewords start that many slots later.
+    """
+    streams = Streams(rng)
+    for t in range(2):
+        streams.filler(t, prefix + lead[t])
+    kinds = ["single0", "single1", "pair", "joint", "none"]
+    for k in range(pairs):
+        traffic_pair(streams, rng, kinds[rng.randrange(len(kinds))], joint_types)
+    streams.render(channel)
+    return streams
+
+
+def random_gaps(rng, one=0.08, long=0.004):
+    def gaps(k):
+        draw = rng.random()
+        if draw < one:
+            return 1
+        if draw < one + long:
+            return rng.randrange(20, 200)
+        return 0
+    return gaps
+
+
+def idle_until(schedule, cycle):
+    if cycle > len(schedule):
+        schedule.idle(cycle - len(schedule))
+
+
+# case 3: small deskew delays
+
+def case_deskew_small():
+    case = Case("deskew_small")
+    rng = new_rng(303)
+    channel = plausible_channel(rng, 12, 2, 2.0)
+    set_a, _ = host_config(channel, case.joint_types, (1, 0))
+    set_b, _ = host_config(channel, case.joint_types, (3, 2))
+    case.add_config(set_a)
+    case.add_config(set_b)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+    events, update_b = load_events(start, 1, case.joint_types)
+    case.events.extend(events)
+
+    segments = []
+    first = streams_slots = 0
+    one = traffic_streams(rng, channel, 40, 2, case.joint_types)
+    segments.append((0, one, (1, 0)))
+    schedule.slots(one.slots(0), random_gaps(rng, 0.1, 0.006))
+    streams_slots = one.slots(0)
+    idle_until(schedule, update_b - 10)
+    # the copy lands in this gap, where the new delays load
+    schedule.idle(100)
+    case.events[-1].cycle = len(schedule) - 90
+    two = traffic_streams(rng, channel, 20, 3, case.joint_types)
+    segments.append((streams_slots, two, (3, 2)))
+    schedule.slots(two.slots(0), random_gaps(rng, 0.1, 0.004))
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
+# case 4: deskew of 4 and 1,024, a delay raised in flight
+
+def case_deskew_large():
+    case = Case("deskew_large")
+    rng = new_rng(404)
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    set_a, _ = host_config(channel, case.joint_types, (4, 0))
+    # 2,047 is taken as 1,024
+    set_b, _ = host_config(channel, case.joint_types, (4, 2047))
+    case.add_config(set_a)
+    case.add_config(set_b)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+    events, update_b = load_events(start, 1, case.joint_types)
+    case.events.extend(events)
+
+    # track 0 leads by 8 slots with D = 4, so the formatter takes 4 with its window
+    one = traffic_streams(rng, channel, 44, 8, case.joint_types)
+    gaps = random_gaps(rng, 0.1, 0.002)
+    hold = 30 * 64 + 8
+
+    def gaps_one(k):
+        if k == hold:
+            return max(0, update_b + 200 - len(schedule))
+        return gaps(k)
+    schedule.slots(hold, gaps_one)
+    # update in flight, inside the next codewords
+    case.events[-1].cycle = len(schedule) + 5 * 64 + 20
+    schedule.slots(one.slots(0) - hold, gaps)
+    # the read ends on the trailing track's last beat; the new delay loads in the gap
+    schedule.idle(120)
+    two_first = one.slots(0)
+    two = traffic_streams(rng, channel, 8, 1024, case.joint_types)
+    schedule.slots(two.slots(0), random_gaps(rng, 0.1, 0.004))
+    schedule.idle(200)
+    segments = [(0, one, (8, 0)), (two_first, two, (4, 1024))]
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
+# case 5: marker alignment and framing errors
+
+def case_alignment():
+    case = Case("alignment")
+    rng = new_rng(505)
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    data, _ = host_config(channel, case.joint_types, (0, 0))
+    case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    plans = [(0, 0, "")]
+    plans += [(k, 0, "") for k in range(1, 5)]
+    plans += [(0, k, "") for k in range(1, 5)]
+    plans += [(5, 0, ""), (0, 9, ""), (0, 0, "drop"), (2, 0, "inner1"), (0, 0, "inner0")]
+    segments = []
+    slot = 0
+    for index, (lead0, lead1, framing) in enumerate(plans):
+        if index:
+            # reset, reload from the shadow, then the next read
+            schedule.reset(6)
+            schedule.idle(2)
+            case.events.append(Event(len(schedule) + 5, ACTION_UPDATE, 0))
+            schedule.idle(60)
+        streams = Streams(rng)
+        streams.filler(0, 2 + lead1)
+        streams.filler(1, 2 + lead0)
+        for k in range(3):
+            for t in range(2):
+                word = streams.codeword(t, [random_event(rng)] if rng.random() < 0.7 else [])
+                if framing == "inner%d" % t and k == 1:
+                    streams.first[t][word.start_bit // 4 + 30] = 1
+            if framing == "drop" and k == 0:
+                streams.filler(0, 2)
+                streams.filler(1, 2)
+        streams.render(channel)
+        segments.append((slot, streams, (0, 0)))
+        schedule.slots(streams.slots(0), random_gaps(rng, 0.05, 0.0))
+        slot += streams.slots(0)
+        schedule.idle(130)
+        case.check_status(len(schedule) - 20)
+    schedule.idle(100)
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    return case
+
+
+# case 6: configuration updates, rejection, replacement and shifting while pending
+
+def stress_fields(joint_types):
+    pairs = 5 * joint_types * joint_types
+    return {
+        "h": [[31, -32, 31], [-32, 31, 17]],
+        "g": [[-32, 20, 31], [31, -5, -32]],
+        "f": [[31, 31, 31], [-32, -32, -32]],
+        "c": [[31, -32, 31], [-32, 31, 31]],
+        "energy": [[0, 1023, 0, 1023, 512, 0, 1, 1023], [1023, 0, 1023, 0, 1, 512, 0, 1023]],
+        "energy_end": [[[0, 1023] for _ in range(8)], [[1023, 0] for _ in range(8)]],
+        "delay": [0, 0],
+        "t_single": -2048,
+        "t_double": 2047,
+        "cross": [(-1024 if x % 3 == 0 else 1023 if x % 3 == 1 else 0) for x in range(pairs)],
+        "cross_end": [(1023 if x % 2 else -1024) for x in range(pairs)],
+    }
+
+
+def case_config():
+    case = Case("config")
+    rng = new_rng(606)
+    joint_types = case.joint_types
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    set0, _ = host_config(channel, joint_types, (0, 0), t_single=2, t_double=6)
+    set1 = Config.encode(stress_fields(joint_types), joint_types)
+    set2, fields2 = host_config(channel, joint_types, (0, 0), t_single=-4, t_double=12)
+    # the replacement copies set 2 shifted by six bytes, whose delay fields then take
+    # Eend[6][1] of each track: zero keeps both delays at 0
+    for t in range(2):
+        fields2["energy_end"][t][6][1] = 0
+    set2 = Config.encode(fields2, joint_types)
+    for data in (set0, set1, set2):
+        case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+    events, _ = load_events(start, 1, joint_types)
+    shift1_done = events[1].cycle
+    case.events.append(events[0])
+
+    streams = Streams(rng)
+    kinds = ["single0", "single1", "pair", "joint", "garbage", "stuck", "none"]
+    words_a = 100
+    for k in range(words_a):
+        kind = kinds[k % len(kinds)] if k >= 60 else kinds[k % 4]
+        traffic_pair(streams, rng, kind, joint_types)
+    gap_word = 90
+    streams.render(channel, [w for w in streams.words if w.garbage])
+
+    # traffic back to back from here; update 1 lands inside codeword 60, so the tag is at 61
+    traffic_start = max(len(schedule), shift1_done + 40 - 60 * 64)
+    idle_until(schedule, traffic_start)
+    base = len(schedule)
+    update1 = base + 60 * 64 + 25
+    case.events.append(Event(update1, ACTION_UPDATE, 0))
+    tag = base + 61 * 64
+    case.events.append(Event(tag + 20, ACTION_UPDATE, 0))
+    case.check_status(tag + 200, 0xFC)
+    events, _ = load_events(tag + 150, 2, joint_types)
+    case.events.append(events[0])
+    shift2_done = events[1].cycle
+
+    def gaps(k):
+        if k == gap_word * 64 + 20:
+            # long gap inside codeword 90: updates wait for the tag through it
+            return max(0, shift2_done - len(schedule)) + 900
+        return 0
+    schedule.slots(streams.slots(0), gaps)
+    schedule.idle(200)
+
+    # locate the long gap in the finished schedule
+    slot = 0
+    gap_start = None
+    for cycle, kind in enumerate(schedule.kinds):
+        if kind == "slot":
+            slot += 1
+        elif slot == gap_word * 64 + 20 and gap_start is None:
+            gap_start = cycle
+    u3 = shift2_done + 30
+    case.events.append(Event(u3, ACTION_UPDATE, 0))
+    case.check_status(u3 + 120, 0xFF)
+    probe = 6
+    case.events.append(Event(u3 + 150, ACTION_SHIFT_PROBE, probe))
+    u4 = u3 + 150 + ring_cycles(probe) + 30
+    case.events.append(Event(u4, ACTION_UPDATE, 0))
+    case.events.append(Event(u4 + 60, ACTION_SHIFT_PROBE, probe))
+    case.check_status(u4 + 60 + ring_cycles(probe) + 60, 0xFF)
+    assert gap_start < u3 - 50 and u4 + 60 + ring_cycles(probe) + 130 < gap_start + 900 + (shift2_done - gap_start)
+    case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
+# case 7: chclk reset alone in mid-traffic at D = 1,024
+
+def case_ch_reset():
+    case = Case("ch_reset")
+    rng = new_rng(707)
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    data, _ = host_config(channel, case.joint_types, (1024, 0))
+    case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    one = Streams(rng)
+    for t in range(2):
+        one.filler(t, 1024)
+    kinds = ["single0", "single1", "pair", "joint"]
+    for k in range(13):
+        traffic_pair(one, rng, kinds[k % 4], case.joint_types)
+        if k == 3:
+            # a dropped beat on both lanes sets both framing flags
+            one.filler(0, 1)
+            one.filler(1, 1)
+    one.render(channel)
+    complete = 1024 + 12 * 64 + 1
+    schedule.slots(complete, random_gaps(rng, 0.05, 0.0))
+    schedule.idle(150)
+    case.check_status(len(schedule) - 20)
+    # the next codeword is in progress when the reset comes
+    schedule.slots(30)
+    schedule.reset(10)
+    schedule.junk(2)
+    two_first = complete + 30
+    two = Streams(rng)
+    for k in range(6):
+        traffic_pair(two, rng, kinds[k % 4], case.joint_types)
+    two.render(channel)
+    schedule.slots(two.slots(0))
+    schedule.idle(80)
+    case.check_status(len(schedule) - 20)
+    # reload from the shadow, which the reset kept; the delay of 1,024 loads in the gap
+    case.events.append(Event(len(schedule) + 10, ACTION_UPDATE, 0))
+    schedule.idle(120)
+    three_first = two_first + two.slots(0)
+    three = traffic_streams(rng, channel, 6, 1024, case.joint_types)
+    schedule.slots(three.slots(0))
+    schedule.idle(200)
+    segments = [(0, one, (1024, 0)), (two_first, two, (0, 0)), (three_first, three, (1024, 0))]
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
+# case 8: ring reset alone in mid-traffic
+
+def case_ring_reset():
+    case = Case("ring_reset")
+    rng = new_rng(808)
+    joint_types = case.joint_types
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    set_a, _ = host_config(channel, joint_types, (0, 0), t_single=2, t_double=6)
+    set_b, fields_b = host_config(channel, joint_types, (0, 0), t_single=10, t_double=-20)
+    # the last field is zero, so the loaded chain is the same whether the first
+    # shift edges after the ring reset are accepted or not
+    fields_b["cross_end"][5 * joint_types * joint_types - 1] = 0
+    set_b = Config.encode(fields_b, joint_types)
+    case.add_config(set_a)
+    case.add_config(set_b)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    streams = traffic_streams(rng, channel, 120, 0, joint_types)
+    ring_reset = start + 1500
+    case.events.append(ring_reset_event(ring_reset, 6))
+    shift_b = ring_reset + int(6 * 10 / 0.6896)
+    events, update_b = load_events(shift_b, 1, joint_types)
+    case.events.append(events[0])
+    boundary = 104 * 64
+
+    def gaps(k):
+        if k == boundary:
+            return max(0, update_b + 20 - len(schedule)) + 100
+        return 0
+    schedule.slots(streams.slots(0), gaps)
+    schedule.idle(200)
+    slot = 0
+    for cycle, kind in enumerate(schedule.kinds):
+        if kind == "slot":
+            slot += 1
+            if slot == boundary:
+                gap_start = cycle + 1
+                break
+    case.events.append(Event(max(update_b, gap_start + 20), ACTION_UPDATE, 0))
+    case.check_status(ring_reset + 400)
+    case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
     "selector": case_selector,
+    "deskew_small": case_deskew_small,
+    "deskew_large": case_deskew_large,
+    "alignment": case_alignment,
+    "config": case_config,
+    "ch_reset": case_ch_reset,
+    "ring_reset": case_ring_reset,
 }
 
 
