@@ -1,0 +1,37 @@
+export DESIGN_NAME = epp
+export DESIGN_NICKNAME = epp
+export PLATFORM = asap7
+
+# views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# floorplan
+include $(OUTLINE_FILE)
+export CORE_AREA
+export DIE_AREA
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/density.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# pins
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/release_density.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
+export SKIP_REPORT_METRICS = 1
