@@ -8,4 +8,4 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE
 # the layout tool draws no picture, so pictures are made by OpenROAD from the DEF
 PICTURE_EXE = openroad
 
-TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
