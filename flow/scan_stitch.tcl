@@ -99,6 +99,8 @@ proc scan_data_loads { net } {
         lappend flops $inst
       } elseif { [scan_is_buffer $master_name] || [scan_is_inverter $master_name] } {
         lappend pending [[$inst getFirstOutput] getNet]
+      } elseif { [string match *_scan_mux [$inst getName]] && $pin == "B2" } {
+        lappend pending [[$inst findITerm Y] getNet]
       } else {
         incr others
       }
@@ -152,7 +154,15 @@ set unplaced 0
 set unclocked {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { ![regexp {^SDF([HL])x} $master_name -> edge] } {
+  set name [$inst getName]
+  if { [regexp {^SDF([HL])x} $master_name -> edge] } {
+    set scan_input_of($name) [$inst findITerm SI]
+  } elseif { [regexp {^DFFASR} $master_name] \
+               && [set multiplexer [$block findInst ${name}_scan_mux]] != "NULL" } {
+    set edge H
+    set scan_input_of($name) [$multiplexer findITerm A2]
+    set has_clear($name) 1
+  } else {
     continue
   }
   if { ![$inst isPlaced] } {
@@ -248,9 +258,9 @@ dict for {domain members} $flops {
 }
 
 # synchronizer first stages
-# A flop that feeds only one flop and takes its data from another domain is
-# a synchronizer's first stage. It is moved in front of its second stage, so
-# that it feeds that flop alone and never ends a chain.
+# A flop that feeds only one flop and takes its data from another domain, or
+# has a clear, is a synchronizer's first stage. It is moved in front of its
+# second stage, so that it feeds that flop alone and never ends a chain.
 set moved 0
 foreach chain $chains {
   foreach inst [lindex $chain 1] {
@@ -259,7 +269,7 @@ foreach chain $chains {
       continue
     }
     set own_domain $flop_domain([$inst getName])
-    set foreign 0
+    set foreign [info exists has_clear([$inst getName])]
     foreach source [scan_cone_flops [[$inst findITerm D] getNet] 200] {
       set name [$source getName]
       if { [info exists flop_domain($name)] && $flop_domain($name) != $own_domain } {
@@ -333,7 +343,7 @@ foreach entry $centered port $port_indexes {
   }
   set position 0
   foreach inst $order {
-    set scan_input [$inst findITerm SI]
+    set scan_input $scan_input_of([$inst getName])
     if { [$scan_input getNet] != "NULL" } {
       $scan_input disconnect
     }
