@@ -388,3 +388,15 @@ def test_tag_waits_for_codeword_boundary_and_busy_rejects():
     assert result.status[120] & 0x4
     assert result.codewords[2].config.t_single == 5
     assert result.codewords[0].config.t_single == 0
+
+
+# case files
+
+def test_selector_case_files_reproduce_the_expected_outputs():
+    from inspect_case import run_case
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "selector")
+    meta, result, expected = run_case(folder)
+    for t in range(2):
+        assert [m.pack_beat(*beat) for beat in result.expected[t]] == expected[t]
+        assert len(expected[t]) == meta[2 + t]
+    assert result.frame == meta[7]
