@@ -101,7 +101,8 @@ not empty.
 Alignment. The formatter holds each lane in a delay line of slots and reads
 lane ``t`` at tap ``h_t`` (0 to ``W``, ``W`` = 4). At most one ``h_t`` is
 nonzero. After ``ch_rst_n`` and after a change of delay the formatter is
-unlocked and passes nothing on. When unlocked, the first valid slot in which a
+unlocked and passes nothing on. Beats before the lock are not framed and set
+no framing flag. When unlocked, the first valid slot in which a
 lane carries ``first`` starts a window. If the other lane carries ``first`` in
 the same slot, both taps are 0. If it carries ``first`` ``k`` slots later
 (``k`` = 1 to 4), the earlier lane's tap becomes ``k``, so that both markers
@@ -281,7 +282,8 @@ Latency
 -------
 
 Latency is counted from the cycle in which the input beat that completes the
-codeword on both tracks (after deskew) is on the ``det_`` ports, to the cycle
+codeword on both tracks (after deskew) is on the ``det_`` ports, that is the
+input cycle whose slot carries beat 63 out of the formatter, to the cycle
 in which the codeword's first beat is on the ``ldpc_`` ports. The programmed
 delay is the only part excluded. It is at most 24 cycles. The bench reports it
 as ``FIGURE latency_cycles``.
@@ -300,7 +302,8 @@ bank. The block has two banks, A and B, and a current-bank pointer.
 
 * Copy. The shadow is copied into the bank that is not current, and the
   update is pending. A later update before the tag replaces the pending
-  values.
+  values. Every accepted copy, a replacing one included, clears the sticky
+  bits. A rejected copy changes neither a bank nor a delay.
 * Tag. The formatter issues the tag in the first cycle after the copy in which
   each lane is either outside a codeword or at its codeword's beat 0. This can
   be a cycle without a valid beat. The current-bank pointer flips there. Every
@@ -310,7 +313,8 @@ bank. The block has two banks, A and B, and a current-bank pointer.
 * Busy. The old bank may be in use until the last codeword that started
   before the tag has been decided, which takes fewer cycles than the
   formatter-to-decision depth plus the two flush cycles. Busy therefore lasts
-  exactly 64 chclk cycles from the tag. An update copied while busy is
+  exactly 64 chclk cycles from the tag, the tag cycle included. The tag comes
+  at the earliest in the cycle after the copy. An update copied while busy is
   rejected: no bank changes, and the sticky ``rejected`` bit is set in the
   status byte. The host reloads after busy clears.
 
