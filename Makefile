@@ -12,7 +12,7 @@ TOP := epp
 JOINT_TYPES ?= 4
 THREADS ?= 4
 
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -40,7 +40,7 @@ RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wild
 FUNC_SDC := constraints/func.sdc
 FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.py)) flow/config.mk
 
-.PHONY: all synth floorplan place cts route final picture check-floorplan versions clean FORCE
+.PHONY: all synth floorplan place cts route final picture check-floorplan power-sources versions clean FORCE
 all: place
 
 # content stamps
@@ -109,6 +109,10 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE=$@ \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# feed points for the sign-off IR drop check, at bump sites over the placed grid
+power-sources: $(STAMPS)/place.done
+	python3 flow/bump_sources.py --def $(LAYOUT_RESULTS)/3_place.def --output signoff/epp.power.toml
 
 versions:
 	@$(TOOL_VERSIONS)
