@@ -11,6 +11,7 @@ import tempfile
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "always", "logic"}
 
 # The clock gate's Liberty view is a state table, which the reader skips, so
@@ -87,6 +88,8 @@ def build(netlists, liberty, exclude, extra=()):
     for cell in sorted(cells):
         if cell.startswith("ICG"):
             text.append(CLOCK_GATE.format(name=cell))
+        elif PHYSICAL.match(cell):
+            text.append(f"module {cell} ();\nendmodule\n")
         elif cell in modules:
             text.append(modules[cell])
         else:

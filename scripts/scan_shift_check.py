@@ -227,7 +227,7 @@ def main():
     write_bench(bench, ports, chains, args.top, clocks, hold, cycles, load_cycles)
 
     build = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", "scan_shift_tb",
+    command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-CFLAGS", "-O0", "--top-module", "scan_shift_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "--x-initial", "unique", "--Mdir", build, "-o", "scan_shift", bench, models, netlist]
     result = subprocess.run(command, capture_output=True, text=True, cwd=work)
