@@ -209,6 +209,8 @@ module epp #(
   logic [1:0]       win_bank;
   logic [1:0][95:0] win_r;
   logic [1:0][11:0] win_hard;
+  logic [1:0][17:0] win_own_tap;
+  logic [1:0][17:0] win_other_tap;
   logic [1:0]       mf_valid;
   logic [1:0][5:0]  mf_beat;
   logic [1:0]       mf_last;
@@ -244,48 +246,52 @@ module epp #(
       .res_hard       (res_hard[t])
     );
 
-    epp_window u_window (
-      .clk         (chclk),
-      .rst_n       (ch_rst_sync_n),
-      .res_valid   (res_valid[t]),
-      .res_last    (res_last[t]),
-      .res_beat    (res_beat[t]),
-      .res_partner (res_partner[t]),
-      .res_bank    (res_bank[t]),
-      .res_r       (res_r[t]),
-      .res_hard    (res_hard[t]),
-      .win_valid   (win_valid[t]),
-      .win_beat    (win_beat[t]),
-      .win_last    (win_last[t]),
-      .win_partner (win_partner[t]),
-      .win_bank    (win_bank[t]),
-      .win_r       (win_r[t]),
-      .win_hard    (win_hard[t])
-    );
-
-    epp_matched_filter #(
+    epp_window #(
       .TRACK       (t),
       .JOINT_TYPES (JOINT_TYPES)
-    ) u_matched_filter (
-      .clk         (chclk),
-      .rst_n       (ch_rst_sync_n),
-      .cfg_bank_a  (cfg_bank_a),
-      .cfg_bank_b  (cfg_bank_b),
-      .win_valid   (win_valid[t]),
-      .win_beat    (win_beat[t]),
-      .win_last    (win_last[t]),
-      .win_partner (win_partner[t]),
-      .win_bank    (win_bank[t]),
-      .win_r       (win_r[t]),
-      .win_hard    (win_hard[t]),
-      .win_other_r (win_r[1 - t]),
-      .mf_valid    (mf_valid[t]),
-      .mf_beat     (mf_beat[t]),
-      .mf_last     (mf_last[t]),
-      .mf_partner  (mf_partner[t]),
-      .mf_bank     (mf_bank[t]),
-      .mf_m        (mf_m[t]),
-      .mf_hard     (mf_hard[t])
+    ) u_window (
+      .clk           (chclk),
+      .rst_n         (ch_rst_sync_n),
+      .cfg_bank_a    (cfg_bank_a),
+      .cfg_bank_b    (cfg_bank_b),
+      .res_valid     (res_valid[t]),
+      .res_last      (res_last[t]),
+      .res_beat      (res_beat[t]),
+      .res_partner   (res_partner[t]),
+      .res_bank      (res_bank[t]),
+      .res_r         (res_r[t]),
+      .res_hard      (res_hard[t]),
+      .win_valid     (win_valid[t]),
+      .win_beat      (win_beat[t]),
+      .win_last      (win_last[t]),
+      .win_partner   (win_partner[t]),
+      .win_bank      (win_bank[t]),
+      .win_r         (win_r[t]),
+      .win_hard      (win_hard[t]),
+      .win_own_tap   (win_own_tap[t]),
+      .win_other_tap (win_other_tap[t])
+    );
+
+    epp_matched_filter u_matched_filter (
+      .clk           (chclk),
+      .rst_n         (ch_rst_sync_n),
+      .win_valid     (win_valid[t]),
+      .win_beat      (win_beat[t]),
+      .win_last      (win_last[t]),
+      .win_partner   (win_partner[t]),
+      .win_bank      (win_bank[t]),
+      .win_r         (win_r[t]),
+      .win_hard      (win_hard[t]),
+      .win_own_tap   (win_own_tap[t]),
+      .win_other_tap (win_other_tap[t]),
+      .win_other_r   (win_r[1 - t]),
+      .mf_valid      (mf_valid[t]),
+      .mf_beat       (mf_beat[t]),
+      .mf_last       (mf_last[t]),
+      .mf_partner    (mf_partner[t]),
+      .mf_bank       (mf_bank[t]),
+      .mf_m          (mf_m[t]),
+      .mf_hard       (mf_hard[t])
     );
   end
 

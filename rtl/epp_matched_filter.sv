@@ -1,16 +1,8 @@
 module epp_matched_filter
   import epp_pkg::*;
-#(
-  parameter int TRACK = 0,
-  parameter int JOINT_TYPES = 4
-) (
+(
   input  logic                             clk,
   input  logic                             rst_n,
-  // each unit takes its own fields of the full banks
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_a,
-  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_b,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                             win_valid,
   input  logic [5:0]                       win_beat,
   input  logic                             win_last,
@@ -20,6 +12,8 @@ module epp_matched_filter
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                      win_hard,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [17:0]                      win_own_tap,
+  input  logic [17:0]                      win_other_tap,
   input  logic [95:0]                      win_other_r,
   output logic                             mf_valid,
   output logic [5:0]                       mf_beat,
@@ -30,7 +24,7 @@ module epp_matched_filter
   output logic [8:0]                       mf_hard
 );
 
-  logic [cfg_bits(JOINT_TYPES)-1:0] bank;
+  logic [95:0]                      other_r;
   logic signed [5:0]                own_tap [3];
   logic signed [5:0]                other_tap [3];
   logic signed [14:0]               own_sum [9];
@@ -44,13 +38,13 @@ module epp_matched_filter
   logic                             bank_q;
   logic [8:0]                       hard_q;
 
-  // taps of the beat's bank; the other track's taps count only with a partner
-  assign bank = win_bank ? cfg_bank_b : cfg_bank_a;
+  // the other track's residuals count only with a partner
+  assign other_r = win_partner ? win_other_r : 96'd0;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      own_tap[k] = bank[cfg_f(TRACK, k) +: TAP_BITS];
-      other_tap[k] = win_partner ? bank[cfg_c(TRACK, k) +: TAP_BITS] : 6'sd0;
+      own_tap[k] = win_own_tap[6 * k +: TAP_BITS];
+      other_tap[k] = win_other_tap[6 * k +: TAP_BITS];
     end
   end
 
@@ -61,7 +55,7 @@ module epp_matched_filter
       other_sum[p] = '0;
       for (int k = 0; k < 3; k++) begin
         own_sum[p] = own_sum[p] + 15'(own_tap[k] * $signed(win_r[8 * (p + k) +: RESIDUAL_BITS]));
-        other_sum[p] = other_sum[p] + 15'(other_tap[k] * $signed(win_other_r[8 * (p + k) +: RESIDUAL_BITS]));
+        other_sum[p] = other_sum[p] + 15'(other_tap[k] * $signed(other_r[8 * (p + k) +: RESIDUAL_BITS]));
       end
     end
   end

@@ -30,33 +30,20 @@ module epp_residual
 );
 
   logic [cfg_bits(JOINT_TYPES)-1:0] bank;
-  logic signed [5:0]                on_target [3];
-  logic signed [5:0]                inter_target [3];
   logic [1:0]                       own_history;
   logic [1:0]                       other_history;
-  logic [5:0]                       own_decided;
   logic [5:0]                       own_level;
-  logic [5:0]                       other_decided;
   logic [5:0]                       other_level;
-  logic signed [8:0]                reconstruction [4];
-  logic signed [8:0]                recon_q [4];
+  logic signed [5:0]                on_target [3];
+  logic signed [5:0]                inter_target [3];
+  logic [5:0]                       own_decided;
+  logic [5:0]                       other_decided;
   logic [27:0]                      sample_q;
   logic                             valid_q;
   logic                             last_q;
   logic [5:0]                       beat_q;
   logic                             partner_q;
   logic                             bank_q;
-  logic [3:0]                       hard_q;
-
-  // targets of the beat's bank
-  assign bank = fmt_bank ? cfg_bank_b : cfg_bank_a;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      on_target[k] = bank[cfg_h(TRACK, k) +: TAP_BITS];
-      inter_target[k] = bank[cfg_g(TRACK, k) +: TAP_BITS];
-    end
-  end
 
   // decisions of the two previous bits of this codeword
   always_ff @(posedge clk) begin
@@ -66,26 +53,10 @@ module epp_residual
     end
   end
 
-  // bits i-2 .. i+3 in positions 0 .. 5; a decision that does not count is level 0
-  assign own_decided = {fmt_hard, own_history};
-  assign own_level = {4'b1111, fmt_first ? 2'b00 : 2'b11};
-  assign other_decided = {fmt_other_hard, other_history};
-  assign other_level = fmt_partner ? {4'b1111, fmt_first ? 2'b00 : 2'b11} : 6'b000000;
+  // stage 1: targets of the beat's bank and bits i-2 .. i+3 in positions 0 .. 5,
+  // where a decision that does not count is level 0
+  assign bank = fmt_bank ? cfg_bank_b : cfg_bank_a;
 
-  // reconstruction: sum of h[k] d[i-k] + g[k] d_o[i-k]
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      reconstruction[j] = '0;
-      for (int k = 0; k < 3; k++) begin
-        if (own_level[j + 2 - k])
-          reconstruction[j] = reconstruction[j] + (own_decided[j + 2 - k] ? 9'(on_target[k]) : -9'(on_target[k]));
-        if (other_level[j + 2 - k])
-          reconstruction[j] = reconstruction[j] + (other_decided[j + 2 - k] ? 9'(inter_target[k]) : -9'(inter_target[k]));
-      end
-    end
-  end
-
-  // stage 1
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid_q <= 1'b0;
@@ -94,16 +65,22 @@ module epp_residual
   end
 
   always_ff @(posedge clk) begin
-    recon_q <= reconstruction;
+    for (int k = 0; k < 3; k++) begin
+      on_target[k] <= bank[cfg_h(TRACK, k) +: TAP_BITS];
+      inter_target[k] <= bank[cfg_g(TRACK, k) +: TAP_BITS];
+    end
+    own_decided <= {fmt_hard, own_history};
+    other_decided <= {fmt_other_hard, other_history};
+    own_level <= {4'b1111, fmt_first ? 2'b00 : 2'b11};
+    other_level <= fmt_partner ? {4'b1111, fmt_first ? 2'b00 : 2'b11} : 6'b000000;
     sample_q <= fmt_sample;
     last_q <= fmt_last;
     beat_q <= fmt_beat;
     partner_q <= fmt_partner;
     bank_q <= fmt_bank;
-    hard_q <= fmt_hard;
   end
 
-  // stage 2: subtraction and sat_8
+  // stage 2: y - sum of h[k] d[i-k] + g[k] d_o[i-k], then sat_8
   always_ff @(posedge clk) begin
     if (!rst_n)
       res_valid <= 1'b0;
@@ -114,7 +91,13 @@ module epp_residual
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic signed [9:0] difference;
-      difference = 10'($signed(sample_q[7 * j +: SAMPLE_BITS])) - 10'(recon_q[j]);
+      difference = 10'($signed(sample_q[7 * j +: SAMPLE_BITS]));
+      for (int k = 0; k < 3; k++) begin
+        if (own_level[j + 2 - k])
+          difference = difference + (own_decided[j + 2 - k] ? -10'(on_target[k]) : 10'(on_target[k]));
+        if (other_level[j + 2 - k])
+          difference = difference + (other_decided[j + 2 - k] ? -10'(inter_target[k]) : 10'(inter_target[k]));
+      end
       if (difference > 10'sd127)
         res_r[8 * j +: 8] <= 8'h7f;
       else if (difference < -10'sd128)
@@ -126,7 +109,7 @@ module epp_residual
     res_beat <= beat_q;
     res_partner <= partner_q;
     res_bank <= bank_q;
-    res_hard <= hard_q;
+    res_hard <= own_decided[5:2];
   end
 
 endmodule

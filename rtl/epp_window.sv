@@ -1,6 +1,16 @@
-module epp_window (
+module epp_window
+  import epp_pkg::*;
+#(
+  parameter int TRACK = 0,
+  parameter int JOINT_TYPES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
+  // each unit takes its own fields of the full banks
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_a,
+  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_b,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        res_valid,
   input  logic        res_last,
   input  logic [5:0]  res_beat,
@@ -14,7 +24,9 @@ module epp_window (
   output logic        win_partner,
   output logic        win_bank,
   output logic [95:0] win_r,
-  output logic [11:0] win_hard
+  output logic [11:0] win_hard,
+  output logic [17:0] win_own_tap,
+  output logic [17:0] win_other_tap
 );
 
   logic [31:0] older_r;
@@ -24,9 +36,12 @@ module epp_window (
   logic [1:0]  flush_count;
   logic        release_beat;
   logic        flushing;
+  logic [cfg_bits(JOINT_TYPES)-1:0] bank;
 
   assign release_beat = res_valid && (res_beat >= 6'd2);
   assign flushing = (flush_count != 2'd0);
+
+  assign bank = res_bank ? cfg_bank_b : cfg_bank_a;
 
   // two beats of lookahead
   always_ff @(posedge clk) begin
@@ -56,7 +71,8 @@ module epp_window (
       win_valid <= release_beat || flushing;
   end
 
-  // the flush shifts the last window down by one beat and fills zeros past bit 255
+  // the filter taps of the beat's bank are selected here, off the filter's
+  // multiplier paths; the flush shifts the last window down by one beat and fills zeros past bit 255
   always_ff @(posedge clk) begin
     if (release_beat) begin
       win_r <= {res_r, newer_r, older_r};
@@ -65,6 +81,10 @@ module epp_window (
       win_last <= 1'b0;
       win_partner <= res_partner;
       win_bank <= res_bank;
+      for (int k = 0; k < 3; k++) begin
+        win_own_tap[6 * k +: TAP_BITS] <= bank[cfg_f(TRACK, k) +: TAP_BITS];
+        win_other_tap[6 * k +: TAP_BITS] <= bank[cfg_c(TRACK, k) +: TAP_BITS];
+      end
     end else if (flushing) begin
       win_r <= {32'd0, win_r[95:32]};
       win_hard <= {4'd0, win_hard[11:4]};
