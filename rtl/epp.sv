@@ -272,7 +272,9 @@ module epp #(
       .win_other_tap (win_other_tap[t])
     );
 
-    epp_matched_filter u_matched_filter (
+    epp_matched_filter #(
+      .POSITIONS (t == 0 ? 7 : 9)
+    ) u_matched_filter (
       .clk           (chclk),
       .rst_n         (ch_rst_sync_n),
       .win_valid     (win_valid[t]),

@@ -1,6 +1,8 @@
 module epp_matched_filter
   import epp_pkg::*;
-(
+#(
+  parameter int POSITIONS = 9
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             win_valid,
@@ -27,16 +29,18 @@ module epp_matched_filter
   logic [95:0]                      other_r;
   logic signed [5:0]                own_tap [3];
   logic signed [5:0]                other_tap [3];
-  logic signed [14:0]               own_sum [9];
-  logic signed [14:0]               other_sum [9];
-  logic signed [14:0]               own_sum_q [9];
-  logic signed [14:0]               other_sum_q [9];
+  logic signed [14:0]               own_sum [POSITIONS];
+  logic signed [14:0]               other_sum [POSITIONS];
+  logic signed [14:0]               own_sum_q [POSITIONS];
+  logic signed [14:0]               other_sum_q [POSITIONS];
   logic                             valid_q;
   logic [5:0]                       beat_q;
   logic                             last_q;
   logic                             partner_q;
   logic                             bank_q;
-  logic [8:0]                       hard_q;
+  logic [POSITIONS-1:0]             hard_q;
+  logic [POSITIONS-1:0]             hard_out;
+  logic [10*POSITIONS-1:0]          filtered;
 
   // the other track's residuals count only with a partner
   assign other_r = win_partner ? win_other_r : 96'd0;
@@ -50,7 +54,7 @@ module epp_matched_filter
 
   // stage 1: products summed per track, |sum| below 3 * 32 * 128
   always_comb begin
-    for (int p = 0; p < 9; p++) begin
+    for (int p = 0; p < POSITIONS; p++) begin
       own_sum[p] = '0;
       other_sum[p] = '0;
       for (int k = 0; k < 3; k++) begin
@@ -74,7 +78,7 @@ module epp_matched_filter
     last_q <= win_last;
     partner_q <= win_partner;
     bank_q <= win_bank;
-    hard_q <= win_hard[8:0];
+    hard_q <= win_hard[POSITIONS-1:0];
   end
 
   // stage 2: total, >>> 4 and sat_10
@@ -85,24 +89,28 @@ module epp_matched_filter
       mf_valid <= valid_q;
   end
 
+  // positions from POSITIONS up are 0, because the metric unit does not read them
+  assign mf_m = 90'(filtered);
+  assign mf_hard = 9'(hard_out);
+
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 9; p++) begin
+    for (int p = 0; p < POSITIONS; p++) begin
       logic signed [15:0] total;
       logic signed [11:0] scaled;
       total = 16'(own_sum_q[p]) + 16'(other_sum_q[p]);
       scaled = 12'(total >>> 4);
       if (scaled > 12'sd511)
-        mf_m[10 * p +: FILTER_BITS] <= 10'h1ff;
+        filtered[10 * p +: FILTER_BITS] <= 10'h1ff;
       else if (scaled < -12'sd512)
-        mf_m[10 * p +: FILTER_BITS] <= 10'h200;
+        filtered[10 * p +: FILTER_BITS] <= 10'h200;
       else
-        mf_m[10 * p +: FILTER_BITS] <= scaled[9:0];
+        filtered[10 * p +: FILTER_BITS] <= scaled[9:0];
     end
     mf_beat <= beat_q;
     mf_last <= last_q;
     mf_partner <= partner_q;
     mf_bank <= bank_q;
-    mf_hard <= hard_q;
+    hard_out <= hard_q;
   end
 
 endmodule
