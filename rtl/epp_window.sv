@@ -4,39 +4,39 @@ module epp_window
   parameter int TRACK = 0,
   parameter int JOINT_TYPES = 4
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
   // each unit takes its own fields of the full banks
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_a,
-  input  logic [cfg_bits(JOINT_TYPES)-1:0] cfg_bank_b,
+  input  logic [cfg_bits(JOINT_TYPES)-1:0]       cfg_bank_a,
+  input  logic [cfg_bits(JOINT_TYPES)-1:0]       cfg_bank_b,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        res_valid,
-  input  logic        res_last,
-  input  logic [5:0]  res_beat,
-  input  logic        res_partner,
-  input  logic        res_bank,
-  input  logic [31:0] res_r,
-  input  logic [3:0]  res_hard,
-  output logic        win_valid,
-  output logic [5:0]  win_beat,
-  output logic        win_last,
-  output logic        win_partner,
-  output logic        win_bank,
-  output logic [95:0] win_r,
-  output logic [11:0] win_hard,
-  output logic [17:0] win_own_tap,
-  output logic [17:0] win_other_tap
+  input  logic                                   res_valid,
+  input  logic                                   res_last,
+  input  logic [5:0]                             res_beat,
+  input  logic                                   res_partner,
+  input  logic                                   res_bank,
+  input  logic [31:0]                            res_r,
+  input  logic [3:0]                             res_hard,
+  output logic                                   win_valid,
+  output logic [5:0]                             win_beat,
+  output logic                                   win_last,
+  output logic                                   win_partner,
+  output logic                                   win_bank,
+  output logic [95:0]                            win_r,
+  output logic [11:0]                            win_hard,
+  output logic [17:0]                            win_own_tap,
+  output logic [17:0]                            win_other_tap
 );
 
-  logic [31:0] older_r;
-  logic [31:0] newer_r;
-  logic [3:0]  older_hard;
-  logic [3:0]  newer_hard;
-  logic [1:0]  flush_count;
-  logic        release_beat;
-  logic        flushing;
   logic [cfg_bits(JOINT_TYPES)-1:0] bank;
+  logic [31:0]                      older_r;
+  logic [31:0]                      newer_r;
+  logic [3:0]                       older_hard;
+  logic [3:0]                       newer_hard;
+  logic [1:0]                       flush_count;
+  logic                             release_beat;
+  logic                             flushing;
 
   assign release_beat = res_valid && (res_beat >= 6'd2);
   assign flushing = (flush_count != 2'd0);
