@@ -555,7 +555,7 @@ class RunResult:
 
 
 class Block:
-    def __init__(self, configs, joint_types=4, timing=None):
+    def __init__(self, configs, joint_types, timing=None):
         self.joint_types = joint_types
         self.configs = [list(c) for c in configs]
         self.bytes_count = config_bytes_count(joint_types)

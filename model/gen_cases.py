@@ -13,8 +13,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from epp_model import (ACTION_CHECK_STATUS, ACTION_SHIFT_PROBE, ACTION_UPDATE, CODEWORD_BITS,
-                       EVENT_LAST, EVENT_MASKS, joint_index, Block, Config, Event, Timing, config_bytes_count,
+from epp_model import (ACTION_CHECK_STATUS, ACTION_RING_RESET, ACTION_SHIFT_CONFIG, ACTION_SHIFT_PROBE,
+                       ACTION_UPDATE, CODEWORD_BITS, EVENT_LAST, EVENT_MASKS, RING_PERIOD_CYCLES,
+                       joint_index, Block, Config, Event, Timing, config_bytes_count,
                        decide_codeword, event_syndrome, gf_div, pack_beat, pack_event,
                        pack_stimulus, TrackWord)
 from channel import Channel, host_config, new_rng, plausible_channel
@@ -22,7 +23,7 @@ from stimulus import (Schedule, Streams, assemble, delayed_inputs, junk_beat, lo
                       ring_cycles, ring_reset_event, shift_cycles)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-JOINT_TYPES = 4
+JOINT_TYPES = 2
 
 # input-cycle offsets of an update's copy: the copy lands 1 to 20 cycles after
 # the event, and the formatter sees input cycle c at c + 3 within +-5 cycles
@@ -49,6 +50,45 @@ class Case:
 
     def check_status(self, cycle, mask=0xFF):
         self.checks.append((cycle, mask))
+
+
+def ring_steps(event, joint_types):
+    """Ring edges that a host event keeps the ring busy for, after the cycle it is named in."""
+    if event.action == ACTION_SHIFT_CONFIG:
+        return config_bytes_count(joint_types) + 1
+    if event.action == ACTION_UPDATE:
+        return 3
+    if event.action == ACTION_SHIFT_PROBE:
+        return event.argument
+    return 0
+
+
+def check_ring_timeline(case, status_events):
+    """Ring events must not overlap, and no status check may fall in a shift or a ring reset.
+
+    Each step takes the next ring edge, up to one ring period later, so the ends are worst
+    cases. Status reads keep 3 ring periods of margin after a shift or a ring reset ends.
+    """
+    busy_until = -1
+    quiet = []
+    for event in sorted(case.events, key=lambda e: e.cycle):
+        if event.action == ACTION_RING_RESET:
+            quiet.append((event.cycle, event.cycle + (event.argument + 3) * RING_PERIOD_CYCLES + 2))
+            continue
+        steps = ring_steps(event, case.joint_types)
+        if steps == 0:
+            continue
+        if event.cycle <= busy_until:
+            raise AssertionError("%s: ring event at cycle %d starts before the one before it ends (%d)"
+                                 % (case.name, event.cycle, int(busy_until)))
+        busy_until = event.cycle + steps * RING_PERIOD_CYCLES + 2
+        if event.action != ACTION_UPDATE:
+            quiet.append((event.cycle, busy_until + 3 * RING_PERIOD_CYCLES))
+    for check in status_events:
+        for low, high in quiet:
+            if low <= check.cycle <= high:
+                raise AssertionError("%s: status check at cycle %d falls in a ring shift or reset"
+                                     " (cycles %d to %d)" % (case.name, check.cycle, low, int(high)))
 
 
 def evaluate(case):
@@ -82,6 +122,7 @@ def evaluate(case):
         expected = values.pop()
         status_events.append(Event(cycle, ACTION_CHECK_STATUS, expected | (mask << 8)))
 
+    check_ring_timeline(case, status_events)
     for reset in reference.resets:
         for word in reference.codewords:
             if reset - 100 <= word.completion_cycle < reset:
@@ -106,6 +147,12 @@ def coverage(result):
         count("case " + decision.case)
         if decision.applied:
             count("applied " + (decision.chosen if isinstance(decision.chosen, str) else "single"))
+        if decision.applied and decision.chosen == "joint":
+            (_, p, i0), (_, q, i1) = decision.joint.events
+            if min(i0, i1) < 4:
+                count("applied joint at the start, offset %+d" % (i1 - i0))
+            if max(i0 + EVENT_LAST[p], i1 + EVENT_LAST[q]) >= 252:
+                count("applied joint at the end, offset %+d" % (i1 - i0))
         if decision.pair_excluded:
             count("pair excluded, " + decision.pair_excluded)
         if decision.chosen in ("pair", "joint") and decision.joint is not None \
@@ -175,7 +222,7 @@ def prologue(case, schedule, set_index, start=100):
     case.events.append(ring_reset_event(0, 4))
     events, update = load_events(start, set_index, case.joint_types)
     case.events.extend(events)
-    return update + 40
+    return update + 50
 
 
 def random_event(rng, types=8, low=0, high=CODEWORD_BITS):
@@ -271,29 +318,29 @@ def case_gaps():
 
     streams = Streams(rng)
     plans = []
-    for p in range(4):
-        for q in range(4):
-            plans.append(("start", p, q, rng.choice((1, 2))))
-            plans.append(("end", p, q, rng.choice((1, 2, -1, -2))))
+    for p in range(case.joint_types):
+        for q in range(case.joint_types):
+            for offset in (1, 2, -1, -2):
+                plans.append(("start", p, q, offset))
+                plans.append(("end", p, q, offset))
     rng.shuffle(plans)
-    plans = plans[:24]
     edge_types = list(range(8))
+    edge_positions = (0, 1, 2, 3, 252, 253, 254, 255)
     for k, plan in enumerate(plans):
         where, p, q, offset = plan
-        events = [[], []]
+        margin = rng.randrange(0, 2)
+        # the earlier partner starts at bit 0 or 1, or the later one ends at bit 255 or 254
         if where == "start":
-            events[0].append((p, rng.randrange(0, 2)))
-            events[1].append((q, events[0][0][1] + offset))
+            i0 = margin + max(0, -offset)
         else:
-            i1 = CODEWORD_BITS - 1 - EVENT_LAST[q] - rng.randrange(0, 2)
-            events[1].append((q, i1))
-            events[0].append((p, i1 - offset))
+            i0 = CODEWORD_BITS - 1 - margin - max(EVENT_LAST[p], offset + EVENT_LAST[q])
+        events = [[(p, i0)], [(q, i0 + offset)]]
         for t in range(2):
             streams.codeword(t, events[t])
         # singles at bits 0..3 and 252..255, valid or running past bit 255
         e = edge_types[k % 8]
-        t = k % 2
-        position = rng.choice((0, 1, 2, 3, 252, 253, 254, 255))
+        t = (k // 8) % 2
+        position = edge_positions[(k + k // 8) % 8]
         streams.codeword(t, [(e, position)])
         streams.codeword(1 - t, [])
     # a partner outside the codeword: track 0 at bit 1, track 1 at bit 255 of the one before
@@ -470,10 +517,11 @@ def case_selector():
     directed.pair([(0, 30)], [(0, 190)], {(0, 30): 20}, {(0, 190): 19},
                   check=lambda r: r.chosen == "pair" and r.score == 39 and not r.applied
                   and r.status == {0: 2, 1: 2}, name="pair below")
-    # pair with a type at or above J next to each other: not excluded
-    directed.pair([(5, 100)], [(0, 101)], {(5, 100): 30}, {(0, 101): 28},
+    # pair with a type of J, the first one outside the joint types, next to each other:
+    # not excluded
+    directed.pair([(joint_types, 100)], [(0, 101)], {(joint_types, 100): 30}, {(0, 101): 28},
                   check=lambda r: r.chosen == "pair" and not r.pair_excluded and r.applied,
-                  name="pair type above J")
+                  name="pair type at J")
     # both types below J at offset 3: not excluded
     directed.pair([(0, 100)], [(1, 103)], {(0, 100): 30}, {(1, 103): 28},
                   check=lambda r: r.chosen == "pair" and not r.pair_excluded and r.applied,
@@ -493,9 +541,11 @@ def case_selector():
                   name="joint below")
     # joint events at the codeword ends, with the end cross-energy
     directed.pair([(1, 253)], [(0, 255)], {(1, 253): 45}, {(0, 255): 45},
-                  check=lambda r: r.chosen == "joint" and r.applied, name="joint at the end")
-    directed.pair([(0, 0)], [(2, 1)], {(0, 0): 45}, {(2, 1): 45},
-                  check=lambda r: r.chosen == "joint" and r.applied, name="joint at the start")
+                  check=lambda r: r.chosen == "joint" and r.score == 50 and r.applied
+                  and r.joint.events == ((0, 1, 253), (1, 0, 255)), name="joint at the end")
+    directed.pair([(1, 0)], [(0, 1)], {(1, 0): 45}, {(0, 1): 45},
+                  check=lambda r: r.chosen == "joint" and r.score == 50 and r.applied
+                  and r.joint.events == ((0, 1, 0), (1, 0, 1)), name="joint at the start")
     # one-track error at bit 1
     directed.pair([(0, 1)], [], {(0, 1): 45}, {},
                   check=lambda r: r.case == "single track 0" and r.applied, name="single at bit 1")
@@ -729,44 +779,46 @@ def case_config():
     shift1_done = events[1].cycle
     case.events.append(events[0])
 
-    streams = Streams(rng)
-    kinds = ["single0", "single1", "pair", "joint", "garbage", "stuck", "none"]
-    words_a = 100
-    for k in range(words_a):
-        kind = kinds[k % len(kinds)] if k >= 60 else kinds[k % 4]
-        traffic_pair(streams, rng, kind, joint_types)
-    gap_word = 90
-    streams.render(channel, [w for w in streams.words if w.garbage])
-
-    # traffic back to back from here; update 1 lands inside codeword 60, so the tag is at 61
-    traffic_start = max(len(schedule), shift1_done + 40 - 60 * 64)
-    idle_until(schedule, traffic_start)
+    # traffic back to back from here; update 1 lands inside the first codeword after the
+    # shift of set 1, and its tag comes at the next codeword boundary
     base = len(schedule)
-    update1 = base + 60 * 64 + 25
+    update_word = -(-(shift1_done + 25 - base) // 64)
+    update1 = base + update_word * 64 + 25
     case.events.append(Event(update1, ACTION_UPDATE, 0))
-    tag = base + 61 * 64
+    tag = base + (update_word + 1) * 64
     case.events.append(Event(tag + 20, ACTION_UPDATE, 0))
-    case.check_status(tag + 200, 0xFC)
+    case.check_status(tag + 130, 0xFC)
     events, _ = load_events(tag + 150, 2, joint_types)
     case.events.append(events[0])
     shift2_done = events[1].cycle
 
+    # long gap inside the first codeword after the shift of set 2: updates wait for the
+    # tag through it
+    gap_word = -(-(shift2_done - base - 20) // 64)
+    gap_slot = gap_word * 64 + 20
+    gap_length = 760
+    streams = Streams(rng)
+    kinds = ["single0", "single1", "pair", "joint", "garbage", "stuck", "none"]
+    for k in range(gap_word + 10):
+        kind = kinds[k % len(kinds)] if k >= update_word else kinds[k % 4]
+        traffic_pair(streams, rng, kind, joint_types)
+    streams.render(channel, [w for w in streams.words if w.garbage])
+
     def gaps(k):
-        if k == gap_word * 64 + 20:
-            # long gap inside codeword 90: updates wait for the tag through it
-            return max(0, shift2_done - len(schedule)) + 900
+        if k == gap_slot:
+            return max(0, shift2_done - len(schedule)) + gap_length
         return 0
     schedule.slots(streams.slots(0), gaps)
     schedule.idle(200)
 
-    # locate the long gap in the finished schedule
     slot = 0
     gap_start = None
     for cycle, kind in enumerate(schedule.kinds):
         if kind == "slot":
             slot += 1
-        elif slot == gap_word * 64 + 20 and gap_start is None:
+        elif slot == gap_slot and gap_start is None:
             gap_start = cycle
+    gap_end = max(gap_start, shift2_done) + gap_length
     u3 = shift2_done + 30
     case.events.append(Event(u3, ACTION_UPDATE, 0))
     case.check_status(u3 + 120, 0xFF)
@@ -775,8 +827,9 @@ def case_config():
     u4 = u3 + 150 + ring_cycles(probe) + 30
     case.events.append(Event(u4, ACTION_UPDATE, 0))
     case.events.append(Event(u4 + 60, ACTION_SHIFT_PROBE, probe))
-    case.check_status(u4 + 60 + ring_cycles(probe) + 60, 0xFF)
-    assert gap_start < u3 - 50 and u4 + 60 + ring_cycles(probe) + 130 < gap_start + 900 + (shift2_done - gap_start)
+    last_check = u4 + 60 + ring_cycles(probe) + 60
+    case.check_status(last_check, 0xFF)
+    assert gap_start < u3 - 20 and last_check + 70 < gap_end
     case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
     case.check_status(len(schedule) - 10)
     return case
@@ -853,17 +906,22 @@ def case_ring_reset():
     start = prologue(case, schedule, 0)
     idle_until(schedule, start)
 
-    streams = traffic_streams(rng, channel, 120, 0, joint_types)
+    # the shift of set B starts in the first ring cycle after the ring reset ends
     ring_reset = start + 1500
     case.events.append(ring_reset_event(ring_reset, 6))
-    shift_b = ring_reset + int(6 * 10 / 0.6896)
-    events, update_b = load_events(shift_b, 1, joint_types)
+    shift_b = ring_reset + int(6 * RING_PERIOD_CYCLES)
+    events, _ = load_events(shift_b, 1, joint_types)
     case.events.append(events[0])
-    boundary = 104 * 64
+    settled = shift_b + shift_cycles(joint_types) + 30
+    case.check_status(settled)
+
+    # set B is copied in a gap at a codeword boundary, then 16 more codewords use it
+    boundary = 64 * -(-(settled + 20 - start) // 64)
+    streams = traffic_streams(rng, channel, boundary // 64 + 16, 0, joint_types)
 
     def gaps(k):
         if k == boundary:
-            return max(0, update_b + 20 - len(schedule)) + 100
+            return 100
         return 0
     schedule.slots(streams.slots(0), gaps)
     schedule.idle(200)
@@ -874,8 +932,8 @@ def case_ring_reset():
             if slot == boundary:
                 gap_start = cycle + 1
                 break
-    case.events.append(Event(max(update_b, gap_start + 20), ACTION_UPDATE, 0))
-    case.check_status(ring_reset + 400)
+    assert gap_start >= settled + 20
+    case.events.append(Event(gap_start + 20, ACTION_UPDATE, 0))
     case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
     case.check_status(len(schedule) - 10)
     return case

@@ -6,13 +6,16 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import epp_model as m  # noqa: E402
-from channel import codeword_bits, new_rng  # noqa: E402
+from channel import codeword_bits, host_config, new_rng, plausible_channel  # noqa: E402
+from gen_cases import JOINT_TYPES as J, Case, check_ring_timeline  # noqa: E402
 
-J = 4
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
+CASE_NAMES = sorted(os.listdir(CASES))
+JOINT_RANGE = [2, 3, 4, 5]
 
 
-def zero_fields():
-    pairs = 5 * J * J
+def zero_fields(joint_types=J):
+    pairs = 5 * joint_types * joint_types
     return {
         "h": [[0, 0, 0], [0, 0, 0]],
         "g": [[0, 0, 0], [0, 0, 0]],
@@ -28,10 +31,10 @@ def zero_fields():
     }
 
 
-def config(**changes):
-    fields = zero_fields()
+def config(joint_types=J, **changes):
+    fields = zero_fields(joint_types)
     fields.update(changes)
-    return m.Config(m.Config.encode(fields, J), J)
+    return m.Config(m.Config.encode(fields, joint_types), joint_types)
 
 
 def result_with(single0, single1, joint, s0, s1, cfg):
@@ -99,20 +102,54 @@ def test_saturation_and_sign():
     assert m.to_signed(0x1F, 6) == 31
 
 
-def test_register_map_round_trip():
-    fields = zero_fields()
+@pytest.mark.parametrize("joint_types, count", [(2, 208), (3, 308), (4, 448), (5, 628)])
+def test_configuration_bytes_count(joint_types, count):
+    assert m.config_bytes_count(joint_types) == count
+
+
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_register_map_round_trip(joint_types):
+    pairs = 5 * joint_types * joint_types
+    fields = zero_fields(joint_types)
     fields["h"][1] = [-3, 31, -32]
     fields["energy_end"][0][7][1] = 1023
     fields["delay"] = [2047, 5]
     fields["t_single"] = -2048
-    fields["cross_end"][79] = -1024
-    cfg = m.Config(m.Config.encode(fields, J), J)
+    fields["t_double"] = 2047
+    fields["cross"][0] = 1023
+    fields["cross"][pairs - 1] = -7
+    fields["cross_end"][0] = 3
+    fields["cross_end"][pairs - 1] = -1024
+    data = m.Config.encode(fields, joint_types)
+    cfg = m.Config(data, joint_types)
     assert cfg.h[1] == [-3, 31, -32]
     assert cfg.energy_end[0][7][1] == 1023
     assert cfg.delay == [1024, 5]
     assert cfg.t_single == -2048
-    assert cfg.cross_end[79] == -1024
-    assert len(cfg.data) == 448
+    assert cfg.t_double == 2047
+    assert cfg.cross[0] == 1023 and cfg.cross[pairs - 1] == -7
+    assert cfg.cross_end[0] == 3 and cfg.cross_end[pairs - 1] == -1024
+    assert len(cfg.data) == 128 + 20 * joint_types * joint_types
+    # the end cross-energies follow the cross-energies, and the last field fills the chain
+    assert data[128 + 2 * pairs] == 3
+    assert data[-2:] == [0x00, 0x04]
+
+
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_joint_index_covers_every_pair_and_offset_once(joint_types):
+    indices = [m.joint_index(joint_types, p, q, d)
+               for p in range(joint_types) for q in range(joint_types) for d in m.JOINT_OFFSETS]
+    assert sorted(indices) == list(range(5 * joint_types * joint_types))
+    assert m.joint_index(joint_types, joint_types - 1, 0, -2) == (joint_types - 1) * joint_types * 5
+
+
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_host_configuration_decodes_at_every_size(joint_types):
+    channel = plausible_channel(new_rng(3), 12, 3, 2.0)
+    data, fields = host_config(channel, joint_types, (7, 0))
+    cfg = m.Config(data, joint_types)
+    assert cfg.cross == fields["cross"] and cfg.cross_end == fields["cross_end"]
+    assert cfg.energy == fields["energy"] and cfg.delay == [7, 0]
 
 
 # single metrics and masks
@@ -171,6 +208,24 @@ def test_joint_bin_tie_goes_to_lower_index():
     assert best.position == 100
 
 
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_joint_bins_take_only_the_joint_types(joint_types):
+    cfg = config(joint_types)
+    metric0 = [[None] * 256 for _ in range(8)]
+    metric1 = [[None] * 256 for _ in range(8)]
+    for e in range(8):
+        metric0[e][100] = 10 + e
+        metric1[e][101] = 10 + e
+    bins = m.joint_bins(metric0, metric1, cfg)
+    types = {(events[0][1], events[1][1]) for events in (c.events for c in bins.values())}
+    assert types
+    assert all(p < joint_types and q < joint_types for p, q in types)
+    assert (joint_types - 1, joint_types - 1) in types
+    best = max(bins.values(), key=lambda c: c.metric)
+    assert best.metric == 2 * (10 + joint_types - 1)
+    assert best.index == m.joint_index(joint_types, joint_types - 1, joint_types - 1, 1)
+
+
 def test_joint_offsets_reach_minus_two():
     cfg = config()
     metric0 = [[None] * 256 for _ in range(8)]
@@ -182,8 +237,8 @@ def test_joint_offsets_reach_minus_two():
 
 
 def test_joint_uses_end_cross_energy():
-    cross = [0] * 80
-    cross_end = [0] * 80
+    cross = [0] * (5 * J * J)
+    cross_end = [0] * (5 * J * J)
     cross[m.joint_index(J, 0, 0, 1)] = 5
     cross_end[m.joint_index(J, 0, 0, 1)] = 50
     cfg = config(cross=cross, cross_end=cross_end)
@@ -214,19 +269,26 @@ def test_worked_pair_exclusion():
     assert result.status == {0: 2, 1: 2}
 
 
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
 @pytest.mark.parametrize("offset, excluded", [(-2, True), (2, True), (-3, False), (3, False)])
-def test_pair_exclusion_offsets(offset, excluded):
-    cfg = config(t_double=40)
-    result = result_with(m.Candidate(30, 1, 100, None), m.Candidate(28, 3, 100 + offset, None), None,
+def test_pair_exclusion_offsets(joint_types, offset, excluded):
+    cfg = config(joint_types, t_double=40)
+    result = result_with(m.Candidate(30, 1, 100, None),
+                         m.Candidate(28, joint_types - 1, 100 + offset, None), None,
                          m.gf_pow(100), m.gf_pow(101), cfg)
     assert (result.pair_excluded == "joint offset") == excluded
     assert result.applied != excluded
 
 
-def test_pair_not_excluded_with_type_at_or_above_j():
-    cfg = config(t_double=40)
-    result = result_with(m.Candidate(30, 4, 100, None), m.Candidate(28, 0, 101, None), None,
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+@pytest.mark.parametrize("track", [0, 1])
+def test_pair_not_excluded_with_a_type_of_j(joint_types, track):
+    cfg = config(joint_types, t_double=40)
+    types = [0, 0]
+    types[track] = joint_types
+    result = result_with(m.Candidate(30, types[0], 100, None), m.Candidate(28, types[1], 101, None), None,
                          m.gf_pow(100), m.gf_pow(101), cfg)
+    assert not result.pair_excluded
     assert result.chosen == "pair" and result.score == 58 and result.applied
 
 
@@ -360,7 +422,7 @@ def test_first_inside_a_codeword_sets_framing_flag():
 
 
 def test_deskew_delay_counts_valid_beats():
-    block = m.Block([[0] * 448], J)
+    block = m.Block([[0] * m.config_bytes_count(J)], J)
     block._reset()
     block.delay_active = [3, 0]
     outs = [block._deskew(0, n) for n in range(6)]
@@ -390,13 +452,78 @@ def test_tag_waits_for_codeword_boundary_and_busy_rejects():
     assert result.codewords[0].config.t_single == 0
 
 
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_status_byte_carries_joint_types(joint_types):
+    block = m.Block([[0] * m.config_bytes_count(joint_types)], joint_types)
+    block._reset()
+    assert block.status_byte(0) == joint_types << 5
+
+
+# ring timeline of a case
+
+def timeline_case(events):
+    case = Case("timeline")
+    case.events = [m.Event(cycle, action, argument) for cycle, action, argument in events]
+    return case
+
+
+def test_ring_timeline_accepts_spaced_events():
+    shift_end = int((m.config_bytes_count(J) + 1) * m.RING_PERIOD_CYCLES)
+    case = timeline_case([(0, m.ACTION_RING_RESET, 4), (100, m.ACTION_SHIFT_CONFIG, 0),
+                          (100 + shift_end + 10, m.ACTION_UPDATE, 0)])
+    check_ring_timeline(case, [m.Event(100 + shift_end + 60, m.ACTION_CHECK_STATUS, 0xFF40)])
+
+
+def test_ring_timeline_rejects_an_update_that_overlaps_the_next_shift():
+    case = timeline_case([(0, m.ACTION_UPDATE, 0), (40, m.ACTION_SHIFT_CONFIG, 0)])
+    with pytest.raises(AssertionError, match="starts before"):
+        check_ring_timeline(case, [])
+
+
+def test_ring_timeline_rejects_a_status_check_in_a_shift():
+    case = timeline_case([(0, m.ACTION_SHIFT_CONFIG, 0)])
+    with pytest.raises(AssertionError, match="falls in a ring shift"):
+        check_ring_timeline(case, [m.Event(400, m.ACTION_CHECK_STATUS, 0xFF40)])
+
+
 # case files
 
-def test_selector_case_files_reproduce_the_expected_outputs():
+def case_events(folder):
+    from inspect_case import load_case
+    meta, configs, stimulus, events, expected = load_case(folder)
+    checks = [e for e in events if e.action == m.ACTION_CHECK_STATUS]
+    others = [e for e in events if e.action != m.ACTION_CHECK_STATUS]
+    return meta, configs, stimulus, others, checks
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_are_built_for_the_block_size(name):
+    folder = os.path.join(CASES, name)
+    meta, configs, stimulus, others, checks = case_events(folder)
+    assert meta[5] == J
+    assert meta[6] == m.config_bytes_count(J)
+    assert len(configs) == meta[4] and all(len(c) == meta[6] for c in configs)
+    assert len(stimulus) == meta[0]
+    assert len(others) + len(checks) == meta[1]
+    for check in checks:
+        mask = check.argument >> 8
+        if mask & 0xE0:
+            assert (check.argument & 0xE0 & mask) == (J << 5) & mask
+    case = Case(name)
+    case.events = others
+    check_ring_timeline(case, checks)
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_reproduce_the_expected_outputs(name):
     from inspect_case import run_case
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "selector")
+    folder = os.path.join(CASES, name)
     meta, result, expected = run_case(folder)
+    for check in case_events(folder)[4]:
+        mask = check.argument >> 8
+        assert result.status[check.cycle] & mask == check.argument & mask
     for t in range(2):
         assert [m.pack_beat(*beat) for beat in result.expected[t]] == expected[t]
         assert len(expected[t]) == meta[2 + t]
-    assert result.frame == meta[7]
+    if meta[7] != 0xFF:
+        assert result.frame == meta[7]
