@@ -67,7 +67,7 @@ Configuration ring
 ------------------
 
 The chain is ``N + 1`` bytes long: configuration bytes ``C[0]`` to ``C[N-1]``
-followed by the status byte. ``N = 128 + 20 J^2`` (448 for ``J = 4``). At a
+followed by the status byte. ``N = 128 + 20 J^2`` (208 for ``J = 2``, the built value). At a
 ``ring_clk`` rising edge with ``ring_shift`` = 1, ``C[0]`` takes ``ring_din``,
 each ``C[k]`` takes ``C[k-1]``, and the status byte takes ``C[N-1]``. At an edge
 with ``ring_shift`` = 0, the status byte takes the current status.

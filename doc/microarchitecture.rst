@@ -32,8 +32,8 @@ beat reaches the ``ldpc_`` ports after about 20 cycles, within the 24 allowed.
 Configuration banks
 -------------------
 
-A bank is a flat vector of ``cfg_bits(J) = 648 + 110 J^2`` bits (2,408 for
-``J = 4``), each field at its exact width:
+A bank is a flat vector of ``cfg_bits(J) = 648 + 110 J^2`` bits (1,088 for
+``J = 2``), each field at its exact width:
 
 =========================  ===========================  =====
 field                      offset (function in epp_pkg)  bits

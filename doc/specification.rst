@@ -30,7 +30,7 @@ Conventions
   beat ``b``. Beat 0 carries the ``first`` flag.
 * The hard decision ``a_i`` (0 or 1) maps to ``d_i = 2a_i - 1`` (+1 or -1).
 * ``J`` is the parameter ``JOINT_TYPES`` (2 to 5). The block is built with
-  ``J = 4`` unless the sizing record in ``runs/`` says otherwise.
+  ``J = 2``, the value that trial synthesis chose (sizing record in ``runs/``).
 
 Data flow
 ---------
