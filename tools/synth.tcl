@@ -19,7 +19,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count [need SYNTH_THREADS]
 
 # design
-read_rtl -top [need SYNTH_TOP] -parameter JOINT_TYPES=[need SYNTH_JOINT_TYPES] {*}$files
+read_rtl -top [need SYNTH_TOP] {*}$files
 
 # settings
 # registers stay as the RTL writes them, so that the sign-off register match holds from the first build

@@ -5,7 +5,18 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE)
 
+# the tree builder spends skew on timing unless -max_skew bounds it; 30 ps is the port register budget
+LAYOUT_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30"
+
 # the layout tool draws no picture, so pictures are made by OpenROAD from the DEF
 PICTURE_EXE = openroad
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
+
+# equivalence of the routed netlist with the RTL, against the reference that gatesyn writes and with its
+# synthesis stages as hints
+EQUIVALENCE_WORK = $(BUILD)/equivalence
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+eqcheck: $(STAMPS)/route.done
+	tools/eqcheck.sh $(LAYOUT_RESULTS)/5_2_route.v $(SYNTH_DIR)/stages $(EQUIVALENCE_WORK) $(RTL_FILES)
