@@ -139,4 +139,26 @@ package epp_pkg;
     return mask;
   endfunction
 
+  // syndrome bins and decisions
+  localparam int GF_ELEMENTS = 15;
+  localparam int JOINT_BINS = GF_ELEMENTS * GF_ELEMENTS;
+  localparam int JOINT_INDEX_BITS = 7;
+  localparam int POSITION_BITS = 8;
+  localparam int TYPE_BITS = 3;
+
+  // alpha^n for any integer n, negative offsets included
+  function automatic logic [3:0] gf_alpha_pow_signed(input int n);
+    return gf_alpha_pow(((n % 15) + 15) % 15);
+  endfunction
+
+  // frame syndrome of a single candidate at bit j of a beat
+  function automatic logic [3:0] single_bin(input int event_type, input int j);
+    return gf_mul(event_syndrome(event_type), gf_alpha_pow(j));
+  endfunction
+
+  // s1/s0 of a joint candidate, independent of its position
+  function automatic logic [3:0] joint_ratio(input int p, input int q, input int offset);
+    return gf_mul(gf_mul(event_syndrome(q), gf_alpha_pow_signed(offset)), gf_inv(event_syndrome(p)));
+  endfunction
+
 endpackage
