@@ -1,0 +1,110 @@
+module epp_cross_matrix
+  import epp_pkg::*;
+#(
+  parameter int JOINT_TYPES = 4,
+  localparam int CANDIDATES = JOINT_TYPES * JOINT_TYPES * 5 * 4
+) (
+  input  logic                               clk,
+  // each unit takes its own fields of the full banks
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [cfg_bits(JOINT_TYPES)-1:0]   cfg_bank_a,
+  input  logic [cfg_bits(JOINT_TYPES)-1:0]   cfg_bank_b,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                               mf_t0_bank,
+  input  logic [5:0]                         mf_t0_beat,
+  input  logic                               met_t1_valid,
+  input  logic [5:0]                         met_t0_beat,
+  // types from JOINT_TYPES up take no part in joint candidates
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4*EVENT_TYPES*METRIC_BITS-1:0] met_t0_lambda,
+  input  logic [4*EVENT_TYPES-1:0]           met_t0_cand,
+  input  logic [6*EVENT_TYPES*METRIC_BITS-1:0] met_t1_lambda,
+  input  logic [6*EVENT_TYPES-1:0]           met_t1_cand,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [CANDIDATES*METRIC_BITS-1:0]  joint_metric,
+  output logic [CANDIDATES-1:0]              joint_cand
+);
+
+  localparam int J = JOINT_TYPES;
+
+  logic [2*J*METRIC_BITS-1:0] history_lambda;
+  logic [2*J-1:0]             history_cand;
+  logic                       beat0;
+  logic                       ahead_bank;
+  logic                       ahead_beat62;
+  logic                       ahead_beat63;
+  logic [J*J*5-1:0][CROSS_BITS-1:0] cross_energy_q;
+  logic [J*J*5-1:0][CROSS_BITS-1:0] cross_energy_end_q;
+
+  // track 1 positions 4b+2 and 4b+3 become 4b-2 and 4b-1 of the next beat
+  always_ff @(posedge clk) begin
+    if (met_t1_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < J; q++) begin
+          history_lambda[(k*J + q)*METRIC_BITS +: METRIC_BITS] <= met_t1_lambda[((k + 2)*EVENT_TYPES + q)*METRIC_BITS +: METRIC_BITS];
+          history_cand[k*J + q] <= met_t1_cand[(k + 2)*EVENT_TYPES + q];
+        end
+      end
+    end
+  end
+
+  assign beat0 = met_t0_beat == 6'd0;
+
+  // the bank and the end flags are taken from the filter output one stage ahead of the
+  // metrics, so that the cross-energies of the beat's bank are registered when its metrics
+  // arrive; a bank select in the adder's cycle leaves too little time for the sum
+  always_ff @(posedge clk) begin
+    ahead_bank <= mf_t0_bank;
+    ahead_beat62 <= mf_t0_beat == 6'd62;
+    ahead_beat63 <= mf_t0_beat == 6'd63;
+    for (int x = 0; x < J*J*5; x++) begin
+      cross_energy_q[x] <= ahead_bank ? cfg_bank_b[cfg_cross(J, x) +: CROSS_BITS] : cfg_bank_a[cfg_cross(J, x) +: CROSS_BITS];
+      cross_energy_end_q[x] <= ahead_bank ? cfg_bank_b[cfg_cross_end(J, x) +: CROSS_BITS] : cfg_bank_a[cfg_cross_end(J, x) +: CROSS_BITS];
+    end
+  end
+
+  // candidate c = joint index * 4 + j, track 0 at 4b+j and track 1 at 4b+j+d
+  for (genvar p = 0; p < J; p++) begin : g_p
+    for (genvar q = 0; q < J; q++) begin : g_q
+      for (genvar d = -2; d <= 2; d++) begin : g_d
+        localparam int INDEX = joint_index(J, p, q, d);
+        for (genvar j = 0; j < 4; j++) begin : g_j
+          localparam int C = INDEX * 4 + j;
+          localparam int K = j + d;
+          localparam bit END62 = 248 + j + event_last(p) >= 254 || 248 + K + event_last(q) >= 254;
+          localparam bit END63 = 252 + j + event_last(p) >= 254 || 252 + K + event_last(q) >= 254;
+          logic signed [11:0] lambda0;
+          logic signed [11:0] lambda1;
+          logic               cand1;
+          logic               end_copy;
+          logic signed [10:0] cross_energy;
+          logic signed [13:0] sum;
+
+          assign lambda0 = met_t0_lambda[(j*EVENT_TYPES + p)*METRIC_BITS +: METRIC_BITS];
+
+          if (K < 0) begin : g_history
+            assign lambda1 = history_lambda[((K + 2)*J + q)*METRIC_BITS +: METRIC_BITS];
+            assign cand1 = history_cand[(K + 2)*J + q] && !beat0;
+          end else begin : g_current
+            assign lambda1 = met_t1_lambda[(K*EVENT_TYPES + q)*METRIC_BITS +: METRIC_BITS];
+            assign cand1 = met_t1_cand[K*EVENT_TYPES + q];
+          end
+
+          // last flipped bit 254 or 255 on either track
+          always_ff @(posedge clk)
+            end_copy <= (END62 && ahead_beat62) || (END63 && ahead_beat63);
+
+          assign cross_energy = end_copy ? cross_energy_end_q[INDEX] : cross_energy_q[INDEX];
+
+          assign sum = 14'(lambda0) + 14'(lambda1) - 14'(cross_energy);
+
+          always_ff @(posedge clk) begin
+            joint_metric[C*METRIC_BITS +: METRIC_BITS] <= sum > 14'sd2047 ? 12'sd2047 : sum < -14'sd2048 ? -12'sd2048 : sum[11:0];
+            joint_cand[C] <= met_t0_cand[j*EVENT_TYPES + p] && cand1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,361 @@
+module epp_syndrome_bins
+  import epp_pkg::*;
+#(
+  parameter int JOINT_TYPES = 4,
+  localparam int CANDIDATES = JOINT_TYPES * JOINT_TYPES * 5 * 4
+) (
+  input  logic                                                 clk,
+  input  logic                                                 rst_n,
+  input  logic [1:0]                                           met_valid,
+  input  logic [1:0][5:0]                                      met_beat,
+  input  logic [1:0]                                           met_last,
+  input  logic [1:0]                                           met_partner,
+  input  logic [1:0]                                           met_bank,
+  input  logic [1:0][3:0]                                      met_hard,
+  input  logic [1:0][4*EVENT_TYPES*METRIC_BITS-1:0]            met_lambda,
+  input  logic [1:0][4*EVENT_TYPES-1:0]                        met_cand,
+  input  logic [CANDIDATES*METRIC_BITS-1:0]                    joint_metric,
+  input  logic [CANDIDATES-1:0]                                joint_cand,
+  output logic [1:0]                                           bin_done,
+  output logic [1:0]                                           bin_partner,
+  output logic [1:0]                                           bin_bank,
+  output logic [1:0][3:0]                                      bin_syndrome,
+  output logic [3:0]                                           bin_ratio,
+  output logic [1:0][GF_ELEMENTS-1:0]                          single_valid,
+  output logic [1:0][GF_ELEMENTS-1:0][METRIC_BITS-1:0]         single_metric,
+  output logic [1:0][GF_ELEMENTS-1:0][TYPE_BITS-1:0]           single_type,
+  output logic [1:0][GF_ELEMENTS-1:0][POSITION_BITS-1:0]       single_pos,
+  output logic [JOINT_BINS-1:0]                                joint_bin_valid,
+  output logic [JOINT_BINS-1:0][METRIC_BITS-1:0]               joint_bin_metric,
+  output logic [JOINT_BINS-1:0][JOINT_INDEX_BITS-1:0]          joint_bin_index,
+  output logic [JOINT_BINS-1:0][POSITION_BITS-1:0]             joint_bin_pos
+);
+
+  localparam int J = JOINT_TYPES;
+  localparam logic [3:0] ALPHA4 = gf_alpha_pow(4);
+  localparam logic [3:0] ALPHA_MINUS4 = gf_alpha_pow(11);
+
+  // bins live in the frame of the current beat: frame bin u holds syndrome u * alpha^(4b)
+
+  function automatic logic [3:0] candidate_u(input int c);
+    return single_bin((c / 4) / (5 * J), c % 4);
+  endfunction
+
+  function automatic logic [3:0] candidate_ratio(input int c);
+    return joint_ratio((c / 4) / (5 * J), (c / 20) % J, (c / 4) % 5 - 2);
+  endfunction
+
+  function automatic int joint_count(input logic [3:0] u, input logic [3:0] r);
+    int count;
+    count = 0;
+    for (int c = 0; c < CANDIDATES; c++)
+      if (candidate_u(c) == u && candidate_ratio(c) == r)
+        count++;
+    return count;
+  endfunction
+
+  // n-th candidate of a bin in tie order (joint index, then position)
+  function automatic int joint_member(input logic [3:0] u, input logic [3:0] r, input int n);
+    int count;
+    int member;
+    count = 0;
+    member = 0;
+    for (int c = 0; c < CANDIDATES; c++)
+      if (candidate_u(c) == u && candidate_ratio(c) == r) begin
+        if (count == n)
+          member = c;
+        count++;
+      end
+    return member;
+  endfunction
+
+  function automatic bit row_live(input logic [3:0] r);
+    bit live;
+    live = 1'b0;
+    for (int c = 0; c < CANDIDATES; c++)
+      if (candidate_ratio(c) == r)
+        live = 1'b1;
+    return live;
+  endfunction
+
+  function automatic int single_count(input logic [3:0] u);
+    int count;
+    count = 0;
+    for (int e = 0; e < EVENT_TYPES; e++)
+      for (int j = 0; j < 4; j++)
+        if (single_bin(e, j) == u)
+          count++;
+    return count;
+  endfunction
+
+  // n-th single of a bin in tie order (type, then position), as j * 8 + e
+  function automatic int single_member(input logic [3:0] u, input int n);
+    int count;
+    int member;
+    count = 0;
+    member = 0;
+    for (int e = 0; e < EVENT_TYPES; e++)
+      for (int j = 0; j < 4; j++)
+        if (single_bin(e, j) == u) begin
+          if (count == n)
+            member = j * EVENT_TYPES + e;
+          count++;
+        end
+    return member;
+  endfunction
+
+  function automatic logic [12:0] order_key(input logic valid, input logic [11:0] metric);
+    return {valid, ~metric[11], metric[10:0]};
+  endfunction
+
+  logic [1:0]       s1_valid;
+  logic [1:0][5:0]  s1_beat;
+  logic [1:0]       s1_first;
+  logic [1:0]       s1_last;
+  logic [1:0]       s1_partner;
+  logic [1:0]       s1_bank;
+  logic             s1_pair;
+  logic [1:0][3:0]  syndrome;
+
+  // stage 1: codeword syndromes in the beat frame, best new candidate per bin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 2'b00;
+      s1_pair <= 1'b0;
+    end else begin
+      s1_valid <= met_valid;
+      s1_pair <= met_valid[0] && met_valid[1] && met_partner[0] && met_partner[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_beat <= met_beat;
+    s1_first[0] <= met_beat[0] == 6'd0;
+    s1_first[1] <= met_beat[1] == 6'd0;
+    s1_last <= met_last;
+    s1_partner <= met_partner;
+    s1_bank <= met_bank;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_syndrome
+    always_ff @(posedge clk)
+      if (met_valid[t])
+        syndrome[t] <= (met_beat[t] == 6'd0 ? 4'd0 : gf_mul(syndrome[t], ALPHA_MINUS4)) ^ met_hard[t];
+  end
+
+  // stage 2: merge into the rotated bins, fresh bins at beat 0
+  for (genvar t = 0; t < 2; t++) begin : g_single_lane
+    for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
+      localparam int COUNT = single_count(u);
+      localparam int PICK_BITS = COUNT > 1 ? $clog2(COUNT) : 1;
+      localparam int SOURCE = int'(gf_mul(4'(u), ALPHA4));
+      logic [COUNT-1:0][12:0]       key;
+      logic [(1 << PICK_BITS)-1:0][TYPE_BITS-1:0] member_type;
+      logic [(1 << PICK_BITS)-1:0][1:0]        member_j;
+      logic [COUNT-1:0]             wins;
+      logic [12:0]                  best_key;
+      logic [PICK_BITS-1:0]         best_pick;
+      logic [12:0]                  s1_key;
+      logic [PICK_BITS-1:0]         s1_pick;
+      logic [12:0]                  old_key;
+      logic [TYPE_BITS-1:0]         new_type;
+      logic                         keep_old;
+
+      for (genvar n = 0; n < COUNT; n++) begin : g_member
+        localparam int S = single_member(u, n);
+
+        assign key[n] = order_key(met_cand[t][S], met_lambda[t][S*METRIC_BITS +: METRIC_BITS]);
+        assign member_type[n] = TYPE_BITS'(S % EVENT_TYPES);
+        assign member_j[n] = 2'(S / EVENT_TYPES);
+      end
+
+      // picks past the last member never occur
+      for (genvar n = COUNT; n < (1 << PICK_BITS); n++) begin : g_unused
+        assign member_type[n] = '0;
+        assign member_j[n] = '0;
+      end
+
+      // one comparison per pair, ties to the earlier member
+      always_comb begin
+        wins = '1;
+        for (int m = 0; m < COUNT; m++)
+          for (int n = m + 1; n < COUNT; n++)
+            if (key[m] >= key[n])
+              wins[n] = 1'b0;
+            else
+              wins[m] = 1'b0;
+      end
+
+      always_comb begin
+        best_key = '0;
+        best_pick = '0;
+        for (int n = 0; n < COUNT; n++)
+          if (wins[n]) begin
+            best_key = best_key | key[n];
+            best_pick = best_pick | PICK_BITS'(n);
+          end
+      end
+
+      always_ff @(posedge clk) begin
+        s1_key <= best_key;
+        s1_pick <= best_pick;
+      end
+
+      assign old_key = order_key(single_valid[t][SOURCE-1], single_metric[t][SOURCE-1]);
+      assign new_type = member_type[s1_pick];
+      assign keep_old = !s1_first[t] && (old_key > s1_key || (old_key == s1_key && single_type[t][SOURCE-1] <= new_type));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          single_valid[t][u-1] <= 1'b0;
+        else if (s1_valid[t])
+          single_valid[t][u-1] <= keep_old ? single_valid[t][SOURCE-1] : s1_key[12];
+      end
+
+      always_ff @(posedge clk) begin
+        if (s1_valid[t]) begin
+          if (keep_old) begin
+            single_metric[t][u-1] <= single_metric[t][SOURCE-1];
+            single_type[t][u-1] <= single_type[t][SOURCE-1];
+            single_pos[t][u-1] <= single_pos[t][SOURCE-1];
+          end else begin
+            single_metric[t][u-1] <= {~s1_key[11], s1_key[10:0]};
+            single_type[t][u-1] <= new_type;
+            single_pos[t][u-1] <= {s1_beat[t], member_j[s1_pick]};
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar r = 1; r <= GF_ELEMENTS; r++) begin : g_joint_row
+    for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
+      localparam int SLOT = (r - 1) * GF_ELEMENTS + u - 1;
+      localparam int SOURCE = (r - 1) * GF_ELEMENTS + int'(gf_mul(4'(u), ALPHA4)) - 1;
+      localparam int COUNT = joint_count(u, r);
+
+      if (!row_live(r)) begin : g_dead
+        // no candidate has this ratio
+        assign joint_bin_valid[SLOT] = 1'b0;
+        assign joint_bin_metric[SLOT] = '0;
+        assign joint_bin_index[SLOT] = '0;
+        assign joint_bin_pos[SLOT] = '0;
+      end else if (COUNT == 0) begin : g_moved
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            joint_bin_valid[SLOT] <= 1'b0;
+          else if (s1_pair)
+            joint_bin_valid[SLOT] <= !s1_first[0] && joint_bin_valid[SOURCE];
+        end
+
+        always_ff @(posedge clk) begin
+          if (s1_pair) begin
+            joint_bin_metric[SLOT] <= joint_bin_metric[SOURCE];
+            joint_bin_index[SLOT] <= joint_bin_index[SOURCE];
+            joint_bin_pos[SLOT] <= joint_bin_pos[SOURCE];
+          end
+        end
+      end else begin : g_merged
+        logic [COUNT-1:0][12:0]  key;
+        logic [COUNT-1:0]        beats_old;
+        logic [COUNT-1:0]        wins_new;
+        logic [COUNT-1:0]        wins;
+        logic [12:0]             old_key;
+        logic                    keep_old;
+        logic [COUNT-1:0][JOINT_INDEX_BITS-1:0] member_index;
+        logic [COUNT-1:0][1:0]   member_j;
+        logic                    new_valid;
+        logic [11:0]             new_metric;
+        logic [JOINT_INDEX_BITS-1:0] new_index;
+        logic [1:0]              new_j;
+
+        assign old_key = order_key(joint_bin_valid[SOURCE], joint_bin_metric[SOURCE]);
+
+        for (genvar n = 0; n < COUNT; n++) begin : g_member
+          localparam int C = joint_member(u, r, n);
+          localparam logic [JOINT_INDEX_BITS-1:0] INDEX = JOINT_INDEX_BITS'(C / 4);
+
+          assign key[n] = order_key(joint_cand[C], joint_metric[C*METRIC_BITS +: METRIC_BITS]);
+          assign member_index[n] = INDEX;
+          assign member_j[n] = 2'(C % 4);
+
+          // a new candidate takes a tie from the bin only with a lower joint index
+          assign beats_old[n] = key[n] > old_key || (key[n] == old_key && INDEX < joint_bin_index[SOURCE]);
+        end
+
+        // one comparison per pair of new candidates, ties to the earlier one
+        always_comb begin
+          wins_new = '1;
+          for (int m = 0; m < COUNT; m++)
+            for (int n = m + 1; n < COUNT; n++)
+              if (key[m] >= key[n])
+                wins_new[n] = 1'b0;
+              else
+                wins_new[m] = 1'b0;
+        end
+
+        // the bin is empty at beat 0; the first-beat flag enters last to keep its fan-out off the compares
+        assign wins = wins_new & (beats_old | {COUNT{s1_first[0]}});
+        assign keep_old = wins == '0;
+
+        always_comb begin
+          new_valid = 1'b0;
+          new_metric = '0;
+          new_index = '0;
+          new_j = '0;
+          for (int n = 0; n < COUNT; n++)
+            if (wins[n]) begin
+              new_valid = new_valid | key[n][12];
+              new_metric = new_metric | {~key[n][11], key[n][10:0]};
+              new_index = new_index | member_index[n];
+              new_j = new_j | member_j[n];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            joint_bin_valid[SLOT] <= 1'b0;
+          else if (s1_pair)
+            joint_bin_valid[SLOT] <= keep_old ? old_key[12] : new_valid;
+        end
+
+        always_ff @(posedge clk) begin
+          if (s1_pair) begin
+            if (keep_old) begin
+              joint_bin_metric[SLOT] <= joint_bin_metric[SOURCE];
+              joint_bin_index[SLOT] <= joint_bin_index[SOURCE];
+              joint_bin_pos[SLOT] <= joint_bin_pos[SOURCE];
+            end else begin
+              joint_bin_metric[SLOT] <= new_metric;
+              joint_bin_index[SLOT] <= new_index;
+              joint_bin_pos[SLOT] <= {s1_beat[0], new_j};
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // complete codeword, read by the selector in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bin_done <= 2'b00;
+    else
+      bin_done <= s1_valid & s1_last;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_done
+    always_ff @(posedge clk) begin
+      if (s1_valid[t] && s1_last[t]) begin
+        bin_partner[t] <= s1_partner[t];
+        bin_bank[t] <= s1_bank[t];
+        bin_syndrome[t] <= syndrome[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (s1_pair && s1_last[0])
+      bin_ratio <= gf_mul(syndrome[1], gf_inv(syndrome[0]));
+
+endmodule
