@@ -89,8 +89,8 @@ module epp #(
   epp_config_ring #(
     .JOINT_TYPES (JOINT_TYPES)
   ) u_config_ring (
-    .clk          (chclk),
-    .rst_n        (ch_rst_sync_n),
+    .chclk        (chclk),
+    .ch_rst_n     (ch_rst_sync_n),
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_sync_n),
     .ring_shift   (ring_shift),
@@ -409,6 +409,7 @@ module epp #(
   ) u_syndrome_bins (
     .clk              (chclk),
     .rst_n            (ch_rst_sync_n),
+    .scan_en          (scan_en),
     .met_valid        (met_valid),
     .met_beat         (met_beat),
     .met_last         (met_last),
