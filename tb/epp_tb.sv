@@ -322,15 +322,18 @@ module epp_tb;
   int   ring_set_base = 0;
   int   ring_byte = 0;
   int   ring_resets_active = 0;
+  int   ring_event_count = 0;
   bit   ring_busy = 1'b0;
   bit   ring_armed = 1'b0;
   bit   ring_reset_seen = 1'b0;
+  bit   ring_reset_at_last_edge = 1'b0;
 
   function automatic void ring_start(input int index);
     int argument;
     ring_action = int'(events[index][39:32]);
     argument = int'(events[index][63:40]);
     ring_start_edge = ring_edges;
+    ring_event_count++;
     ring_busy = 1'b1;
     case (ring_action)
       EVENT_SHIFT_CONFIG: begin
@@ -359,6 +362,7 @@ module epp_tb;
     forever begin
       @(posedge ring_clk);
       ring_edges++;
+      ring_reset_at_last_edge = !ring_rst_n;
       if (ring_rst_n == 1'b0) begin
         ring_armed = 1'b1;
         ring_reset_seen = 1'b1;
@@ -417,6 +421,7 @@ module epp_tb;
   int           mismatches [2] = '{0, 0};
   int           cut_beats [2] = '{0, 0};
   int           codewords [2] = '{0, 0};
+  int           status_count = 0;
   int           worst_latency = -1;
   int           first_cycle_t0 [int];
   int           first_cycle_t1 [int];
@@ -493,7 +498,10 @@ module epp_tb;
     logic [63:0] expected;
     int latency;
 
-    if (ch_armed && $isunknown({valid, first, status, bits, rel})) begin
+    if (!ch_armed)
+      return;
+
+    if ($isunknown({valid, first, status, bits, rel})) begin
       fail($sformatf("track %0d output unknown: valid %b %s", track, valid, beat_text(first, status, bits, rel)));
       return;
     end
@@ -514,7 +522,7 @@ module epp_tb;
         end
         burst_beat[track] = 0;
       end
-      if (ch_armed && {first, status, bits, rel} != '0)
+      if ({first, status, bits, rel} != '0)
         fail($sformatf("track %0d fields not 0 without valid: %s", track, beat_text(first, status, bits, rel)));
       if (track == 0)
         run_length = 0;
@@ -596,6 +604,7 @@ module epp_tb;
       logic [7:0] expected;
       logic [7:0] mask;
       index = status_checks.pop_front();
+      status_count++;
       expected = events[index][47:40];
       mask = events[index][55:48];
       if (ring_shift)
@@ -643,6 +652,7 @@ module epp_tb;
       if (frame_expected != 'hFF && ring_dout[4:3] !== 2'(frame_expected))
         fail($sformatf("frame bits {frame1, frame0} %b at the end, expected %b", ring_dout[4:3], 2'(frame_expected)));
     end
+    $display("status checks: %0d, ring events: %0d", status_count, ring_event_count);
     if (!ring_reset_seen)
       $display("NOTE ring_dout not checked for unknowns: the case never resets the ring");
 
@@ -734,7 +744,7 @@ module epp_tb;
 
   // port protocol, sampled mid-cycle where every registered output is settled
   logic assertions_on;
-  int   burst_left [2] = '{0, 0};
+  int   burst_left [2];
 
   assign assertions_on = ch_armed && ch_rst_n;
 
@@ -797,7 +807,7 @@ module epp_tb;
     else fail("assertion: ldpc_t1_valid during ch_rst_n or the 2 cycles after");
 
   // ring_dout reads 0 from the first ring edge in reset
-  assert property (@(posedge ring_clk) !ring_rst_n && !$past(ring_rst_n) |-> ring_dout == 8'h00)
+  assert property (@(posedge ring_clk) !ring_rst_n && ring_reset_at_last_edge |-> ring_dout == 8'h00)
     else fail("assertion: ring_dout not 0 while the ring is in reset");
 
 endmodule
