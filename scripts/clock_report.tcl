@@ -51,7 +51,16 @@ foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_def [setting CLOCK_REPORT_DEF ""]
-read_sdc [setting CLOCK_REPORT_SDC ""]
+# A written SDC names the slow library in set_driving_cell, which the fast
+# session lacks, so the name is dropped and the loaded corner's cell is used.
+set source [open [setting CLOCK_REPORT_SDC ""]]
+set constraints [regsub -all -- {-library \S+ } [read $source] ""]
+close $source
+set sdc_copy [file tempfile sdc_path clock_report.sdc]
+puts $sdc_copy $constraints
+close $sdc_copy
+read_sdc $sdc_path
+file delete $sdc_path
 set_propagated_clock [all_clocks]
 
 if { [info exists ::env(CLOCK_REPORT_SPEF_$corner)] } {
