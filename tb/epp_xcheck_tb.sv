@@ -80,7 +80,10 @@ module epp_xcheck_tb;
     .scan_out       (scan_out)
   );
 
-  always #(CH_HALF_NS) chclk = ~chclk;
+  // chclk starts with its first reset, so that no chclk edge meets the
+  // domain's unknown start while the ring is reset alone
+  logic ch_running = 1'b0;
+  always #(CH_HALF_NS) chclk = ch_running ? ~chclk : 1'b0;
   always #(RING_HALF_NS) ring_clk = ~ring_clk;
 
   // watched outputs
@@ -151,6 +154,7 @@ module epp_xcheck_tb;
 
     // chclk domain alone
     ch_rst_n = 1'b0;
+    ch_running = 1'b1;
     ch_cycles(SETTLE_CYCLES);
     ch_watch = 1'b1;
     ch_cycles(16);
