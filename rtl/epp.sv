@@ -209,8 +209,8 @@ module epp #(
   logic [1:0]       win_bank;
   logic [1:0][95:0] win_r;
   logic [1:0][11:0] win_hard;
-  logic [1:0][17:0] win_own_tap;
-  logic [1:0][17:0] win_other_tap;
+  logic [1:0][2:0][17:0] win_own_tap;
+  logic [1:0][2:0][17:0] win_other_tap;
   logic [1:0]       mf_valid;
   logic [1:0][5:0]  mf_beat;
   logic [1:0]       mf_last;

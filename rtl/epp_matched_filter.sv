@@ -14,8 +14,8 @@ module epp_matched_filter
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                      win_hard,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [17:0]                      win_own_tap,
-  input  logic [17:0]                      win_other_tap,
+  input  logic [2:0][17:0]                 win_own_tap,
+  input  logic [2:0][17:0]                 win_other_tap,
   input  logic [95:0]                      win_other_r,
   output logic                             mf_valid,
   output logic [5:0]                       mf_beat,
@@ -27,8 +27,8 @@ module epp_matched_filter
 );
 
   logic [95:0]                      other_r;
-  logic signed [5:0]                own_tap [3];
-  logic signed [5:0]                other_tap [3];
+  logic signed [5:0]                own_tap [3][3];
+  logic signed [5:0]                other_tap [3][3];
   logic signed [14:0]               own_sum [POSITIONS];
   logic signed [14:0]               other_sum [POSITIONS];
   logic signed [14:0]               own_sum_q [POSITIONS];
@@ -46,9 +46,11 @@ module epp_matched_filter
   assign other_r = win_partner ? win_other_r : 96'd0;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      own_tap[k] = win_own_tap[6 * k +: TAP_BITS];
-      other_tap[k] = win_other_tap[6 * k +: TAP_BITS];
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int k = 0; k < 3; k++) begin
+        own_tap[copy][k] = win_own_tap[copy][6 * k +: TAP_BITS];
+        other_tap[copy][k] = win_other_tap[copy][6 * k +: TAP_BITS];
+      end
     end
   end
 
@@ -58,8 +60,8 @@ module epp_matched_filter
       own_sum[p] = '0;
       other_sum[p] = '0;
       for (int k = 0; k < 3; k++) begin
-        own_sum[p] = own_sum[p] + 15'(own_tap[k] * $signed(win_r[8 * (p + k) +: RESIDUAL_BITS]));
-        other_sum[p] = other_sum[p] + 15'(other_tap[k] * $signed(other_r[8 * (p + k) +: RESIDUAL_BITS]));
+        own_sum[p] = own_sum[p] + 15'(own_tap[p / 3][k] * $signed(win_r[8 * (p + k) +: RESIDUAL_BITS]));
+        other_sum[p] = other_sum[p] + 15'(other_tap[p / 3][k] * $signed(other_r[8 * (p + k) +: RESIDUAL_BITS]));
       end
     end
   end

@@ -25,8 +25,8 @@ module epp_window
   output logic                                   win_bank,
   output logic [95:0]                            win_r,
   output logic [11:0]                            win_hard,
-  output logic [17:0]                            win_own_tap,
-  output logic [17:0]                            win_other_tap
+  output logic [2:0][17:0]                       win_own_tap,
+  output logic [2:0][17:0]                       win_other_tap
 );
 
   logic [cfg_bits(JOINT_TYPES)-1:0] bank;
@@ -72,7 +72,8 @@ module epp_window
   end
 
   // the filter taps of the beat's bank are selected here, off the filter's
-  // multiplier paths; the flush shifts the last window down by one beat and fills zeros past bit 255
+  // multiplier paths, in three copies that each feed three positions, because
+  // one register cannot drive all nine in time; the flush shifts the last window down by one beat and fills zeros past bit 255
   always_ff @(posedge clk) begin
     if (release_beat) begin
       win_r <= {res_r, newer_r, older_r};
@@ -81,9 +82,11 @@ module epp_window
       win_last <= 1'b0;
       win_partner <= res_partner;
       win_bank <= res_bank;
-      for (int k = 0; k < 3; k++) begin
-        win_own_tap[6 * k +: TAP_BITS] <= bank[cfg_f(TRACK, k) +: TAP_BITS];
-        win_other_tap[6 * k +: TAP_BITS] <= bank[cfg_c(TRACK, k) +: TAP_BITS];
+      for (int copy = 0; copy < 3; copy++) begin
+        for (int k = 0; k < 3; k++) begin
+          win_own_tap[copy][6 * k +: TAP_BITS] <= bank[cfg_f(TRACK, k) +: TAP_BITS];
+          win_other_tap[copy][6 * k +: TAP_BITS] <= bank[cfg_c(TRACK, k) +: TAP_BITS];
+        end
       end
     end else if (flushing) begin
       win_r <= {32'd0, win_r[95:32]};
