@@ -42,6 +42,11 @@ module epp_corrector
     logic [3:0]  type_mask;
     logic [3:0]  flip;
     logic [63:0] entry;
+    logic        valid_n;
+    logic        first_n;
+    logic [3:0]  bits_n;
+    logic [19:0] rel_n;
+    logic [1:0]  status_n;
 
     // staging write, one entry per beat at {codeword parity, beat}
     epp_sram_tp u_staging (
@@ -127,23 +132,31 @@ module epp_corrector
       end
     end
 
-    // output registers, zero between bursts
+    // output registers, zero between bursts; they hold the complement, so that
+    // the library's inverting flip-flops drive the ports without an inverter
+    // in the output budget
     always_ff @(posedge clk) begin
       if (!rst_n || !flip_valid) begin
-        ldpc_valid[t] <= 1'b0;
-        ldpc_first[t] <= 1'b0;
-        ldpc_bits[t] <= 4'd0;
-        ldpc_rel[t] <= 20'd0;
-        ldpc_status[t] <= 2'd0;
+        valid_n <= 1'b1;
+        first_n <= 1'b1;
+        bits_n <= 4'hf;
+        rel_n <= 20'hfffff;
+        status_n <= 2'b11;
       end else begin
-        ldpc_valid[t] <= 1'b1;
-        ldpc_first[t] <= (flip_beat == 6'd0);
-        ldpc_bits[t] <= entry[3:0] ^ flip;
+        valid_n <= 1'b0;
+        first_n <= (flip_beat != 6'd0);
+        bits_n <= ~(entry[3:0] ^ flip);
         for (int j = 0; j < 4; j++)
-          ldpc_rel[t][5 * j +: REL_BITS] <= flip[j] ? flip_rel : entry[4 + 5 * j +: REL_BITS];
-        ldpc_status[t] <= flip_status;
+          rel_n[5 * j +: REL_BITS] <= ~(flip[j] ? flip_rel : entry[4 + 5 * j +: REL_BITS]);
+        status_n <= ~flip_status;
       end
     end
+
+    assign ldpc_valid[t] = ~valid_n;
+    assign ldpc_first[t] = ~first_n;
+    assign ldpc_bits[t] = ~bits_n;
+    assign ldpc_rel[t] = ~rel_n;
+    assign ldpc_status[t] = ~status_n;
   end
 
 endmodule
