@@ -81,6 +81,13 @@ module epp_corrector
       end
     end
 
+    // a decision comes at the earliest with the last beat of the burst before,
+    // and no beat is written in the cycle that reads it
+    decision_in_burst : assert property (@(posedge clk) disable iff (!rst_n)
+      !(dec_valid[t] && read_active && (read_beat != 6'd63)));
+    staging_collision : assert property (@(posedge clk) disable iff (!rst_n)
+      !(fmt_valid[t] && read_active && ({fmt_seq[t], fmt_beat[t]} == {read_half, read_beat})));
+
     always_ff @(posedge clk) begin
       if (dec_valid[t]) begin
         held_apply <= dec_apply[t];

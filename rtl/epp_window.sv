@@ -64,6 +64,8 @@ module epp_window
       flush_count <= flush_count - 2'd1;
   end
 
+  release_during_flush : assert property (@(posedge clk) disable iff (!rst_n) !(release_beat && flushing));
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       win_valid <= 1'b0;
