@@ -60,6 +60,7 @@ module epp_deskew
   logic [1:0]                  buffer_head;
   logic [1:0]                  buffer_tail;
   logic                        head_odd;
+  logic [WORD_BITS-1:0]        head_word;
   logic [DESKEW_BEAT_BITS-1:0] head_beat;
   logic                        word_done;
 
@@ -212,8 +213,15 @@ module epp_deskew
                                  : {read_data[1][DESKEW_BEAT_BITS-1:0], read_data[0][DESKEW_BEAT_BITS-1:0]};
 
   // prefetch buffer
-  assign head_beat = head_odd ? buffer[buffer_head][WORD_BITS-1:DESKEW_BEAT_BITS]
-                              : buffer[buffer_head][DESKEW_BEAT_BITS-1:0];
+  always_comb begin
+    case (buffer_head)
+      2'd0: head_word = buffer[0];
+      2'd1: head_word = buffer[1];
+      default: head_word = buffer[2];
+    endcase
+  end
+
+  assign head_beat = head_odd ? head_word[WORD_BITS-1:DESKEW_BEAT_BITS] : head_word[DESKEW_BEAT_BITS-1:0];
   assign word_done = stage_pop && head_odd;
 
   always_ff @(posedge clk) begin

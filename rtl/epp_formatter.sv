@@ -134,9 +134,26 @@ module epp_formatter
     for (int t = 0; t < 2; t++) begin
       tapped_valid[t] = lane_valid[t];
       tapped_beat[t] = lane_beat[t];
-      if (select_lane == t[0] && select_tap != 3'd0) begin
-        tapped_valid[t] = history_valid[t][select_tap];
-        tapped_beat[t] = history_beat[t][select_tap];
+      if (select_lane == t[0]) begin
+        case (select_tap)
+          3'd0: ;
+          3'd1: begin
+            tapped_valid[t] = history_valid[t][1];
+            tapped_beat[t] = history_beat[t][1];
+          end
+          3'd2: begin
+            tapped_valid[t] = history_valid[t][2];
+            tapped_beat[t] = history_beat[t][2];
+          end
+          3'd3: begin
+            tapped_valid[t] = history_valid[t][3];
+            tapped_beat[t] = history_beat[t][3];
+          end
+          default: begin
+            tapped_valid[t] = history_valid[t][4];
+            tapped_beat[t] = history_beat[t][4];
+          end
+        endcase
       end
       tapped_first[t] = tapped_beat[t][FIRST];
     end
