@@ -206,6 +206,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 set port_count [llength $port_indexes]
+if { $port_count == 0 || [llength [array names flop_domain]] < $port_count } {
+  error "scan_stitch: [llength [array names flop_domain]] scan flops for $port_count scan ports"
+}
 
 # chains per domain
 # Each domain first gets the chains that the length limit needs, and each
