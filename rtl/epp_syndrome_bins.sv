@@ -6,6 +6,7 @@ module epp_syndrome_bins
 ) (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
+  input  logic                                                 scan_en,
   input  logic [1:0]                                           met_valid,
   input  logic [1:0][5:0]                                      met_beat,
   input  logic [1:0]                                           met_last,
@@ -117,7 +118,7 @@ module epp_syndrome_bins
   logic             s1_pair;
   logic [1:0][3:0]  syndrome;
 
-  // stage 1: codeword syndromes in the beat frame, best new candidate per bin
+  // stage 1: codeword syndromes, best new single per bin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 2'b00;
@@ -137,6 +138,7 @@ module epp_syndrome_bins
     s1_bank <= met_bank;
   end
 
+  // the syndrome is kept in the bins' frame, so that after beat 63 it is the index of its bin
   for (genvar t = 0; t < 2; t++) begin : g_syndrome
     always_ff @(posedge clk)
       if (met_valid[t])
@@ -144,7 +146,23 @@ module epp_syndrome_bins
   end
 
   // stage 2: merge into the rotated bins, fresh bins at beat 0
+
+  // the bins change only on beats of their lane or pair, so their fields are clock gated;
+  // the valid bits stay on the free clock, because they take the reset
   for (genvar t = 0; t < 2; t++) begin : g_single_lane
+    logic                                       lane_clk;
+    logic [GF_ELEMENTS-1:0]                     lane_valid;
+    logic [GF_ELEMENTS-1:0][METRIC_BITS-1:0]    lane_metric;
+    logic [GF_ELEMENTS-1:0][TYPE_BITS-1:0]      lane_type;
+    logic [GF_ELEMENTS-1:0][POSITION_BITS-1:0]  lane_pos;
+
+    epp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (s1_valid[t]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
     for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
       localparam int COUNT = single_count(u);
       localparam int PICK_BITS = COUNT > 1 ? $clog2(COUNT) : 1;
@@ -201,138 +219,158 @@ module epp_syndrome_bins
         s1_pick <= best_pick;
       end
 
-      assign old_key = order_key(single_valid[t][SOURCE-1], single_metric[t][SOURCE-1]);
+      assign old_key = order_key(lane_valid[SOURCE-1], lane_metric[SOURCE-1]);
       assign new_type = member_type[s1_pick];
-      assign keep_old = !s1_first[t] && (old_key > s1_key || (old_key == s1_key && single_type[t][SOURCE-1] <= new_type));
+      assign keep_old = !s1_first[t] && (old_key > s1_key || (old_key == s1_key && lane_type[SOURCE-1] <= new_type));
 
       always_ff @(posedge clk) begin
         if (!rst_n)
-          single_valid[t][u-1] <= 1'b0;
+          lane_valid[u-1] <= 1'b0;
         else if (s1_valid[t])
-          single_valid[t][u-1] <= keep_old ? single_valid[t][SOURCE-1] : s1_key[12];
+          lane_valid[u-1] <= keep_old ? lane_valid[SOURCE-1] : s1_key[12];
       end
 
-      always_ff @(posedge clk) begin
-        if (s1_valid[t]) begin
-          if (keep_old) begin
-            single_metric[t][u-1] <= single_metric[t][SOURCE-1];
-            single_type[t][u-1] <= single_type[t][SOURCE-1];
-            single_pos[t][u-1] <= single_pos[t][SOURCE-1];
-          end else begin
-            single_metric[t][u-1] <= {~s1_key[11], s1_key[10:0]};
-            single_type[t][u-1] <= new_type;
-            single_pos[t][u-1] <= {s1_beat[t], member_j[s1_pick]};
-          end
+      always_ff @(posedge lane_clk) begin
+        if (keep_old) begin
+          lane_metric[u-1] <= lane_metric[SOURCE-1];
+          lane_type[u-1] <= lane_type[SOURCE-1];
+          lane_pos[u-1] <= lane_pos[SOURCE-1];
+        end else begin
+          lane_metric[u-1] <= {~s1_key[11], s1_key[10:0]};
+          lane_type[u-1] <= new_type;
+          lane_pos[u-1] <= {s1_beat[t], member_j[s1_pick]};
         end
       end
     end
+
+    assign single_valid[t] = lane_valid;
+    assign single_metric[t] = lane_metric;
+    assign single_type[t] = lane_type;
+    assign single_pos[t] = lane_pos;
   end
 
   for (genvar r = 1; r <= GF_ELEMENTS; r++) begin : g_joint_row
-    for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
-      localparam int SLOT = (r - 1) * GF_ELEMENTS + u - 1;
-      localparam int SOURCE = (r - 1) * GF_ELEMENTS + int'(gf_mul(4'(u), ALPHA4)) - 1;
-      localparam int COUNT = joint_count(u, r);
+    if (!row_live(r)) begin : g_dead
+      // no candidate has this ratio
+      for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
+        assign joint_bin_valid[(r - 1) * GF_ELEMENTS + u - 1] = 1'b0;
+        assign joint_bin_metric[(r - 1) * GF_ELEMENTS + u - 1] = '0;
+        assign joint_bin_index[(r - 1) * GF_ELEMENTS + u - 1] = '0;
+        assign joint_bin_pos[(r - 1) * GF_ELEMENTS + u - 1] = '0;
+      end
+    end else begin : g_live
+      logic                                         row_clk;
+      logic [GF_ELEMENTS-1:0]                       row_valid;
+      logic [GF_ELEMENTS-1:0][METRIC_BITS-1:0]      row_metric;
+      logic [GF_ELEMENTS-1:0][JOINT_INDEX_BITS-1:0] row_index;
+      logic [GF_ELEMENTS-1:0][POSITION_BITS-1:0]    row_pos;
 
-      if (!row_live(r)) begin : g_dead
-        // no candidate has this ratio
-        assign joint_bin_valid[SLOT] = 1'b0;
-        assign joint_bin_metric[SLOT] = '0;
-        assign joint_bin_index[SLOT] = '0;
-        assign joint_bin_pos[SLOT] = '0;
-      end else if (COUNT == 0) begin : g_moved
-        always_ff @(posedge clk) begin
-          if (!rst_n)
-            joint_bin_valid[SLOT] <= 1'b0;
-          else if (s1_pair)
-            joint_bin_valid[SLOT] <= !s1_first[0] && joint_bin_valid[SOURCE];
-        end
+      epp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (s1_pair),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+      );
 
-        always_ff @(posedge clk) begin
-          if (s1_pair) begin
-            joint_bin_metric[SLOT] <= joint_bin_metric[SOURCE];
-            joint_bin_index[SLOT] <= joint_bin_index[SOURCE];
-            joint_bin_pos[SLOT] <= joint_bin_pos[SOURCE];
+      for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
+        localparam int SOURCE = int'(gf_mul(4'(u), ALPHA4)) - 1;
+        localparam int COUNT = joint_count(u, r);
+
+        if (COUNT == 0) begin : g_moved
+          always_ff @(posedge clk) begin
+            if (!rst_n)
+              row_valid[u-1] <= 1'b0;
+            else if (s1_pair)
+              row_valid[u-1] <= !s1_first[0] && row_valid[SOURCE];
           end
-        end
-      end else begin : g_merged
-        logic [COUNT-1:0][12:0]  key;
-        logic [COUNT-1:0]        beats_old;
-        logic [COUNT-1:0]        wins_new;
-        logic [COUNT-1:0]        wins;
-        logic [12:0]             old_key;
-        logic                    keep_old;
-        logic [COUNT-1:0][JOINT_INDEX_BITS-1:0] member_index;
-        logic [COUNT-1:0][1:0]   member_j;
-        logic                    new_valid;
-        logic [11:0]             new_metric;
-        logic [JOINT_INDEX_BITS-1:0] new_index;
-        logic [1:0]              new_j;
 
-        assign old_key = order_key(joint_bin_valid[SOURCE], joint_bin_metric[SOURCE]);
+          always_ff @(posedge row_clk) begin
+            row_metric[u-1] <= row_metric[SOURCE];
+            row_index[u-1] <= row_index[SOURCE];
+            row_pos[u-1] <= row_pos[SOURCE];
+          end
+        end else begin : g_merged
+          logic [COUNT-1:0][12:0]  key;
+          logic [COUNT-1:0]        beats_old;
+          logic [COUNT-1:0]        wins_new;
+          logic [COUNT-1:0]        wins;
+          logic [12:0]             old_key;
+          logic                    keep_old;
+          logic [COUNT-1:0][JOINT_INDEX_BITS-1:0] member_index;
+          logic [COUNT-1:0][1:0]   member_j;
+          logic                    new_valid;
+          logic [11:0]             new_metric;
+          logic [JOINT_INDEX_BITS-1:0] new_index;
+          logic [1:0]              new_j;
 
-        for (genvar n = 0; n < COUNT; n++) begin : g_member
-          localparam int C = joint_member(u, r, n);
-          localparam logic [JOINT_INDEX_BITS-1:0] INDEX = JOINT_INDEX_BITS'(C / 4);
+          assign old_key = order_key(row_valid[SOURCE], row_metric[SOURCE]);
 
-          assign key[n] = order_key(joint_cand[C], joint_metric[C*METRIC_BITS +: METRIC_BITS]);
-          assign member_index[n] = INDEX;
-          assign member_j[n] = 2'(C % 4);
+          for (genvar n = 0; n < COUNT; n++) begin : g_member
+            localparam int C = joint_member(u, r, n);
+            localparam logic [JOINT_INDEX_BITS-1:0] INDEX = JOINT_INDEX_BITS'(C / 4);
 
-          // a new candidate takes a tie from the bin only with a lower joint index
-          assign beats_old[n] = key[n] > old_key || (key[n] == old_key && INDEX < joint_bin_index[SOURCE]);
-        end
+            assign key[n] = order_key(joint_cand[C], joint_metric[C*METRIC_BITS +: METRIC_BITS]);
+            assign member_index[n] = INDEX;
+            assign member_j[n] = 2'(C % 4);
 
-        // one comparison per pair of new candidates, ties to the earlier one
-        always_comb begin
-          wins_new = '1;
-          for (int m = 0; m < COUNT; m++)
-            for (int n = m + 1; n < COUNT; n++)
-              if (key[m] >= key[n])
-                wins_new[n] = 1'b0;
-              else
-                wins_new[m] = 1'b0;
-        end
+            // a new candidate takes a tie from the bin only with a lower joint index
+            assign beats_old[n] = key[n] > old_key || (key[n] == old_key && INDEX < row_index[SOURCE]);
+          end
 
-        // the bin is empty at beat 0; the first-beat flag enters last to keep its fan-out off the compares
-        assign wins = wins_new & (beats_old | {COUNT{s1_first[0]}});
-        assign keep_old = wins == '0;
+          // one comparison per pair of new candidates, ties to the earlier one
+          always_comb begin
+            wins_new = '1;
+            for (int m = 0; m < COUNT; m++)
+              for (int n = m + 1; n < COUNT; n++)
+                if (key[m] >= key[n])
+                  wins_new[n] = 1'b0;
+                else
+                  wins_new[m] = 1'b0;
+          end
 
-        always_comb begin
-          new_valid = 1'b0;
-          new_metric = '0;
-          new_index = '0;
-          new_j = '0;
-          for (int n = 0; n < COUNT; n++)
-            if (wins[n]) begin
-              new_valid = new_valid | key[n][12];
-              new_metric = new_metric | {~key[n][11], key[n][10:0]};
-              new_index = new_index | member_index[n];
-              new_j = new_j | member_j[n];
-            end
-        end
+          // the bin is empty at beat 0; the first-beat flag enters last to keep its fan-out off the compares
+          assign wins = wins_new & (beats_old | {COUNT{s1_first[0]}});
+          assign keep_old = wins == '0;
 
-        always_ff @(posedge clk) begin
-          if (!rst_n)
-            joint_bin_valid[SLOT] <= 1'b0;
-          else if (s1_pair)
-            joint_bin_valid[SLOT] <= keep_old ? old_key[12] : new_valid;
-        end
+          always_comb begin
+            new_valid = 1'b0;
+            new_metric = '0;
+            new_index = '0;
+            new_j = '0;
+            for (int n = 0; n < COUNT; n++)
+              if (wins[n]) begin
+                new_valid = new_valid | key[n][12];
+                new_metric = new_metric | {~key[n][11], key[n][10:0]};
+                new_index = new_index | member_index[n];
+                new_j = new_j | member_j[n];
+              end
+          end
 
-        always_ff @(posedge clk) begin
-          if (s1_pair) begin
+          always_ff @(posedge clk) begin
+            if (!rst_n)
+              row_valid[u-1] <= 1'b0;
+            else if (s1_pair)
+              row_valid[u-1] <= keep_old ? old_key[12] : new_valid;
+          end
+
+          always_ff @(posedge row_clk) begin
             if (keep_old) begin
-              joint_bin_metric[SLOT] <= joint_bin_metric[SOURCE];
-              joint_bin_index[SLOT] <= joint_bin_index[SOURCE];
-              joint_bin_pos[SLOT] <= joint_bin_pos[SOURCE];
+              row_metric[u-1] <= row_metric[SOURCE];
+              row_index[u-1] <= row_index[SOURCE];
+              row_pos[u-1] <= row_pos[SOURCE];
             end else begin
-              joint_bin_metric[SLOT] <= new_metric;
-              joint_bin_index[SLOT] <= new_index;
-              joint_bin_pos[SLOT] <= {s1_beat[0], new_j};
+              row_metric[u-1] <= new_metric;
+              row_index[u-1] <= new_index;
+              row_pos[u-1] <= {s1_beat[0], new_j};
             end
           end
         end
       end
+
+      assign joint_bin_valid[(r - 1) * GF_ELEMENTS +: GF_ELEMENTS] = row_valid;
+      assign joint_bin_metric[(r - 1) * GF_ELEMENTS +: GF_ELEMENTS] = row_metric;
+      assign joint_bin_index[(r - 1) * GF_ELEMENTS +: GF_ELEMENTS] = row_index;
+      assign joint_bin_pos[(r - 1) * GF_ELEMENTS +: GF_ELEMENTS] = row_pos;
     end
   end
 
