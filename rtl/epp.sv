@@ -203,14 +203,15 @@ module epp #(
   logic [1:0][31:0] res_r;
   logic [1:0][3:0]  res_hard;
   logic [1:0]       win_valid;
+  logic [1:0]       win_lead;
   logic [1:0][5:0]  win_beat;
   logic [1:0]       win_last;
   logic [1:0]       win_partner;
   logic [1:0]       win_bank;
   logic [1:0][95:0] win_r;
   logic [1:0][11:0] win_hard;
-  logic [1:0][2:0][17:0] win_own_tap;
-  logic [1:0][2:0][17:0] win_other_tap;
+  logic [1:0][1:0][17:0] win_own_tap;
+  logic [1:0][1:0][17:0] win_other_tap;
   logic [1:0]       mf_valid;
   logic [1:0][5:0]  mf_beat;
   logic [1:0]       mf_last;
@@ -262,6 +263,7 @@ module epp #(
       .res_r         (res_r[t]),
       .res_hard      (res_hard[t]),
       .win_valid     (win_valid[t]),
+      .win_lead      (win_lead[t]),
       .win_beat      (win_beat[t]),
       .win_last      (win_last[t]),
       .win_partner   (win_partner[t]),
@@ -278,6 +280,7 @@ module epp #(
       .clk           (chclk),
       .rst_n         (ch_rst_sync_n),
       .win_valid     (win_valid[t]),
+      .win_lead      (win_lead[t]),
       .win_beat      (win_beat[t]),
       .win_last      (win_last[t]),
       .win_partner   (win_partner[t]),
