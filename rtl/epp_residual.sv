@@ -30,20 +30,25 @@ module epp_residual
 );
 
   logic [cfg_bits(JOINT_TYPES)-1:0] bank;
-  logic [1:0]                       own_history;
-  logic [1:0]                       other_history;
-  logic [5:0]                       own_level;
-  logic [5:0]                       other_level;
   logic signed [5:0]                on_target [3];
   logic signed [5:0]                inter_target [3];
+  logic [1:0]                       own_history;
+  logic [1:0]                       other_history;
   logic [5:0]                       own_decided;
   logic [5:0]                       other_decided;
+  logic [5:0]                       own_level;
+  logic [5:0]                       other_level;
+  logic signed [7:0]                on_sum [4];
+  logic signed [7:0]                inter_sum [4];
+  logic signed [7:0]                on_sum_q [4];
+  logic signed [7:0]                inter_sum_q [4];
   logic [27:0]                      sample_q;
   logic                             valid_q;
   logic                             last_q;
   logic [5:0]                       beat_q;
   logic                             partner_q;
   logic                             bank_q;
+  logic [3:0]                       hard_q;
 
   // decisions of the two previous bits of this codeword
   always_ff @(posedge clk) begin
@@ -53,9 +58,35 @@ module epp_residual
     end
   end
 
-  // stage 1: targets of the beat's bank and bits i-2 .. i+3 in positions 0 .. 5,
-  // where a decision that does not count is level 0
+  // targets of the beat's bank
   assign bank = fmt_bank ? cfg_bank_b : cfg_bank_a;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      on_target[k] = bank[cfg_h(TRACK, k) +: TAP_BITS];
+      inter_target[k] = bank[cfg_g(TRACK, k) +: TAP_BITS];
+    end
+  end
+
+  // bits i-2 .. i+3 in positions 0 .. 5; a decision that does not count is level 0
+  assign own_decided = {fmt_hard, own_history};
+  assign other_decided = {fmt_other_hard, other_history};
+  assign own_level = {4'b1111, fmt_first ? 2'b00 : 2'b11};
+  assign other_level = fmt_partner ? {4'b1111, fmt_first ? 2'b00 : 2'b11} : 6'b000000;
+
+  // stage 1: sums of h[k] d[i-k] and of g[k] d_o[i-k], each within +-96
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      on_sum[j] = '0;
+      inter_sum[j] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (own_level[j + 2 - k])
+          on_sum[j] = on_sum[j] + (own_decided[j + 2 - k] ? 8'(on_target[k]) : -8'(on_target[k]));
+        if (other_level[j + 2 - k])
+          inter_sum[j] = inter_sum[j] + (other_decided[j + 2 - k] ? 8'(inter_target[k]) : -8'(inter_target[k]));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -65,22 +96,17 @@ module epp_residual
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      on_target[k] <= bank[cfg_h(TRACK, k) +: TAP_BITS];
-      inter_target[k] <= bank[cfg_g(TRACK, k) +: TAP_BITS];
-    end
-    own_decided <= {fmt_hard, own_history};
-    other_decided <= {fmt_other_hard, other_history};
-    own_level <= {4'b1111, fmt_first ? 2'b00 : 2'b11};
-    other_level <= fmt_partner ? {4'b1111, fmt_first ? 2'b00 : 2'b11} : 6'b000000;
+    on_sum_q <= on_sum;
+    inter_sum_q <= inter_sum;
     sample_q <= fmt_sample;
     last_q <= fmt_last;
     beat_q <= fmt_beat;
     partner_q <= fmt_partner;
     bank_q <= fmt_bank;
+    hard_q <= fmt_hard;
   end
 
-  // stage 2: y - sum of h[k] d[i-k] + g[k] d_o[i-k], then sat_8
+  // stage 2: subtraction and sat_8
   always_ff @(posedge clk) begin
     if (!rst_n)
       res_valid <= 1'b0;
@@ -91,13 +117,7 @@ module epp_residual
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic signed [9:0] difference;
-      difference = 10'($signed(sample_q[7 * j +: SAMPLE_BITS]));
-      for (int k = 0; k < 3; k++) begin
-        if (own_level[j + 2 - k])
-          difference = difference + (own_decided[j + 2 - k] ? -10'(on_target[k]) : 10'(on_target[k]));
-        if (other_level[j + 2 - k])
-          difference = difference + (other_decided[j + 2 - k] ? -10'(inter_target[k]) : 10'(inter_target[k]));
-      end
+      difference = 10'($signed(sample_q[7 * j +: SAMPLE_BITS])) - 10'(on_sum_q[j]) - 10'(inter_sum_q[j]);
       if (difference > 10'sd127)
         res_r[8 * j +: 8] <= 8'h7f;
       else if (difference < -10'sd128)
@@ -109,7 +129,7 @@ module epp_residual
     res_beat <= beat_q;
     res_partner <= partner_q;
     res_bank <= bank_q;
-    res_hard <= own_decided[5:2];
+    res_hard <= hard_q;
   end
 
 endmodule
