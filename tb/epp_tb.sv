@@ -327,6 +327,7 @@ module epp_tb;
   bit   ring_armed = 1'b0;
   bit   ring_reset_seen = 1'b0;
   bit   ring_reset_at_last_edge = 1'b0;
+  int   ring_quiet_edges = 0;
 
   function automatic void ring_start(input int index);
     int argument;
@@ -363,6 +364,10 @@ module epp_tb;
       @(posedge ring_clk);
       ring_edges++;
       ring_reset_at_last_edge = !ring_rst_n;
+      if (ring_rst_n === 1'b1 && ring_shift === 1'b0)
+        ring_quiet_edges++;
+      else
+        ring_quiet_edges = 0;
       if (ring_rst_n == 1'b0) begin
         ring_armed = 1'b1;
         ring_reset_seen = 1'b1;
@@ -598,6 +603,10 @@ module epp_tb;
 
     if (ring_armed && $isunknown(ring_dout))
       fail($sformatf("ring_dout unknown: %b", ring_dout));
+
+    // the joint field is constant, so it shows whenever the status byte has been loaded
+    if (ring_quiet_edges >= 3 && ring_dout[7:5] !== 3'(joint_types))
+      fail($sformatf("status joint field %0d, case built for %0d", ring_dout[7:5], joint_types));
 
     while (status_checks.size() > 0) begin
       int index;
