@@ -427,6 +427,7 @@ module epp_tb;
   int           cut_beats [2] = '{0, 0};
   int           codewords [2] = '{0, 0};
   int           status_count = 0;
+  bit           joint_field_failed = 1'b0;
   int           worst_latency = -1;
   int           first_cycle_t0 [int];
   int           first_cycle_t1 [int];
@@ -605,8 +606,10 @@ module epp_tb;
       fail($sformatf("ring_dout unknown: %b", ring_dout));
 
     // the joint field is constant, so it shows whenever the status byte has been loaded
-    if (ring_quiet_edges >= 3 && ring_dout[7:5] !== 3'(joint_types))
+    if (ring_quiet_edges >= 3 && ring_dout[7:5] !== 3'(joint_types) && !joint_field_failed) begin
       fail($sformatf("status joint field %0d, case built for %0d", ring_dout[7:5], joint_types));
+      joint_field_failed = 1'b1;
+    end
 
     while (status_checks.size() > 0) begin
       int index;
@@ -656,7 +659,7 @@ module epp_tb;
     if (ring_rst_n !== 1'b1) begin
       fail("ring still in reset at the end, status not read");
     end else begin
-      if (ring_dout[7:5] !== 3'(joint_types))
+      if (ring_dout[7:5] !== 3'(joint_types) && !joint_field_failed)
         fail($sformatf("status joint field %0d, case built for %0d", ring_dout[7:5], joint_types));
       if (frame_expected != 'hFF && ring_dout[4:3] !== 2'(frame_expected))
         fail($sformatf("frame bits {frame1, frame0} %b at the end, expected %b", ring_dout[4:3], 2'(frame_expected)));
