@@ -1,5 +1,5 @@
 module epp #(
-  parameter int JOINT_TYPES = 4,
+  parameter int JOINT_TYPES = 2,
   parameter int SCAN_CHAINS = 64
 ) (
   // clock and reset
