@@ -6,10 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export FLOW_HOME PLATFORM_DIR
 
-include tools/tools.mk
-
 TOP := epp
-JOINT_TYPES ?= 4
 THREADS ?= 4
 
 BUILD ?= build/flow
@@ -28,7 +25,9 @@ SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_STAGING_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+STAGING_LEF = $(BUILD)/macros/fakeregfile_128x64.lef
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(STAGING_LEF)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -38,10 +37,19 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # sources
 RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
 FUNC_SDC := constraints/func.sdc
-FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.py)) flow/config.mk
+FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
+CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
+ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl
+FINAL_FILES := flow/upper_metal_rc.tcl
 
-.PHONY: all synth floorplan place cts route final picture check-floorplan power-sources versions clean FORCE
-all: place
+.PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \
+  power-sources versions clean FORCE
+all: views
+
+# tool commands, and the equivalence target
+include tools/tools.mk
 
 # content stamps
 # A stage is redone when the hash of its inputs changes, whatever the files' dates.
@@ -52,34 +60,49 @@ define content_stamp
 endef
 
 $(STAMPS)/synth.hash: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(JOINT_TYPES) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call content_stamp,$< $(FLOW_FILES) $(FUNC_SDC) constraints/shift.sdc,$(THREADS))
+	$(call content_stamp,$< $(FLOORPLAN_FILES) $(FUNC_SDC),$(THREADS) $(LAYOUT_SETTINGS))
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call content_stamp,$< $(FLOW_FILES),$(THREADS))
+	$(call content_stamp,$< $(PLACE_FILES),$(THREADS))
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call content_stamp,$< $(CTS_FILES),$(THREADS))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call content_stamp,$< $(ROUTE_FILES),$(THREADS))
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
 
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.hash
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.hash | $(STAGING_LEF)
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_JOINT_TYPES=$(JOINT_TYPES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@.tmp SYNTH_REPORT_DIR=$(SYNTH_DIR)/reports SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
 
+# staging macro abstract for the layout and sign-off
+macro-views: $(STAGING_LEF)
+$(STAGING_LEF): $(KIT_STAGING_LEF) flow/staging_view.py
+	@mkdir -p $(@D)
+	python3 flow/staging_view.py --lef $< --output $@
+
 # layout
 LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
   PROJECT_DIR=$(CURDIR) OUTLINE_FILE=$(CURDIR)/$(FLOORPLAN_DIR)/outline.mk NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)"
+  DONT_USE_CELLS="$(DONT_USE)" STAGING_LEF=$(abspath $(STAGING_LEF)) $(LAYOUT_SETTINGS)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 floorplan: $(STAMPS)/floorplan.done
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v $(STAGING_LEF)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS) $(FLOORPLAN_DIR)
 	python3 flow/size_floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) --top $(TOP) \
@@ -96,9 +119,82 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) place
 	touch $@
 
-# next stages
-cts route final: place
-	@echo "$@: not part of the flow yet"; exit 1
+# A stage removes its own and the later stages' results, so that the open flow redoes them from the
+# saved database of the stage before.
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) cts
+	touch $@
+
+# global and detailed routing and fill
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) route
+	touch $@
+
+# final database, netlist, parasitics and report
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) finish
+	touch $@
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
+$(LAYOUT_RESULTS)/6_final.gds: $(STAMPS)/final.done
+	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) gds
+
+# hand-off views
+# Each corner's timing view is written in a session of its own, from constraints without the driving
+# cells that name the slow library, so that a fast view never takes slow clock-to-output times.
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(VIEWS)/$(TOP).sdc
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
+  $(VIEWS)/$(TOP).spef $(VIEW_SDC)
+
+$(VIEWS)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/6_final$(suffix $@) $@
+
+$(VIEW_SDC): $(FUNC_SDC) $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS)/$(TOP)_ss.lib: VIEW_CORNER = slow
+$(VIEWS)/$(TOP)_ff.lib: VIEW_CORNER = fast
+$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib: $(VIEW_SDC) flow/views.tcl $(STAMPS)/final.done
+	VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ VIEW_LEF=$(VIEWS)/$(TOP).lef \
+	VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  $(LAYOUT_EXE) -no_init -exit flow/views.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# the abstract is written in the slow corner's session
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib
+	test -s $@
+
+# routed layout against its constraints, macros, supplies, wiring, router markers and slack
+layout-checks: $(STAMPS)/route.done
+	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
+	CHECK_DRC_REPORT=$(LAYOUT_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
+	  $(LAYOUT_EXE) -no_init -exit flow/layout_checks.tcl > $(BUILD)/layout_checks.log 2>&1; \
+	  status=$$?; grep '^LAYOUT_CHECK' $(BUILD)/layout_checks.log; exit $$status
+
+# from a clean checkout to the hand-off views, then sign-off and the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	$(MAKE) check-floorplan layout-checks equivalence
+	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def
+	python3 scripts/scan_shift_check.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.tsv \
+	  --work $(BUILD)/scan_shift
+	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(LAYOUT_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FUNC_SDC) \
+	CLOCK_REPORT_SPEF_SS=$(LAYOUT_RESULTS)/6_final.spef CLOCK_REPORT_SPEF_FF=$(LAYOUT_RESULTS)/6_final.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl
+	signoff run signoff/$(TOP).toml
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk \

@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = epp
 export PLATFORM = asap7
 
 # views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(STAGING_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -14,6 +14,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # floorplan
+# The floorplan's timing repair runs before any stage sets the don't-use list, so the hook sets it.
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 include $(OUTLINE_FILE)
 export CORE_AREA
 export DIE_AREA
@@ -32,6 +35,27 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/release_density.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SKIP_REPORT_METRICS = 1
+
+# repair margins, in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree
+# Port budgets count from the mean register clock arrival, so the constraints are read again once the
+# tree stands, and timing is repaired in the hook after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
+export EPP_FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed_timing.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/upper_metal_rc.tcl

@@ -59,8 +59,38 @@ proc track_of {inst pin_pattern port_prefix backward} {
 proc snap_up {value grid origin} { expr {$origin + ceil(($value - $origin) / $grid - 1e-9) * $grid} }
 proc snap_down {value grid origin} { expr {$origin + floor(($value - $origin) / $grid + 1e-9) * $grid} }
 
-proc place {inst x y orientation} {
+# pins on tracks
+# The SRAM pins are M4 squares no wider than a wire, which the router reaches only along an M4 track. A
+# macro whose pins miss the tracks moves away from the core edge that it stands on, by less than a track
+# pitch, until they lie on them.
+set ::m4_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+
+proc pin_centre {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  error "macros.tcl: [$inst getName] has no signal pin"
+}
+
+proc track_shift {inst direction} {
+  set centre [pin_centre $inst]
+  set below [lsearch -sorted -integer -bisect $::m4_tracks $centre]
+  if {[lindex $::m4_tracks $below] == $centre} { return 0 }
+  if {$direction > 0} { return [expr {[lindex $::m4_tracks [expr {$below + 1}]] - $centre}] }
+  return [expr {[lindex $::m4_tracks $below] - $centre}]
+}
+
+proc place {inst x y orientation direction} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set shift [expr {double([track_shift $inst $direction]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$shift != 0} {
+    set y [expr {$y + $shift}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  }
+  if {[track_shift $inst $direction] != 0} { error "macros.tcl: the pins of [$inst getName] miss the M4 tracks" }
   $inst setPlacementStatus FIRM
   puts [format "macro %-60s %8.3f %8.3f %s" [$inst getName] $x $y $orientation]
 }
@@ -82,15 +112,17 @@ foreach track {0 1} {
   if {$track == 0} {
     set y [snap_down [expr {$core_top - $deskew_height}] $row_height $core_bottom]
     set facing {MY R0}
+    set inward -1
   } else {
     set y $core_bottom
     set facing {R180 MX}
+    set inward 1
   }
   set x $core_left
   foreach {outer inner} $row {
-    place $outer $x $y [lindex $facing 0]
+    place $outer $x $y [lindex $facing 0] $inward
     set x [snap_up [expr {$x + $deskew_width + $pair_channel}] $site_width $core_left]
-    place $inner $x $y [lindex $facing 1]
+    place $inner $x $y [lindex $facing 1] $inward
     set x [expr {$x + $deskew_width}]
   }
 }
@@ -108,8 +140,8 @@ foreach inst $staging {
   set track [track_of $inst rdata_out* ldpc_t 0]
   set x [expr {$core_right - $staging_width}]
   if {$track == 0} {
-    place $inst $x [snap_down [expr {$core_top - $staging_height}] $row_height $core_bottom] R0
+    place $inst $x [snap_down [expr {$core_top - $staging_height}] $row_height $core_bottom] R0 -1
   } else {
-    place $inst $x $core_bottom MX
+    place $inst $x $core_bottom MX 1
   }
 }
