@@ -53,14 +53,19 @@ foreach macro $macros {
 read_def [setting CLOCK_REPORT_DEF ""]
 # A written SDC names the slow library in set_driving_cell, which the fast
 # session lacks, so the name is dropped and the loaded corner's cell is used.
-set source [open [setting CLOCK_REPORT_SDC ""]]
-set constraints [regsub -all -- {-library \S+ } [read $source] ""]
+set sdc_path [setting CLOCK_REPORT_SDC ""]
+set source [open $sdc_path]
+set dropped [regsub -all -- {-library \S+ } [read $source] "" constraints]
 close $source
-set sdc_copy [file tempfile sdc_path clock_report.sdc]
-puts $sdc_copy $constraints
-close $sdc_copy
-read_sdc $sdc_path
-file delete $sdc_path
+if { $dropped > 0 } {
+  set sdc_copy [file tempfile sdc_path clock_report.sdc]
+  puts $sdc_copy $constraints
+  close $sdc_copy
+  read_sdc $sdc_path
+  file delete $sdc_path
+} else {
+  read_sdc $sdc_path
+}
 set_propagated_clock [all_clocks]
 
 if { [info exists ::env(CLOCK_REPORT_SPEF_$corner)] } {
