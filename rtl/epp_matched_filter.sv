@@ -32,13 +32,10 @@ module epp_matched_filter
   // next beat, and the lead window fills them ahead of beat 0
   localparam int FRESH = POSITIONS > 8 ? POSITIONS - 4 : 4;
 
-  logic [95:0]              other_r;
   logic signed [5:0]        own_tap [2][3];
   logic signed [5:0]        other_tap [2][3];
-  logic signed [14:0]       own_sum [FRESH];
-  logic signed [14:0]       other_sum [FRESH];
-  logic signed [14:0]       own_sum_q [FRESH];
-  logic signed [14:0]       other_sum_q [FRESH];
+  logic signed [13:0]       own_product [FRESH][3];
+  logic signed [13:0]       other_product [FRESH][3];
   logic                     valid_q;
   logic                     lead_q;
   logic                     last_q;
@@ -54,9 +51,6 @@ module epp_matched_filter
   logic [10*POSITIONS-1:0]  filtered;
   logic [POSITIONS-1:0]     hard_out;
 
-  // the other track's residuals count only with a partner
-  assign other_r = win_partner ? win_other_r : 96'd0;
-
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
       for (int k = 0; k < 3; k++) begin
@@ -66,14 +60,12 @@ module epp_matched_filter
     end
   end
 
-  // stage 1: products summed per track, |sum| below 3 * 32 * 128
-  always_comb begin
+  // stage 1: products, registered apart to keep their sum out of this cycle
+  always_ff @(posedge clk) begin
     for (int f = 0; f < FRESH; f++) begin
-      own_sum[f] = '0;
-      other_sum[f] = '0;
       for (int k = 0; k < 3; k++) begin
-        own_sum[f] = own_sum[f] + 15'(own_tap[2 * f / FRESH][k] * $signed(win_r[8 * (4 + f + k) +: RESIDUAL_BITS]));
-        other_sum[f] = other_sum[f] + 15'(other_tap[2 * f / FRESH][k] * $signed(other_r[8 * (4 + f + k) +: RESIDUAL_BITS]));
+        own_product[f][k] <= 14'(own_tap[2 * f / FRESH][k] * $signed(win_r[8 * (4 + f + k) +: RESIDUAL_BITS]));
+        other_product[f][k] <= 14'(other_tap[2 * f / FRESH][k] * $signed(win_other_r[8 * (4 + f + k) +: RESIDUAL_BITS]));
       end
     end
   end
@@ -91,20 +83,24 @@ module epp_matched_filter
   end
 
   always_ff @(posedge clk) begin
-    own_sum_q <= own_sum;
-    other_sum_q <= other_sum;
     beat_q <= win_beat;
     partner_q <= win_partner;
     bank_q <= win_bank;
     hard_q <= win_hard[4 +: FRESH];
   end
 
-  // stage 2: total, >>> 4 and sat_10
+  // stage 2: total, >>> 4 and sat_10; the other track's products count only
+  // with a partner
   always_comb begin
     for (int f = 0; f < FRESH; f++) begin
       logic signed [15:0] total;
       logic signed [11:0] scaled;
-      total = 16'(own_sum_q[f]) + 16'(other_sum_q[f]);
+      total = '0;
+      for (int k = 0; k < 3; k++) begin
+        total = total + 16'(own_product[f][k]);
+        if (partner_q)
+          total = total + 16'(other_product[f][k]);
+      end
       scaled = 12'(total >>> 4);
       if (scaled > 12'sd511)
         fresh[f] = 10'h1ff;
