@@ -417,6 +417,7 @@ module epp_tb;
   // chclk side state
   logic [255:0] wpn_data_delayed [2];
   logic [7:0]   wpn_side_delayed [2];
+  // ch_rst_n by cycle, bit 0 the current one; the bench holds it low before cycle 0
   logic [3:0]   reset_history = 4'b1110;
   bit           ch_armed = 1'b0;
   int           next_event = 0;
