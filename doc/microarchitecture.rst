@@ -27,7 +27,8 @@ corrector, output   epp_corrector        3       staging read, flips, output reg
 ==================  ===================  ======  =========================================
 
 From the last beat of a codeword on the ``det_`` ports the first corrected
-beat reaches the ``ldpc_`` ports after about 20 cycles, within the 24 allowed.
+beat reaches the ``ldpc_`` ports 20 cycles later, within the 24 allowed. Every
+bench run measures this latency.
 
 Configuration banks
 -------------------
@@ -81,9 +82,10 @@ pulses ``frame_error[1:0]``.
 Residual to window
 ------------------
 
-Per lane: ``res_valid``, ``res_first``, ``res_last``, ``res_beat``,
+Per lane: ``res_valid``, ``res_last``, ``res_beat`` (beat 0 marks the start),
 ``res_partner``, ``res_bank``, ``res_r[31:0]`` (four 8-bit residuals) and
-``res_hard[3:0]``.
+``res_hard[3:0]``. The residual forms its target sums from the selected bank in
+its first stage, so the bank multiplexers stay off the subtraction.
 
 Window to matched filter
 ------------------------
@@ -94,35 +96,61 @@ arrives, with residuals and decisions past bit 255 as zero. A new codeword's
 beats 0 and 1 wait for their own lookahead, so at most one beat per lane
 leaves per cycle. Per lane: ``win_valid``, ``win_beat``, ``win_last``,
 ``win_partner``, ``win_bank``, ``win_r[95:0]`` (residuals at positions 4b to
-4b+11, own lane), ``win_hard[11:0]`` (decisions at 4b to 4b+11). The matched
-filter takes the other lane's ``win_r`` as well, and uses it only when
-``win_partner`` is 1.
+4b+11), ``win_hard[11:0]`` and the filter taps of the beat's bank
+(``win_own_tap``, ``win_other_tap``, two copies each to halve their load). The
+window also sends ``win_lead`` when a codeword's beat 1 arrives, so that the
+filter can fill positions 0 to 3 of beat 0 ahead of time. The filter then
+computes only positions 4b+4 and up for each beat and carries positions 4b to
+4b+3 over from the beat before.
 
 Matched filter to single metrics
 --------------------------------
 
 Per lane: ``mf_valid``, ``mf_beat``, ``mf_last``, ``mf_partner``, ``mf_bank``,
-``mf_m[89:0]`` (nine 10-bit values at positions 4b to 4b+8, 0 past bit 255),
-``mf_hard[8:0]`` (decisions at 4b to 4b+8, 0 past bit 255).
+``mf_m[89:0]`` (nine 10-bit values at positions 4b to 4b+8, 0 past bit 255)
+and ``mf_hard[8:0]``. Lane 0 leaves positions 7 and 8 at zero, because its
+metric unit reads positions 4b to 4b+6 only.
 
-Single metrics to matrix and bins
----------------------------------
+Single metrics, matrix and bins
+-------------------------------
 
-Per lane: ``met_valid``, ``met_beat``, ``met_last``, ``met_partner``,
-``met_bank``, ``met_hard[3:0]`` (bits 4b to 4b+3 for the syndrome), and for
-each type ``e`` and position ``4b + j``: ``met_lambda`` (12 bits) and
-``met_cand`` (candidate valid). Lane 0 gives ``j`` = 0 to 3 and lane 1 ``j`` = 0
-to 5. The matrix keeps lane 1's positions ``4b - 2`` and ``4b - 1`` from the
-previous beat of the same codeword.
+``epp_event_metric`` gives per lane ``met_valid``, ``met_beat``, ``met_last``,
+``met_partner``, ``met_bank``, ``met_hard[3:0]``, and for position ``j`` and type
+``e`` the metric ``met_lambda[(8j + e) * 12 +: 12]`` and the candidate bit
+``met_cand[8j + e]``. Lane 0 gives four positions and lane 1 six.
+
+``epp_cross_matrix`` forms every joint candidate in one cycle. Its
+cross-energy selection looks ahead at lane 0's filter output
+(``mf_t0_bank``, ``mf_t0_beat``), which relies on the metric unit taking
+exactly two cycles. It keeps lane 1's positions ``4b - 2`` and ``4b - 1`` from
+the previous beat. Candidate ``c`` is joint index times four plus ``j``.
+
+``epp_syndrome_bins`` accumulates the codeword syndromes, rotates the bin
+registers by ``alpha^-4`` each beat so that every candidate of a beat lands in
+a fixed bin, and compares into 15 single bins per lane and 225 joint bins.
+Joint bin ``(u, r)`` lies at slot ``(r - 1) * 15 + u - 1``. Bin fields other than
+the valid bits sit behind clock gates and have no reset. ``bin_done`` is high
+in the one cycle in which a finished codeword's bins are readable, with the
+codeword's syndrome in the bins' frame (``bin_syndrome``) and the joint ratio
+(``bin_ratio``).
 
 Selector to corrector
 ---------------------
 
-Per lane, in the cycle of the decision: ``dec_valid``, ``dec_apply``,
-``dec_type[2:0]``, ``dec_pos[7:0]``, ``dec_rel[4:0]`` (reliability of flipped
-bits) and ``dec_status[1:0]``. Decisions come in each lane's codeword order.
-The corrector starts the lane's 64-beat burst from the staging half that its
-own read pointer selects.
+``epp_selector`` reads the bins in the ``bin_done`` cycle and decides in the
+next. Per lane, in the cycle of the decision: ``dec_valid``, ``dec_apply``,
+``dec_type[2:0]``, ``dec_pos[7:0]`` (lane 1 gives ``i + d`` for a joint
+decision), ``dec_rel[4:0]`` and ``dec_status[1:0]``. Type, position and
+reliability are 0 when nothing is applied. Decisions come in each lane's
+codeword order, six cycles after the filter's beat 63. A codeword counts as
+partnered when both lanes carry the partner flag, and its thresholds and
+cross-energies come from lane 0's bank.
+
+The corrector holds both staging wrappers. It picks the staging half of a
+burst when the decision arrives, because in back-to-back traffic the decision
+can come in the cycle that reads the previous burst's beat 63. Its output
+registers hold the complement of the port values, so that the library's
+inverting flip-flops drive the ports directly.
 
 Memories
 --------
