@@ -260,7 +260,7 @@ def main():
     scan_ports = [n for n in pins if n.startswith('scan_in')]
     needed = math.ceil(len(flops) / SCAN_CHAIN_FLOPS) + 1
     report.check(0 < needed <= len(scan_ports), 'scan chains',
-                 f'{len(flops)} flip-flops need {needed} chains of at most {SCAN_CHAIN_FLOPS} (one more for the ring domain), {len(scan_ports)} scan inputs; chains are not stitched yet')
+                 f'{len(flops)} flip-flops need {needed} chains of at most {SCAN_CHAIN_FLOPS} (one more for the ring domain), {len(scan_ports)} scan inputs')
 
     finish(report, args.report)
 

@@ -1,0 +1,6 @@
+run,stage,wns_ss_ps,tns_ss_ps,hold_ff_ps,wns_ff_ps,hold_ss_ps,overflow_tracks,router_markers,cell_area_um2,cells
+j2-first-tree,cts,-82.8,-55327.4,6.2,,,,,,
+j2-macro-tracks,detailed route,-52.6,-30494.6,10.0,,,477,511,,
+j2-density,detailed route,-51.7,-32157.3,5.0,,,134,510,14477,94077
+j2-staging-obstruction,detailed route,-50.9,-25986.0,9.0,180.5,24.3,121,0,14433,93217
+j2-final-flow,views,-47.5,-32903.6,8.0,190.8,27.7,151,0,14490,93966
