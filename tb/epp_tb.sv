@@ -328,6 +328,12 @@ module epp_tb;
   bit   ring_reset_seen = 1'b0;
   bit   ring_reset_at_last_edge = 1'b0;
   int   ring_quiet_edges = 0;
+  logic [2:0] ring_reset_edges = 3'b111;
+  logic [7:0] shadow [1024];
+  bit   shadow_known = 1'b0;
+  bit   dout_known = 1'b0;
+  logic [7:0] dout_expected = 8'h00;
+  int   dout_checks = 0;
 
   function automatic void ring_start(input int index);
     int argument;
@@ -372,7 +378,33 @@ module epp_tb;
         ring_armed = 1'b1;
         ring_reset_seen = 1'b1;
       end
+
+      // shadow chain model: the chain takes a shift only when ring_rst_n was high at this edge
+      // and the two before, and clears while it is held in reset
+      ring_reset_edges = {ring_reset_edges[1:0], ring_rst_n};
+      if (ring_reset_edges != 3'b111) begin
+        for (int k = 0; k < cfg_bytes; k++)
+          shadow[k] = 8'h00;
+        shadow_known = 1'b1;
+        dout_known = 1'b1;
+        dout_expected = 8'h00;
+      end else if (ring_shift) begin
+        dout_known = shadow_known;
+        dout_expected = shadow[cfg_bytes - 1];
+        for (int k = cfg_bytes - 1; k > 0; k--)
+          shadow[k] = shadow[k - 1];
+        shadow[0] = ring_din;
+      end else begin
+        dout_known = 1'b0;
+      end
       #(RING_DRIVE_NS);
+
+      if (dout_known) begin
+        dout_checks++;
+        if (ring_dout !== dout_expected)
+          fail($sformatf("ring_dout %h after ring edge %0d, expected %h from the shadow chain", ring_dout,
+                         ring_edges, dout_expected));
+      end
 
       if (ring_busy && ring_edges > ring_start_edge) begin
         ring_steps--;
@@ -665,7 +697,8 @@ module epp_tb;
       if (frame_expected != 'hFF && ring_dout[4:3] !== 2'(frame_expected))
         fail($sformatf("frame bits {frame1, frame0} %b at the end, expected %b", ring_dout[4:3], 2'(frame_expected)));
     end
-    $display("status checks: %0d, ring events: %0d", status_count, ring_event_count);
+    $display("status checks: %0d, ring events: %0d, ring_dout checks against the shadow chain: %0d", status_count,
+             ring_event_count, dout_checks);
     if (!ring_reset_seen)
       $display("NOTE ring_dout not checked for unknowns: the case never resets the ring");
 
