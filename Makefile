@@ -37,9 +37,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # sources
 RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
 FUNC_SDC := constraints/func.sdc
+FLOW_SDC := $(BUILD)/flow.sdc
 FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
-PLACE_FILES := flow/scan_stitch.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl
 FINAL_FILES := flow/upper_metal_rc.tcl
@@ -95,21 +96,32 @@ $(STAGING_LEF): $(KIT_STAGING_LEF) flow/staging_view.py
 	@mkdir -p $(@D)
 	python3 flow/staging_view.py --lef $< --output $@
 
+# flow constraints
+# The layout takes the functional constraints with scan_en left free, so that its fanout gets a buffer
+# tree under the slew limits and the shift paths get hold repair; the sign-off modes hold it by case
+# analysis. Its setup is left out, since it changes only between shift cycles of 10 ns, and timed at
+# the functional period it took the repairs from the datapath (SS WNS -74 ps at global route).
+$(FLOW_SDC): $(FUNC_SDC) Makefile
+	@mkdir -p $(@D)
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
+	{ grep -v '^set_case_analysis 0 \[get_ports scan_en\]$$' $<; \
+	  echo 'set_false_path -setup -from [get_ports scan_en]'; } > $@
+
 # layout
-LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
   PROJECT_DIR=$(CURDIR) OUTLINE_FILE=$(CURDIR)/$(FLOORPLAN_DIR)/outline.mk NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" STAGING_LEF=$(abspath $(STAGING_LEF)) $(LAYOUT_SETTINGS)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 floorplan: $(STAMPS)/floorplan.done
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v $(STAGING_LEF)
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v $(STAGING_LEF) $(FLOW_SDC)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS) $(FLOORPLAN_DIR)
 	python3 flow/size_floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) --top $(TOP) \
 	  --report $(FLOORPLAN_DIR)/size.txt --outline $(FLOORPLAN_DIR)/outline.mk
 	cat $(FLOORPLAN_DIR)/size.txt
 	cp $(SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) floorplan
 	touch $@
 

@@ -11,7 +11,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_SDC)
 
 # floorplan
 # The floorplan's timing repair runs before any stage sets the don't-use list, so the hook sets it.
@@ -36,6 +36,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/release_density.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SKIP_REPORT_METRICS = 1
@@ -50,7 +51,7 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
-export EPP_FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export EPP_FLOW_SDC = $(FLOW_SDC)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl

@@ -140,8 +140,12 @@ close $handle
 finding router_violations $markers [expr {$markers == 0}] epp:routing:*
 
 # slack on extracted wires
+# The extraction reaches the timer only through a SPEF file.
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join [file dirname $::env(CHECK_DRC_REPORT)] layout_checks.spef]
+write_spef $spef
+read_spef $spef
 source flow/timing_summary.tcl
 foreach {corner kind check key} {slow max setup epp:slack:setup/* fast min hold epp:slack:hold/*} {
   set slack [corner_slack $kind $corner]

@@ -10,10 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
 
 # strap geometry
-# M9 runs across the M1 rails: one VDD and one VSS strap every 10.8 um, 5.4 um apart, so that every
-# deskew macro and every pair channel lies under both nets.
+# M9 runs across the M1 rails: one VDD and one VSS strap every 5.4 um, 2.7 um apart, so that every
+# deskew macro and every pair channel lies under both nets. At 10.8 um the M1 rails between two straps
+# of a net dropped 0.1 V near the clock's entry, in the final report's analysis.
 set strap_width 1.6
-set strap_pitch 10.8
+set strap_pitch 5.4
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 # The staging macros are only 8.36 um wide and sit flush with the east edge, so the M9 offset puts the
@@ -33,8 +34,12 @@ add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.12 0.12}
 
 # SRAM grids
 # M8 runs along the M1 rails, and pdngen cannot pass a rail's via stack beside an M8 strap, so M8 straps
-# lie only over the SRAMs, where they carry the macros' current across the rows to the M9 straps.
+# lie only over the SRAMs, where they carry the macros' current across the rows to the M9 straps. Across
+# the core, straps of 1.6 um, and of 0.32 um each over a rail of its own net, left rails with no via
+# stack (PDN-0179).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 1.0
+set sram_strap_pitch 10.8
+add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing [expr {$sram_strap_pitch / 2 - $strap_width}] \
+  -pitch $sram_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.12 0.12}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
