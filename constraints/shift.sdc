@@ -10,12 +10,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# ring crossings
-# ring_clk and chclk are asynchronous, and every path between them enters a synchronizer or a
-# register that is held static while the synchronized update or status is in flight. Each is
-# bounded to the functional chclk period, so that no path spans a capture edge, and has no hold check.
-set_max_delay 689.6 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks chclk]
-set_max_delay 689.6 -ignore_clock_latency -from [get_clocks chclk] -to [get_clocks ring_clk]
+# both clocks at the shift rate
+# The tester drives chclk and ring_clk in phase while it shifts, so the two are timed together, and a
+# chain of ring_clk flops may take its scan port on either clock's terms. Register paths between the
+# domains end on data pins that scan_en deselects, so they keep no hold check; a scan port keeps its
+# hold check on the clock of its own chain.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks chclk]
 set_false_path -hold -from [get_clocks chclk] -to [get_clocks ring_clk]
 
@@ -57,6 +56,11 @@ set_input_delay {*}$chclk_outside -max $chclk_share [get_ports {ch_rst_n scan_en
 set_input_delay {*}$chclk_outside -min 0 [get_ports {ch_rst_n scan_en scan_in*}]
 set_output_delay {*}$chclk_outside -max $chclk_share [get_ports scan_out*]
 set_output_delay {*}$chclk_outside -min 0 [get_ports scan_out*]
+# The ring_clk chains take these ports too, so each scan port also counts from ring_clk.
+set_input_delay {*}$ring_outside -max $chclk_share -add_delay [get_ports scan_in*]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$ring_outside -max $chclk_share -add_delay [get_ports scan_out*]
+set_output_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_out*]
 
 # configuration ring, west
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_rst_n ring_shift ring_update ring_din*}]
