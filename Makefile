@@ -42,7 +42,7 @@ FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py fl
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
-ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl
+ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
 FINAL_FILES := flow/upper_metal_rc.tcl
 
 .PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \

@@ -57,6 +57,7 @@ export EPP_FLOW_SDC = $(FLOW_SDC)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed_timing.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed.tcl
+export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/filled.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/upper_metal_rc.tcl
