@@ -47,7 +47,9 @@
       "+case=alignment",
       "+case=config",
       "+case=ch_reset",
-      "+case=ring_reset"
+      "+case=ring_reset",
+      "+case=bins",
+      "+case=joint_rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from epp_model import (ACTION_CHECK_STATUS, ACTION_RING_RESET, ACTION_SHIFT_CONFIG, ACTION_SHIFT_PROBE,
                        ACTION_UPDATE, CODEWORD_BITS, EVENT_LAST, EVENT_MASKS, RING_PERIOD_CYCLES,
                        joint_index, Block, Config, Event, Timing, config_bytes_count,
-                       decide_codeword, event_syndrome, gf_div, pack_beat, pack_event,
+                       decide_codeword, event_syndrome, gf_div, gf_pow, GF_LOG, pack_beat, pack_event,
                        pack_stimulus, TrackWord)
 from channel import Channel, host_config, new_rng, plausible_channel
 from stimulus import (Schedule, Streams, assemble, delayed_inputs, junk_beat, load_events,
@@ -138,6 +138,7 @@ def coverage(result):
         counts[key] = counts.get(key, 0) + 1
 
     seen = set()
+    joint_bins_applied = set()
     for word in result.codewords:
         decision = word.result
         if id(decision) in seen:
@@ -149,6 +150,8 @@ def coverage(result):
             count("applied " + (decision.chosen if isinstance(decision.chosen, str) else "single"))
         if decision.applied and decision.chosen == "joint":
             (_, p, i0), (_, q, i1) = decision.joint.events
+            s0 = event_syndrome(p, i0)
+            joint_bins_applied.add((s0, gf_div(event_syndrome(q, i1), s0)))
             if min(i0, i1) < 4:
                 count("applied joint at the start, offset %+d" % (i1 - i0))
             if max(i0 + EVENT_LAST[p], i1 + EVENT_LAST[q]) >= 252:
@@ -190,6 +193,8 @@ def coverage(result):
         if decision.partnered and decision.joint_bins:
             if any(c.metric in (-2048, 2047) for c in decision.joint_bins.values()):
                 count("joint metric saturated")
+    if joint_bins_applied:
+        counts["joint bins applied from, distinct"] = len(joint_bins_applied)
     return counts
 
 
@@ -400,11 +405,13 @@ class Directed:
         self.results = []
 
     def pair(self, flips0, flips1, values0, values1, constraint=None, check=None, name=""):
-        """flips: (type, position) events; values: {(type, position): metric wanted}."""
+        """flips: (type, position) events; values: {(type, position): metric wanted};
+        constraint: a further condition on track 0's bits."""
         words = []
         for t, flips in ((0, flips0), (1, flips1)):
             values = values0 if t == 0 else values1
-            words.append(self.streams.codeword(t, flips, require=list(values.keys())))
+            words.append(self.streams.codeword(t, flips, require=list(values.keys()),
+                                               extra=constraint if t == 0 else None))
         self.results.append((words, values0, values1, check, name))
         return words
 
@@ -561,6 +568,187 @@ def case_selector():
     case.check_status(len(schedule) - 10)
     return case
 
+
+
+# case 10: bins, directed: joint rows, single bins at the start, bank A
+
+def sweep_fields(joint_types):
+    """The directed fields with a negative cross-energy, so that a joint candidate whose track 1
+    metric is below zero still beats the pair of singles."""
+    pairs = 5 * joint_types * joint_types
+    fields = directed_fields(joint_types)
+    fields["cross"] = [-60] * pairs
+    fields["cross_end"] = [-60] * pairs
+    return fields
+
+
+def joint_planned(events):
+    """A directed decision check: the joint candidate of these events is applied."""
+    return lambda r: r.chosen == "joint" and r.applied and r.joint.events == events
+
+
+def joint_row_plans(rng, joint_types):
+    """Directed joint errors, one per joint bin (s0, ratio) that a candidate can reach.
+
+    Each bin is read with a joint candidate of small score that wins it: the track 1 metric
+    is below zero and the cross-energy is -60, so scores run from 73 to 126, below the
+    reliability cap and with bit 7 clear. For two joint types the first 80 cover every type
+    pair, offset and track 0 bit of a beat once.
+    """
+    by_ratio = {}
+    for p in range(joint_types):
+        for q in range(joint_types):
+            for offset in range(-2, 3):
+                ratio = gf_div(event_syndrome(q, offset % 15), event_syndrome(p, 0))
+                by_ratio.setdefault(ratio, []).append((p, q, offset))
+    bins = [(ratio, u) for u in range(1, 16) for ratio in sorted(by_ratio)]
+    # the (p, q, offset, j) sweep comes first, at bins not yet taken
+    order = []
+    taken = set()
+    for p in range(joint_types):
+        for q in range(joint_types):
+            for offset in range(-2, 3):
+                for j in range(4):
+                    ratio = gf_div(event_syndrome(q, offset % 15), event_syndrome(p, 0))
+                    u = next((u for u in range(1, 16) if (ratio, u) not in taken), None)
+                    if u is None:
+                        continue
+                    taken.add((ratio, u))
+                    order.append((p, q, offset, j, u))
+    turn = {}
+    for ratio, u in bins:
+        if (ratio, u) in taken:
+            continue
+        choices = by_ratio[ratio]
+        k = turn.get(ratio, 0)
+        turn[ratio] = k + 1
+        p, q, offset = choices[k % len(choices)]
+        order.append((p, q, offset, k % 4, u))
+
+    assert len(order) == len(bins) == len(set((gf_div(event_syndrome(q, offset % 15),
+                                                      event_syndrome(p, 0)), u)
+                                             for p, q, offset, j, u in order))
+
+    plans = []
+    for p, q, offset, j, u in order:
+        # position i = j mod 4 with track 0 syndrome u
+        residue = (GF_LOG[u] - GF_LOG[event_syndrome(p, 0)]) % 15
+        i = next(i for i in range(4 * rng.randrange(3, 45), 256)
+                 if i % 4 == j and i % 15 == residue)
+        metric0 = rng.randrange(20, 56) if p == 0 else rng.randrange(40, 68)
+        # above the background metric of -8, which an alias of the track 1 event
+        # (type 1 four bits earlier for type 0) has
+        metric1 = -rng.randrange(1, 8)
+        planned = ((0, p, i), (1, q, i + offset))
+        plans.append(([(p, i)], [(q, i + offset)], {(p, i): metric0}, {(q, i + offset): metric1},
+                      None, joint_planned(planned), "joint %d %d %+d at %d" % (p, q, offset, i), None))
+    return plans
+
+
+def case_bins():
+    case = Case("bins")
+    rng = new_rng(1010)
+    joint_types = case.joint_types
+    fields = sweep_fields(joint_types)
+    # end energies apart from the others, on track 0 with bit 4 clear
+    fields["energy_end"] = [[[10, 13] for _ in range(8)] for _ in range(2)]
+    config = Config(Config.encode(fields, joint_types), joint_types)
+    case.add_config(Config.encode(fields, joint_types))
+    # the second set differs only in D_0, so the decisions do not depend on the tag; its copy
+    # lands in bank A, and D_0 = 513 loads in a gap at a codeword boundary
+    lead = 513
+    fields["delay"] = [lead, 0]
+    case.add_config(Config.encode(fields, joint_types))
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    schedule.idle(start - len(schedule))
+    events, update = load_events(start + 10, 1, joint_types)
+    case.events.extend(events)
+    boundary = 64 * -(-(update + 100 - start) // 64)
+
+    plans = joint_row_plans(rng, joint_types)[:80]
+
+    # bins at a codeword's start: with bits 0 to 6 of track 0 equal, syndromes a^4 to a^7,
+    # a^12 and a^13 have no valid candidate in beat 0, only one that fails the polarity
+    # check. It gets a high metric, and a weak error of the same syndrome later in the
+    # codeword is the one to apply.
+    stale = {4: (1, 0), 5: (1, 1), 6: (1, 2), 7: (1, 3), 12: (3, 0), 13: (7, 0)}
+    for power, (e, j) in sorted(stale.items()):
+        assert event_syndrome(e, j) == gf_pow(power)
+        position = 105 + (power - 105) % 15
+        plans.append(([(0, position)], [], {(0, position): 30}, {},
+                      lambda bits: len(set(bits[:7])) == 1,
+                      lambda r, position=position: r.case == "single track 0" and r.applied
+                      and r.chosen.position == position, "bin at the start", (e, j)))
+
+    # track 0 type 3 ending at bit 255, decided with the end energy of bank A
+    for metric in (26, 41, 65, 100, 155):
+        plans.append(([(3, 252)], [], {(3, 252): metric}, {}, None,
+                      lambda r: r.case == "single track 0" and r.applied
+                      and r.chosen.index == 3 and r.chosen.position == 252,
+                      "type 3 at the end", None))
+
+    channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
+    segments = []
+    for part, (first_plan, last_plan, prefix) in enumerate(((0, boundary // 64, 0),
+                                                            (boundary // 64, len(plans), lead))):
+        streams = Streams(rng)
+        for t in range(2):
+            streams.filler(t, prefix)
+        directed = Directed(streams, config)
+        planted = []
+        for flips0, flips1, values0, values1, constraint, check, name, fail in plans[first_plan:last_plan]:
+            words = directed.pair(flips0, flips1, values0, values1, constraint=constraint,
+                                  check=check, name=name)
+            if fail is not None:
+                planted.append((words[0], fail))
+        # the failing candidate's metric is at least 118
+        for word, (e, j) in planted:
+            for bit in EVENT_MASKS[e]:
+                position = word.start_bit + j + bit
+                streams.override[0][position] = 63 if streams.hard(0, position) == 0 else -64
+        directed.finish(channel)
+        first_slot = segments[-1][0] + segments[-1][1].slots(0) if segments else 0
+        segments.append((first_slot, streams, (prefix, 0)))
+
+        def gaps(k, part=part):
+            if part == 1 and k == 0:
+                return 60
+            return 1 if k % 64 == 0 and (k // 64) % 5 == 2 else 0
+        schedule.slots(streams.slots(0), gaps)
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
+# case 11: every joint bin that a candidate reaches, read with a small score
+
+def case_joint_rows():
+    case = Case("joint_rows")
+    rng = new_rng(1111)
+    joint_types = case.joint_types
+    data = Config.encode(sweep_fields(joint_types), joint_types)
+    config = Config(data, joint_types)
+    case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    schedule.idle(start - len(schedule))
+
+    streams = Streams(rng)
+    directed = Directed(streams, config)
+    for flips0, flips1, values0, values1, constraint, check, name, _ in joint_row_plans(rng, joint_types)[80:]:
+        directed.pair(flips0, flips1, values0, values1, constraint=constraint, check=check, name=name)
+    channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
+    directed.finish(channel)
+
+    def gaps(k):
+        return 1 if k % 64 == 0 and (k // 64) % 7 == 3 else 0
+    schedule.slots(streams.slots(0), gaps)
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
 
 
 # segments of traffic with their own alignment
@@ -948,6 +1136,8 @@ CASES = {
     "config": case_config,
     "ch_reset": case_ch_reset,
     "ring_reset": case_ring_reset,
+    "bins": case_bins,
+    "joint_rows": case_joint_rows,
 }
 
 

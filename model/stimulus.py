@@ -45,15 +45,18 @@ class Streams:
         for t in range(2):
             self.filler(t, length - self.slots(t))
 
-    def codeword(self, t, events=(), garbage=False, require=()):
+    def codeword(self, t, events=(), garbage=False, require=(), extra=None):
         """events: (type, position) within the codeword; flips the hard decisions.
 
         require: further candidates that must pass the polarity check.
+        extra: a further condition on the codeword's bits before the flips.
         """
         start = len(self.bits[t])
         needs = list(events) + list(require)
 
         def constraint(bits):
+            if extra is not None and not extra(bits):
+                return False
             return all(polarity_ok(bits, e, i) for e, i in needs)
 
         if garbage == "stuck":

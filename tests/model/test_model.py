@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import epp_model as m  # noqa: E402
 from channel import codeword_bits, host_config, new_rng, plausible_channel  # noqa: E402
-from gen_cases import JOINT_TYPES as J, Case, check_ring_timeline  # noqa: E402
+from gen_cases import JOINT_TYPES as J, Case, check_ring_timeline, joint_row_plans  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 CASE_NAMES = sorted(os.listdir(CASES))
@@ -457,6 +457,40 @@ def test_status_byte_carries_joint_types(joint_types):
     block = m.Block([[0] * m.config_bytes_count(joint_types)], joint_types)
     block._reset()
     assert block.status_byte(0) == joint_types << 5
+
+
+# directed joint plans
+
+@pytest.mark.parametrize("joint_types", [2, 3])
+def test_joint_plans_read_every_reachable_joint_bin_once(joint_types):
+    plans = joint_row_plans(new_rng(5), joint_types)
+    reachable = set()
+    for p in range(joint_types):
+        for q in range(joint_types):
+            for offset in range(-2, 3):
+                for i in range(8, 23):
+                    s0 = m.event_syndrome(p, i)
+                    reachable.add((s0, m.gf_div(m.event_syndrome(q, i + offset), s0)))
+    read = []
+    sweep = set()
+    for k, (flips0, flips1, *_rest) in enumerate(plans):
+        (p, i0), (q, i1) = flips0[0], flips1[0]
+        s0 = m.event_syndrome(p, i0)
+        read.append((s0, m.gf_div(m.event_syndrome(q, i1), s0)))
+        if k < 80:
+            sweep.add((p, q, i1 - i0, i0 % 4))
+    assert len(read) == len(set(read)) and set(read) == reachable
+    if joint_types == 2:
+        assert len(sweep) == 80
+
+
+def test_equal_bits_leave_six_syndromes_without_a_valid_candidate_in_beat_0():
+    hard = [1] * 7 + [0, 1] * 124 + [0]
+    filtered = [0] * m.CODEWORD_BITS
+    metric = m.single_metrics(hard, filtered, [8] * 8, [[8, 8]] * 8)
+    valid = {m.event_syndrome(e, i) for e in range(8) for i in range(4) if metric[e][i] is not None}
+    empty = {v for v in range(1, 16) if v not in valid}
+    assert empty == {m.gf_pow(k) for k in (4, 5, 6, 7, 12, 13)}
 
 
 # ring timeline of a case
