@@ -217,7 +217,7 @@ module epp #(
   logic [1:0]       mf_last;
   logic [1:0]       mf_partner;
   logic [1:0]       mf_bank;
-  logic [1:0][89:0] mf_m;
+  logic [1:0][98:0] mf_m;
   logic [1:0][8:0]  mf_hard;
 
   for (genvar t = 0; t < 2; t++) begin : g_track

@@ -19,7 +19,7 @@ module epp_event_metric
   input  logic                                         mf_bank,
   // lane 0 reads positions 4b to 4b+6 only
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [89:0]                                  mf_m,
+  input  logic [98:0]                                  mf_m,
   input  logic [8:0]                                   mf_hard,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                         met_valid,
@@ -46,6 +46,8 @@ module epp_event_metric
   logic [POSITIONS*EVENT_TYPES-1:0][12:0] s1_sum;
   logic [POSITIONS*EVENT_TYPES-1:0] s1_cand;
   logic [cfg_bits(JOINT_TYPES)-1:0] bank;
+  logic [EVENT_TYPES-1:0][ENERGY_BITS-1:0] s1_energy;
+  logic [EVENT_TYPES-1:0][1:0][ENERGY_BITS-1:0] s1_energy_end;
 
   // stage 1: sums of -d*m over each mask and candidate checks
   always_ff @(posedge clk) begin
@@ -65,9 +67,20 @@ module epp_event_metric
     s1_beat63 <= mf_beat == 6'd63;
   end
 
-  // -m is taken as ~m + 1, with the ones of a mask summed apart, so that the sum is one carry-save tree
+  // the filter gives -d*m at each position
   for (genvar k = 0; k < TERMS; k++) begin : g_term
-    assign term[k] = 11'(signed'(mf_m[FILTER_BITS*k +: FILTER_BITS])) ^ {11{mf_hard[k]}};
+    assign term[k] = mf_m[(FILTER_BITS+1)*k +: FILTER_BITS+1];
+  end
+
+  // energies of the beat's bank, selected a stage ahead of the subtraction
+  assign bank = mf_bank ? cfg_bank_b : cfg_bank_a;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EVENT_TYPES; e++) begin
+      s1_energy[e] <= bank[cfg_energy(TRACK, e) +: ENERGY_BITS];
+      for (int n = 0; n < 2; n++)
+        s1_energy_end[e][n] <= bank[cfg_energy_end(TRACK, e, n) +: ENERGY_BITS];
+    end
   end
 
   // a candidate is dropped when its last flipped bit passes 255 or a polarity fails
@@ -93,7 +106,7 @@ module epp_event_metric
         sum = '0;
         for (int k = 0; k < 4; k++)
           if (MASK[k])
-            sum = sum + 13'(term[j + k]) + 13'(mf_hard[j + k]);
+            sum = sum + 13'(term[j + k]);
       end
 
       always_ff @(posedge clk) begin
@@ -103,8 +116,7 @@ module epp_event_metric
     end
   end
 
-  // stage 2: energy of the beat's bank, saturation
-  assign bank = s1_bank ? cfg_bank_b : cfg_bank_a;
+  // stage 2: energy, saturation
 
   for (genvar j = 0; j < POSITIONS; j++) begin : g_metric
     for (genvar e = 0; e < EVENT_TYPES; e++) begin : g_type
@@ -120,11 +132,11 @@ module epp_event_metric
 
       always_comb begin
         if ((END1_62 && s1_beat62) || (END1_63 && s1_beat63))
-          energy = bank[cfg_energy_end(TRACK, e, 1) +: ENERGY_BITS];
+          energy = s1_energy_end[e][1];
         else if ((END0_62 && s1_beat62) || (END0_63 && s1_beat63))
-          energy = bank[cfg_energy_end(TRACK, e, 0) +: ENERGY_BITS];
+          energy = s1_energy_end[e][0];
         else
-          energy = bank[cfg_energy(TRACK, e) +: ENERGY_BITS];
+          energy = s1_energy[e];
       end
 
       assign sum = signed'(s1_sum[j*EVENT_TYPES + e]) - 13'(signed'({1'b0, energy}));
