@@ -29,17 +29,14 @@ module epp_residual
   output logic [3:0]                       res_hard
 );
 
-  logic [cfg_bits(JOINT_TYPES)-1:0] bank;
-  logic signed [5:0]                on_target [3];
-  logic signed [5:0]                inter_target [3];
   logic [1:0]                       own_history;
   logic [1:0]                       other_history;
   logic [5:0]                       own_decided;
   logic [5:0]                       other_decided;
   logic [5:0]                       own_level;
   logic [5:0]                       other_level;
-  logic signed [7:0]                on_sum [4];
-  logic signed [7:0]                inter_sum [4];
+  logic signed [7:0]                on_sum [2][4];
+  logic signed [7:0]                inter_sum [2][4];
   logic signed [7:0]                on_sum_q [4];
   logic signed [7:0]                inter_sum_q [4];
   logic [27:0]                      sample_q;
@@ -58,32 +55,39 @@ module epp_residual
     end
   end
 
-  // targets of the beat's bank
-  assign bank = fmt_bank ? cfg_bank_b : cfg_bank_a;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      on_target[k] = bank[cfg_h(TRACK, k) +: TAP_BITS];
-      inter_target[k] = bank[cfg_g(TRACK, k) +: TAP_BITS];
-    end
-  end
-
   // bits i-2 .. i+3 in positions 0 .. 5; a decision that does not count is level 0
   assign own_decided = {fmt_hard, own_history};
   assign other_decided = {fmt_other_hard, other_history};
   assign own_level = {4'b1111, fmt_first ? 2'b00 : 2'b11};
   assign other_level = fmt_partner ? {4'b1111, fmt_first ? 2'b00 : 2'b11} : 6'b000000;
 
-  // stage 1: sums of h[k] d[i-k] and of g[k] d_o[i-k], each within +-96
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      on_sum[j] = '0;
-      inter_sum[j] = '0;
+  // stage 1: sums of h[k] d[i-k] and of g[k] d_o[i-k], each within +-96; they are formed
+  // for both banks and the beat's bank picks one at the register, which keeps the bank
+  // bit's fan-out off the adders
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [cfg_bits(JOINT_TYPES)-1:0] bank;
+    logic signed [5:0]                on_target [3];
+    logic signed [5:0]                inter_target [3];
+
+    assign bank = b == 0 ? cfg_bank_a : cfg_bank_b;
+
+    always_comb begin
       for (int k = 0; k < 3; k++) begin
-        if (own_level[j + 2 - k])
-          on_sum[j] = on_sum[j] + (own_decided[j + 2 - k] ? 8'(on_target[k]) : -8'(on_target[k]));
-        if (other_level[j + 2 - k])
-          inter_sum[j] = inter_sum[j] + (other_decided[j + 2 - k] ? 8'(inter_target[k]) : -8'(inter_target[k]));
+        on_target[k] = bank[cfg_h(TRACK, k) +: TAP_BITS];
+        inter_target[k] = bank[cfg_g(TRACK, k) +: TAP_BITS];
+      end
+    end
+
+    always_comb begin
+      for (int j = 0; j < 4; j++) begin
+        on_sum[b][j] = '0;
+        inter_sum[b][j] = '0;
+        for (int k = 0; k < 3; k++) begin
+          if (own_level[j + 2 - k])
+            on_sum[b][j] = on_sum[b][j] + (own_decided[j + 2 - k] ? 8'(on_target[k]) : -8'(on_target[k]));
+          if (other_level[j + 2 - k])
+            inter_sum[b][j] = inter_sum[b][j] + (other_decided[j + 2 - k] ? 8'(inter_target[k]) : -8'(inter_target[k]));
+        end
       end
     end
   end
@@ -96,8 +100,8 @@ module epp_residual
   end
 
   always_ff @(posedge clk) begin
-    on_sum_q <= on_sum;
-    inter_sum_q <= inter_sum;
+    on_sum_q <= on_sum[fmt_bank];
+    inter_sum_q <= inter_sum[fmt_bank];
     sample_q <= fmt_sample;
     last_q <= fmt_last;
     beat_q <= fmt_beat;
