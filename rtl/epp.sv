@@ -379,7 +379,8 @@ module epp #(
   logic [1:0]                        bin_partner;
   logic [1:0]                        bin_bank;
   logic [1:0][3:0]                   bin_syndrome;
-  logic [3:0]                        bin_ratio;
+  logic [1:0][GF_ELEMENTS-1:0]       single_select;
+  logic [JOINT_BINS-1:0]             joint_select;
   logic [1:0][GF_ELEMENTS-1:0]       single_valid;
   logic [1:0][GF_ELEMENTS-1:0][METRIC_BITS-1:0] single_metric;
   logic [1:0][GF_ELEMENTS-1:0][epp_pkg::TYPE_BITS-1:0] single_type;
@@ -427,7 +428,8 @@ module epp #(
     .bin_partner      (bin_partner),
     .bin_bank         (bin_bank),
     .bin_syndrome     (bin_syndrome),
-    .bin_ratio        (bin_ratio),
+    .single_select    (single_select),
+    .joint_select     (joint_select),
     .single_valid     (single_valid),
     .single_metric    (single_metric),
     .single_type      (single_type),
@@ -457,7 +459,8 @@ module epp #(
     .bin_partner      (bin_partner),
     .bin_bank         (bin_bank),
     .bin_syndrome     (bin_syndrome),
-    .bin_ratio        (bin_ratio),
+    .single_select    (single_select),
+    .joint_select     (joint_select),
     .single_valid     (single_valid),
     .single_metric    (single_metric),
     .single_type      (single_type),

@@ -14,7 +14,8 @@ module epp_selector
   input  logic [1:0]                                     bin_partner,
   input  logic [1:0]                                     bin_bank,
   input  logic [1:0][3:0]                                bin_syndrome,
-  input  logic [3:0]                                     bin_ratio,
+  input  logic [1:0][GF_ELEMENTS-1:0]                    single_select,
+  input  logic [JOINT_BINS-1:0]                          joint_select,
   input  logic [1:0][GF_ELEMENTS-1:0]                    single_valid,
   input  logic [1:0][GF_ELEMENTS-1:0][METRIC_BITS-1:0]   single_metric,
   input  logic [1:0][GF_ELEMENTS-1:0][TYPE_BITS-1:0]     single_type,
@@ -33,16 +34,10 @@ module epp_selector
 
   localparam int J = JOINT_TYPES;
 
-  logic [1:0][GF_ELEMENTS:1]          syndrome_hot;
-  logic [GF_ELEMENTS:1]               ratio_hot;
   logic [1:0]                         read_valid;
   logic [1:0][METRIC_BITS-1:0]        read_metric;
   logic [1:0][TYPE_BITS-1:0]          read_type;
   logic [1:0][POSITION_BITS-1:0]      read_pos;
-  logic [GF_ELEMENTS:1]               row_valid;
-  logic [GF_ELEMENTS:1][METRIC_BITS-1:0]      row_metric;
-  logic [GF_ELEMENTS:1][JOINT_INDEX_BITS-1:0] row_index;
-  logic [GF_ELEMENTS:1][POSITION_BITS-1:0]    row_pos;
   logic                               read_joint_valid;
   logic [METRIC_BITS-1:0]             read_joint_metric;
   logic [JOINT_INDEX_BITS-1:0]        read_joint_index;
@@ -63,57 +58,35 @@ module epp_selector
   logic [1:0][THRESHOLD_BITS-1:0]     r_single_threshold;
   logic [THRESHOLD_BITS-1:0]          r_double_threshold;
 
-  // stage 1: bin read in the cycle after the codeword's last bin update
-  always_comb begin
-    for (int t = 0; t < 2; t++)
-      for (int u = 1; u <= GF_ELEMENTS; u++)
-        syndrome_hot[t][u] = bin_syndrome[t] == 4'(u);
-    for (int r = 1; r <= GF_ELEMENTS; r++)
-      ratio_hot[r] = bin_ratio == 4'(r);
-  end
-
+  // stage 1: bin read in the cycle after the codeword's last bin update, by
+  // the one-hot selects that the bins register with the syndromes
   always_comb begin
     read_valid = '0;
     read_metric = '0;
     read_type = '0;
     read_pos = '0;
     for (int t = 0; t < 2; t++)
-      for (int u = 1; u <= GF_ELEMENTS; u++)
-        if (syndrome_hot[t][u]) begin
-          read_valid[t] = read_valid[t] | single_valid[t][u-1];
-          read_metric[t] = read_metric[t] | single_metric[t][u-1];
-          read_type[t] = read_type[t] | single_type[t][u-1];
-          read_pos[t] = read_pos[t] | single_pos[t][u-1];
+      for (int u = 0; u < GF_ELEMENTS; u++)
+        if (single_select[t][u]) begin
+          read_valid[t] = read_valid[t] | single_valid[t][u];
+          read_metric[t] = read_metric[t] | single_metric[t][u];
+          read_type[t] = read_type[t] | single_type[t][u];
+          read_pos[t] = read_pos[t] | single_pos[t][u];
         end
   end
 
-  // joint bin (s0, s1/s0): column by the track 0 syndrome, then row by the ratio
-  always_comb begin
-    row_valid = '0;
-    row_metric = '0;
-    row_index = '0;
-    row_pos = '0;
-    for (int r = 1; r <= GF_ELEMENTS; r++)
-      for (int u = 1; u <= GF_ELEMENTS; u++)
-        if (syndrome_hot[0][u]) begin
-          row_valid[r] = row_valid[r] | joint_bin_valid[(r-1)*GF_ELEMENTS + u - 1];
-          row_metric[r] = row_metric[r] | joint_bin_metric[(r-1)*GF_ELEMENTS + u - 1];
-          row_index[r] = row_index[r] | joint_bin_index[(r-1)*GF_ELEMENTS + u - 1];
-          row_pos[r] = row_pos[r] | joint_bin_pos[(r-1)*GF_ELEMENTS + u - 1];
-        end
-  end
-
+  // joint bin (s0, s1/s0) in one flat read
   always_comb begin
     read_joint_valid = 1'b0;
     read_joint_metric = '0;
     read_joint_index = '0;
     read_joint_pos = '0;
-    for (int r = 1; r <= GF_ELEMENTS; r++)
-      if (ratio_hot[r]) begin
-        read_joint_valid = read_joint_valid | row_valid[r];
-        read_joint_metric = read_joint_metric | row_metric[r];
-        read_joint_index = read_joint_index | row_index[r];
-        read_joint_pos = read_joint_pos | row_pos[r];
+    for (int b = 0; b < JOINT_BINS; b++)
+      if (joint_select[b]) begin
+        read_joint_valid = read_joint_valid | joint_bin_valid[b];
+        read_joint_metric = read_joint_metric | joint_bin_metric[b];
+        read_joint_index = read_joint_index | joint_bin_index[b];
+        read_joint_pos = read_joint_pos | joint_bin_pos[b];
       end
   end
 
@@ -154,8 +127,10 @@ module epp_selector
   logic                       pair_excluded;
   logic                       pair_ok;
   logic                       take_pair;
-  logic signed [11:0]         double_score;
-  logic [12:0]                double_margin;
+  logic [12:0]                pair_margin;
+  logic [12:0]                joint_margin;
+  logic                       double_short;
+  logic [4:0]                 double_rel;
   logic                       double_apply;
   logic                       double_case;
   logic [2:0]                 joint_p;
@@ -190,9 +165,12 @@ module epp_selector
     pair_excluded = r_single_type[0] < 3'(J) && r_single_type[1] < 3'(J) && pair_offset >= -9'sd2 && pair_offset <= 9'sd2;
     pair_ok = r_single_valid[0] && r_single_valid[1] && !pair_excluded;
     take_pair = pair_ok && (!r_joint_valid || pair_score >= signed'(r_joint_metric));
-    double_score = take_pair ? pair_score : signed'(r_joint_metric);
-    double_margin = 13'(double_score) - 13'(signed'(r_double_threshold));
-    double_apply = (pair_ok || r_joint_valid) && !double_margin[12];
+    // both margins against the threshold are formed beside the compare, not after it
+    pair_margin = 13'(pair_score) - 13'(signed'(r_double_threshold));
+    joint_margin = 13'(signed'(r_joint_metric)) - 13'(signed'(r_double_threshold));
+    double_short = take_pair ? pair_margin[12] : joint_margin[12];
+    double_rel = take_pair ? reliability(pair_margin) : reliability(joint_margin);
+    double_apply = (pair_ok || r_joint_valid) && !double_short;
     double_case = r_partner && !r_zero[0] && !r_zero[1];
   end
 
@@ -212,7 +190,7 @@ module epp_selector
         next_apply[t] = double_apply;
         next_status[t] = double_apply ? 2'd1 : 2'd2;
         if (double_apply) begin
-          next_rel[t] = reliability(double_margin);
+          next_rel[t] = double_rel;
           if (take_pair) begin
             next_type[t] = r_single_type[t];
             next_pos[t] = r_single_pos[t];

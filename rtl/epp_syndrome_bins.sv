@@ -21,7 +21,8 @@ module epp_syndrome_bins
   output logic [1:0]                                           bin_partner,
   output logic [1:0]                                           bin_bank,
   output logic [1:0][3:0]                                      bin_syndrome,
-  output logic [3:0]                                           bin_ratio,
+  output logic [1:0][GF_ELEMENTS-1:0]                          single_select,
+  output logic [JOINT_BINS-1:0]                                joint_select,
   output logic [1:0][GF_ELEMENTS-1:0]                          single_valid,
   output logic [1:0][GF_ELEMENTS-1:0][METRIC_BITS-1:0]         single_metric,
   output logic [1:0][GF_ELEMENTS-1:0][TYPE_BITS-1:0]           single_type,
@@ -392,8 +393,36 @@ module epp_syndrome_bins
     end
   end
 
+  logic [3:0] bin_ratio;
+  logic [1:0][3:0] next_syndrome;
+  logic [3:0] next_ratio;
+
   always_ff @(posedge clk)
     if (s1_pair && s1_last[0])
       bin_ratio <= gf_mul(syndrome[1], gf_inv(syndrome[0]));
+
+  // read selects, decoded from the values that the syndrome and ratio registers take, so that the
+  // selector's bin read starts from a register with no decoder and no large fan-out ahead of it
+  always_comb begin
+    for (int t = 0; t < 2; t++)
+      next_syndrome[t] = (s1_valid[t] && s1_last[t]) ? syndrome[t] : bin_syndrome[t];
+    next_ratio = (s1_pair && s1_last[0]) ? gf_mul(syndrome[1], gf_inv(syndrome[0])) : bin_ratio;
+  end
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 2; t++)
+      for (int u = 1; u <= GF_ELEMENTS; u++)
+        single_select[t][u-1] <= next_syndrome[t] == 4'(u);
+
+  for (genvar r = 1; r <= GF_ELEMENTS; r++) begin : g_select_row
+    for (genvar u = 1; u <= GF_ELEMENTS; u++) begin : g_bin
+      if (row_live(r)) begin : g_live
+        always_ff @(posedge clk)
+          joint_select[(r - 1) * GF_ELEMENTS + u - 1] <= next_syndrome[0] == 4'(u) && next_ratio == 4'(r);
+      end else begin : g_dead
+        assign joint_select[(r - 1) * GF_ELEMENTS + u - 1] = 1'b0;
+      end
+    end
+  end
 
 endmodule
