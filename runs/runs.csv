@@ -6,3 +6,4 @@ j2-staging-obstruction,detailed route,-50.9,-25986.0,9.0,180.5,24.3,121,0,14433,
 j2-final-flow,views,-47.5,-32903.6,8.0,190.8,27.7,151,0,14490,93966
 j2-rtl-pipelined,views,13.0,0.0,15.0,172.1,31.2,648,0,13806,85686
 j2-rtl-head,views,14.2,0.0,15.1,173.8,29.9,731,0,13872,86721
+j2-rtl-paths,place,-28.8,-1261.3,-4.4,200.9,4.2,,,13894,84506
