@@ -49,7 +49,8 @@
       "+case=ch_reset",
       "+case=ring_reset",
       "+case=bins",
-      "+case=joint_rows"
+      "+case=joint_rows",
+      "+case=deskew_track0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -837,6 +837,45 @@ def case_deskew_small():
     return case
 
 
+# case 12: track 0 through its deskew macros at 5, 64 and 7 beats
+
+def case_deskew_track0():
+    case = Case("deskew_track0")
+    rng = new_rng(1212)
+    channel = plausible_channel(rng, 12, 3, 2.0)
+    delays = (5, 64, 7)
+    for delay in delays:
+        data, _ = host_config(channel, case.joint_types, (delay, 0))
+        case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    # each next set shifts in while traffic runs, and its copy lands in a gap where the
+    # new delay loads
+    segments = []
+    first_slot = 0
+    shift = start
+    for index, delay in enumerate(delays):
+        pairs = 40 if index + 1 < len(delays) else 10
+        streams = traffic_streams(rng, channel, pairs, delay, case.joint_types)
+        segments.append((first_slot, streams, (delay, 0)))
+        if index + 1 < len(delays):
+            events, update = load_events(shift, index + 1, case.joint_types)
+            case.events.extend(events)
+        schedule.slots(streams.slots(0), random_gaps(rng, 0.1, 0.002))
+        first_slot += streams.slots(0)
+        if index + 1 < len(delays):
+            idle_until(schedule, update - 10)
+            schedule.idle(100)
+            case.events[-1].cycle = len(schedule) - 90
+            shift = len(schedule) + 10
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
 # case 4: deskew of 4 and 1,024, a delay raised in flight
 
 def case_deskew_large():
@@ -1138,6 +1177,7 @@ CASES = {
     "ring_reset": case_ring_reset,
     "bins": case_bins,
     "joint_rows": case_joint_rows,
+    "deskew_track0": case_deskew_track0,
 }
 
 
