@@ -1,10 +1,10 @@
 # port buffers stay
 # Timing repair may rebuffer the wire between an input port and its buffer and leave the port driving
 # logic (ring_shift in the first full-size layout), which the electrical rules forbid. The wires
-# between ports and their buffers are therefore kept as placement made them; clock ports are left to
-# the tree.
-set clock_ports [get_ports {chclk ring_clk}]
-foreach port [get_ports *] {
-  if { [lsearch -exact $clock_ports $port] >= 0 } continue
-  set_dont_touch [get_nets -of_objects $port]
+# between signal ports and their buffers are therefore kept as placement made them; clock ports are left
+# to the tree, and the supplies stay free for the cells added later.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {chclk ring_clk} } continue
+  set net [$bterm getNet]
+  if { $net != "NULL" } { $net setDoNotTouch 1 }
 }

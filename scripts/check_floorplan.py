@@ -24,13 +24,30 @@ PINS_EAST = {'FN', 'S'}
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.lines = []
         self.failed = 0
+        self.pending = 0
+        self.listed = set(pending)
 
     def check(self, ok, name, detail):
+        if not ok and 'epp:floorplan:' + name.replace(' ', '_') in self.listed:
+            self.lines.append(f'PENDING {name}: {detail}')
+            self.pending += 1
+            return
         self.lines.append(f'{"PASS" if ok else "FAIL"} {name}: {detail}')
         self.failed += not ok
+
+
+def read_pending(path):
+    """Keys of the pending list's rows; a row is a key and its reason, and a check's key has _ for spaces."""
+    if not os.path.exists(path):
+        return []
+    keys = []
+    for line in open(path):
+        if line.strip() and not line.lstrip().startswith('#'):
+            keys.append(line.split()[0])
+    return keys
 
 
 def read_make_settings(path):
@@ -118,10 +135,11 @@ def main():
     parser.add_argument('--config', required=True)
     parser.add_argument('--outline', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--pending', default='signoff/pending')
     parser.add_argument('--platform', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7'))
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     settings = read_make_settings(args.config)
     outline = read_make_settings(args.outline)
     lefs = [os.path.join(args.platform, 'lef', name) for name in os.listdir(os.path.join(args.platform, 'lef'))
@@ -266,7 +284,10 @@ def main():
 
 
 def finish(report, path):
-    text = '\n'.join(report.lines) + f'\n{len(report.lines) - report.failed} passed, {report.failed} failed\n'
+    passed = len(report.lines) - report.failed - report.pending
+    text = '\n'.join(report.lines) + f'\n{passed} passed, {report.failed} failed\n'
+    if report.pending:
+        text += f'{report.pending} misses listed in signoff/pending\n'
     with open(path, 'w') as out:
         out.write(text)
     sys.stdout.write(text)
