@@ -31,7 +31,7 @@ class Report:
         self.listed = set(pending)
 
     def check(self, ok, name, detail):
-        if not ok and 'epp:floorplan:' + name.replace(' ', '_') in self.listed:
+        if not ok and 'floorplan:' + name.replace(' ', '_') in self.listed:
             self.lines.append(f'PENDING {name}: {detail}')
             self.pending += 1
             return
@@ -40,7 +40,7 @@ class Report:
 
 
 def read_pending(path):
-    """Keys of the pending list's rows; a row is a key and its reason, and a check's key has _ for spaces."""
+    """Keys of the pending list's rows; a row is a key and its reason, and a check's key is floorplan:NAME with _ for spaces."""
     if not os.path.exists(path):
         return []
     keys = []
