@@ -100,12 +100,16 @@ $(STAGING_LEF): $(KIT_STAGING_LEF) flow/staging_view.py
 # The layout takes the functional constraints with scan_en left free, so that its fanout gets a buffer
 # tree under the slew limits and the shift paths get hold repair; the sign-off modes hold it by case
 # analysis. Its setup is left out, since it changes only between shift cycles of 10 ns, and timed at
-# the functional period it took the repairs from the datapath (SS WNS -74 ps at global route).
+# the functional period it took the repairs from the datapath (SS WNS -74 ps at global route). The scan
+# ports also count from ring_clk, as in the shift mode, so that the ring_clk chains' first and last
+# flops get hold repair (six missed by up to 28 ps in the shift mode).
 $(FLOW_SDC): $(FUNC_SDC) Makefile
 	@mkdir -p $(@D)
 	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
 	{ grep -v '^set_case_analysis 0 \[get_ports scan_en\]$$' $<; \
-	  echo 'set_false_path -setup -from [get_ports scan_en]'; } > $@
+	  echo 'set_false_path -setup -from [get_ports scan_en]'; \
+	  echo 'set_input_delay {*}$$ring_outside -min 0 -add_delay [get_ports scan_in*]'; \
+	  echo 'set_output_delay {*}$$ring_outside -min 0 -add_delay [get_ports scan_out*]'; } > $@
 
 # layout
 LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
