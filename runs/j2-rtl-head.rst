@@ -27,6 +27,11 @@ Figures
   against 212 to 263 ps at SS, 140 to 169 ps against 138 to 176 ps at FF), so they were left on the
   tree as built rather than moved onto it.
 
+Sign-off (``--only slack,clocks,electrical,placement,macros,grid,routing,antenna`` on this layout)
+  passed placement, macros and electrical, and setup and hold of the functional mode at SS, TT and FF.
+  It failed the shift mode's hold at six ring_clk chain inputs (-28.3 ps at SS, -20.9 ps at FF), which
+  the layout's constraints never timed, and the grid check on the fill cells' open supply pins.
+
 Report lines::
 
   density: cells 12849 um2, caps raised 7 points, rows hold 13159 um2
@@ -34,3 +39,4 @@ Report lines::
   [INFO GRT-9010] 705 gcell edges exceed the adjusted capacity by 731 tracks; all have free tracks.
   LAYOUT_CHECK setup_slack_slow=2.47 pass
   LAYOUT_CHECK hold_slack_fast=10.85 pass
+  fail hold/shift/SS: -0.028294 ns (at least 0), scan_in[16] to u_config_ring.shadow[718]$_SDFFE_PP0P_/SI; 6 of 38401 endpoints miss
