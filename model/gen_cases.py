@@ -422,7 +422,11 @@ class Directed:
             for t, values in ((0, values0), (1, values1)):
                 base = words[t].start_bit
                 for (e, i), metric in values.items():
-                    wanted = metric + self.config.energy[t][e]
+                    last = i + EVENT_LAST[e]
+                    if last >= 254:
+                        wanted = metric + self.config.energy_end[t][e][last - 254]
+                    else:
+                        wanted = metric + self.config.energy[t][e]
                     mask = EVENT_MASKS[e]
                     shares = [wanted // len(mask)] * len(mask)
                     shares[0] += wanted - sum(shares)
@@ -578,7 +582,7 @@ def sweep_fields(joint_types):
     pairs = 5 * joint_types * joint_types
     fields = directed_fields(joint_types)
     fields["cross"] = [-60] * pairs
-    fields["cross_end"] = [-60] * pairs
+    fields["cross_end"] = [-50] * pairs
     return fields
 
 
@@ -591,8 +595,8 @@ def joint_row_plans(rng, joint_types):
     """Directed joint errors, one per joint bin (s0, ratio) that a candidate can reach.
 
     Each bin is read with a joint candidate of small score that wins it: the track 1 metric
-    is below zero and the cross-energy is -60, so scores run from 73 to 126, below the
-    reliability cap and with bit 7 clear. For two joint types the first 80 cover every type
+    is below zero and the cross-energy is -60 (-50 at the end), so scores run from 63 to 126,
+    below the reliability cap and with bit 7 clear. For two joint types the first 80 cover every type
     pair, offset and track 0 bit of a beat once.
     """
     by_ratio = {}
@@ -602,19 +606,29 @@ def joint_row_plans(rng, joint_types):
                 ratio = gf_div(event_syndrome(q, offset % 15), event_syndrome(p, 0))
                 by_ratio.setdefault(ratio, []).append((p, q, offset))
     bins = [(ratio, u) for u in range(1, 16) for ratio in sorted(by_ratio)]
-    # the (p, q, offset, j) sweep comes first, at bins not yet taken
+    # the (p, q, offset, j) sweep comes first, at bins not yet taken, in the last beats and
+    # in beats whose index differs from 62 or 63 in one bit, where the end cross-energy
+    # must be taken or not
+    beats = (63, 55, 62, 61, 59, 47, 31, 54, 60, 58, 46, 30)
     order = []
     taken = set()
+    turn = 0
     for p in range(joint_types):
         for q in range(joint_types):
             for offset in range(-2, 3):
                 for j in range(4):
                     ratio = gf_div(event_syndrome(q, offset % 15), event_syndrome(p, 0))
-                    u = next((u for u in range(1, 16) if (ratio, u) not in taken), None)
-                    if u is None:
+                    for k in range(len(beats)):
+                        i = 4 * beats[(turn + k) % len(beats)] + j
+                        u = event_syndrome(p, i)
+                        if (0 <= i + offset and i + offset + EVENT_LAST[q] <= 255
+                                and i + EVENT_LAST[p] <= 255 and (ratio, u) not in taken):
+                            break
+                    else:
                         continue
+                    turn += 1
                     taken.add((ratio, u))
-                    order.append((p, q, offset, j, u))
+                    order.append((p, q, offset, j, u, i))
     turn = {}
     for ratio, u in bins:
         if (ratio, u) in taken:
@@ -623,18 +637,19 @@ def joint_row_plans(rng, joint_types):
         k = turn.get(ratio, 0)
         turn[ratio] = k + 1
         p, q, offset = choices[k % len(choices)]
-        order.append((p, q, offset, k % 4, u))
+        order.append((p, q, offset, k % 4, u, None))
 
     assert len(order) == len(bins) == len(set((gf_div(event_syndrome(q, offset % 15),
                                                       event_syndrome(p, 0)), u)
-                                             for p, q, offset, j, u in order))
+                                             for p, q, offset, j, u, i in order))
 
     plans = []
-    for p, q, offset, j, u in order:
-        # position i = j mod 4 with track 0 syndrome u
-        residue = (GF_LOG[u] - GF_LOG[event_syndrome(p, 0)]) % 15
-        i = next(i for i in range(4 * rng.randrange(3, 45), 256)
-                 if i % 4 == j and i % 15 == residue)
+    for p, q, offset, j, u, i in order:
+        if i is None:
+            # position i = j mod 4 with track 0 syndrome u
+            residue = (GF_LOG[u] - GF_LOG[event_syndrome(p, 0)]) % 15
+            i = next(i for i in range(4 * rng.randrange(3, 45), 256)
+                     if i % 4 == j and i % 15 == residue)
         metric0 = rng.randrange(20, 56) if p == 0 else rng.randrange(40, 68)
         # above the background metric of -8, which an alias of the track 1 event
         # (type 1 four bits earlier for type 0) has
