@@ -28,9 +28,11 @@ Figures
   tree as built rather than moved onto it.
 
 Sign-off (``--only slack,clocks,electrical,placement,macros,grid,routing,antenna`` on this layout)
-  passed placement, macros and electrical, and setup and hold of the functional mode at SS, TT and FF.
+  passed placement, macros, electrical and routing (no marker, open or short), and setup and hold of
+  the functional mode at SS, TT and FF.
   It failed the shift mode's hold at six ring_clk chain inputs (-28.3 ps at SS, -20.9 ps at FF), which
-  the layout's constraints never timed, and the grid check on the fill cells' open supply pins.
+  the layout's constraints never timed, and the grid check on the fill cells' open supply pins. The
+  scan shift simulation of the final netlist passed: 64 chains, 18,914 flops, 613 cycles.
 
 Report lines::
 
