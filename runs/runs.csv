@@ -7,3 +7,5 @@ j2-final-flow,views,-47.5,-32903.6,8.0,190.8,27.7,151,0,14490,93966
 j2-rtl-pipelined,views,13.0,0.0,15.0,172.1,31.2,648,0,13806,85686
 j2-rtl-head,views,14.2,0.0,15.1,173.8,29.9,731,0,13872,86721
 j2-rtl-paths,place,-28.8,-1261.3,-4.4,200.9,4.2,,,13894,84506
+j2-rtl-paths,cts,-40.9,-338.6,-28.6,104.1,13.1,,,14158,86982
+j2-rtl-matrix,cts,-57.5,-681.1,-25.1,94.6,13.9,,,14775,90191
