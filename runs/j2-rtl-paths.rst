@@ -51,8 +51,8 @@ Figures
 
   Of the 120 endpoints that still fail, 100 are ``joint_metric`` in the matrix (-28.8 ps, from
   ``met_lambda`` through the ten-way fan-out and the three-operand sum with saturation) and 11 are
-  joint bin fields (-24.2 ps). The clock tree, routing and the extracted check were not run on this
-  netlist.
+  joint bin fields (-24.2 ps). After the clock tree and the flow's repair the datapath's worst slack
+  is -10.7 ps (j2-rtl-matrix). Routing and the extracted check were not run on this netlist here.
 
 Report lines::
 
