@@ -18,7 +18,7 @@ deskew              epp_deskew (x2)      2       registers for D < 4, macro pair
 formatter           epp_formatter        1       alignment taps, framing, tag, bank bit
 residual            epp_residual (x2)    2       reconstruction and subtraction
 window              epp_window           1       three-beat lookahead and end flush
-matched filter      epp_matched_filter   2       both lanes' residuals, positions 4b..4b+8
+matched filter      epp_matched_filter   3       both lanes' residuals, positions 4b..4b+8
 single metrics      epp_event_metric     2       lane 0: 4 positions, lane 1: 6 positions
 matrix and bins     epp_cross_matrix,    2       joint metrics, compare trees, bin rotation
                     epp_syndrome_bins
@@ -27,7 +27,7 @@ corrector, output   epp_corrector        3       staging read, flips, output reg
 ==================  ===================  ======  =========================================
 
 From the last beat of a codeword on the ``det_`` ports the first corrected
-beat reaches the ``ldpc_`` ports 20 cycles later, within the 24 allowed. Every
+beat reaches the ``ldpc_`` ports 21 cycles later, within the 24 allowed. Every
 bench run measures this latency.
 
 Configuration banks
@@ -106,10 +106,15 @@ computes only positions 4b+4 and up for each beat and carries positions 4b to
 Matched filter to single metrics
 --------------------------------
 
-Per lane: ``mf_valid``, ``mf_beat``, ``mf_last``, ``mf_partner``, ``mf_bank``,
-``mf_m[89:0]`` (nine 10-bit values at positions 4b to 4b+8, 0 past bit 255)
-and ``mf_hard[8:0]``. Lane 0 leaves positions 7 and 8 at zero, because its
-metric unit reads positions 4b to 4b+6 only.
+The filter registers each product as two halves (low and high nibble of the
+residual), with the other lane's halves gated by the partner bit, sums them in
+one flat adder in the second stage, and scales, saturates and applies the
+sign of ``-d * m`` in the third. Per lane: ``mf_valid``, ``mf_beat``,
+``mf_last``, ``mf_partner``, ``mf_bank``, ``mf_m[98:0]`` (nine 11-bit values of
+``-d * m`` at positions 4b to 4b+8, 0 past bit 255) and ``mf_hard[8:0]``. Lane 0
+leaves positions 7 and 8 at zero, because its metric unit reads positions 4b
+to 4b+6 only. The metric unit sums these values directly and selects its
+bank's energies one stage ahead of the subtraction.
 
 Single metrics, matrix and bins
 -------------------------------
@@ -131,14 +136,16 @@ a fixed bin, and compares into 15 single bins per lane and 225 joint bins.
 Joint bin ``(u, r)`` lies at slot ``(r - 1) * 15 + u - 1``. Bin fields other than
 the valid bits sit behind clock gates and have no reset. ``bin_done`` is high
 in the one cycle in which a finished codeword's bins are readable, with the
-codeword's syndrome in the bins' frame (``bin_syndrome``) and the joint ratio
-(``bin_ratio``).
+codeword's syndrome in the bins' frame (``bin_syndrome``) and registered
+one-hot read selects (``single_select`` and, for live rows only,
+``joint_select``).
 
 Selector to corrector
 ---------------------
 
-``epp_selector`` reads the bins in the ``bin_done`` cycle and decides in the
-next. Per lane, in the cycle of the decision: ``dec_valid``, ``dec_apply``,
+``epp_selector`` reads the bins in the ``bin_done`` cycle through one flat
+select and decides in the next, with both threshold margins formed beside the
+pair compare. Per lane, in the cycle of the decision: ``dec_valid``, ``dec_apply``,
 ``dec_type[2:0]``, ``dec_pos[7:0]`` (lane 1 gives ``i + d`` for a joint
 decision), ``dec_rel[4:0]`` and ``dec_status[1:0]``. Type, position and
 reliability are 0 when nothing is applied. Decisions come in each lane's
