@@ -57,7 +57,7 @@
   "model": "model/epp_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_gbps_per_track", "claimed": 5.8},
   "lineage": {"kind": "own", "documents": []}
 }

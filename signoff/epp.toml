@@ -37,3 +37,32 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.*", "u_ring_reset.*"]
+to = ["scan_out"]
+reason = "a ring_clk chain's last flop reaches its scan output, which carries data only in the shift mode, where both clocks run together at the shift rate"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each reaches only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.busy", "u_config_ring.cfg_pending", "u_config_ring.framing", "u_config_ring.rejected"]
+reason = "status bits, each a level that holds for at least 64 chclk cycles, into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request_toggle", "u_ring_reset.reset_n"]
+reason = "the update request toggle and the synchronized ring reset into two-flop synchronizers on chclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow"]
+to = ["u_config_ring.cfg_bank_a", "u_config_ring.cfg_bank_b", "u_config_ring.cfg_delay0", "u_config_ring.cfg_delay1"]
+reason = "the shadow chain holds still while the copy enables, which follow from the synchronized request toggle, load the banks and delays"
