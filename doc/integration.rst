@@ -80,15 +80,20 @@ length returns its input inverted. The chain file written by the layout flow
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Cells take M1 rails, M9 carries
-alternating VDD and VSS straps across the whole core, M8 straps lie over the
-SRAMs, and stacked vias join the M9 straps to the rails and to the SRAMs' M4
-supply pins. The SoC connects its bumps to the block's M9 straps. The static
-drop is judged with one feed point per bump on a 50 um grid for each net,
-offset by half a pitch between VDD and VSS, at SS with 1.5 mW added per
-256x64 macro and 2 mW per 128x64 macro. The specification's 2.5% per rail
-is the block's own share. Drop in the SoC's package and bumps must be
-budgeted above it.
+The block has one supply pair, VDD and VSS. Cells take M1 rails. M9 carries
+alternating VDD and VSS straps, 1.6 um wide, one of each net every 5.4 um
+across the whole core. A narrow M8 strap runs along every rail, joined to the
+M9 straps of its net by the rail's via stack, so that current spreads
+sideways on M8 and not in the thin M1 rails. Over the SRAMs, stacked vias
+from M4 to M9 join every supply stripe of the macro to each M9 strap of its
+net. No supply metal is added on M2 to M7 beyond the via stacks.
+
+The SoC connects its bumps to the block's M9 straps. The static drop is
+judged with bumps on a 50 um grid for each net, VSS offset by half a pitch,
+each bump's 16 um pad feeding the straps of its net under it, at SS with
+1.5 mW added per 256x64 macro and 2 mW per 128x64 macro. The specification's
+2.5% per rail is the block's own share. Drop in the SoC's package, bumps and
+any level above must be budgeted on top of it.
 
 Hand-off views
 --------------
