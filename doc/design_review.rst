@@ -26,8 +26,9 @@ case, and low otherwise. Bench runs are named by their case folder under
      - high
      - Delays below 4 use a four-beat register path into the same output
        register. The deskew latency is 2 cycles for every delay.
-     - ``deskew_small`` (D = 0 to 3) and ``deskew_large`` (D = 4 and 1,024),
-       each with one-cycle and long gaps, against the model
+     - ``deskew_small`` (D = 0 to 3), ``deskew_large`` (D = 4 and 1,024)
+       and ``deskew_track0`` (D = 5, 64 and 7 on track 0), each with
+       one-cycle and long gaps, against the model
    * - R2
      - Two 52-bit beats per word left no room for the codeword marker, so the
        leading track's marker never reached the formatter, which could not
@@ -145,7 +146,8 @@ case, and low otherwise. Bench runs are named by their case folder under
        cross-energy per type pair and offset. The single end energies are
        exact. The end cross-energy is an approximation where the two partners
        end at different bits, which stays open.
-     - ``gaps``: events ending at 254 and 255
+     - ``gaps`` and ``joint_rows``: events ending at 254 and 255, joint
+       events in the last beats with their own end cross-energy
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.
