@@ -21,3 +21,9 @@ EQUIVALENCE_WORK = $(BUILD)/equivalence
 equivalence: eqcheck
 eqcheck: $(STAMPS)/route.done
 	tools/eqcheck.sh $(LAYOUT_RESULTS)/5_2_route.v $(SYNTH_DIR)/stages $(EQUIVALENCE_WORK) $(RTL_FILES)
+
+# four-state reset run on the RTL and on the final netlist
+.PHONY: xcheck
+xcheck: $(STAMPS)/final.done
+	XCHECK_WORK=$(BUILD)/xcheck_rtl tools/xcheck.sh
+	XCHECK_WORK=$(BUILD)/xcheck_netlist tools/xcheck.sh $(LAYOUT_RESULTS)/6_final.v
