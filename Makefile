@@ -204,6 +204,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	$(MAKE) check-floorplan layout-checks equivalence
+	$(MAKE) xcheck
 	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def
 	python3 scripts/scan_shift_check.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.tsv \
 	  --work $(BUILD)/scan_shift
