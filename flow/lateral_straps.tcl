@@ -7,13 +7,12 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::m8 [[ord::get_db_tech] findLayer M8]
-set ::bucket [expr {round(0.270 * $dbu)}]
-set ::clearance [expr {round(0.050 * $dbu)}]
+set m8 [[ord::get_db_tech] findLayer M8]
+set bucket [expr {round(0.270 * $dbu)}]
+set clearance [expr {round(0.050 * $dbu)}]
 
 # M8 metal already on each net, by height
-# The flow sources its hooks inside a proc, so the names that the procs share are global.
-set ::m8_shapes {}
+set m8_shapes {}
 proc add_m8_shape {net_name contact x1 y1 x2 y2} {
   for {set row [expr {$y1 / $::bucket}]} {$row <= $y2 / $::bucket} {incr row} {
     dict lappend ::m8_shapes $row [list $net_name $contact $x1 $y1 $x2 $y2]
