@@ -39,7 +39,7 @@ RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wild
 FUNC_SDC := constraints/func.sdc
 FLOW_SDC := $(BUILD)/flow.sdc
 FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
-  flow/pdn.tcl flow/lateral_straps.tcl flow/scan_swap.tcl flow/pins.tcl
+  flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl

@@ -25,7 +25,6 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/density.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/lateral_straps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
