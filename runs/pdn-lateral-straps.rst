@@ -56,3 +56,14 @@ Report lines::
   lateral straps: 832 pieces on M8
   Percentage drop  : 3.18 %    (VDD, after)
   Percentage drop  : 4.34 %    (VSS, after)
+
+Outcome
+  The whole flow with these straps reached detailed routing with 1,122 violations that the router's
+  17 rounds did not clear (DRT-9910), where the grid before them routed with none. The cause was not
+  found in the time left, so the change was reverted and the static drop is listed as open. The drop
+  figures above stay as what the M8 straps and the SRAM via stacks would gain.
+
+Report lines of the routed attempt::
+
+  [INFO DRT-0199]   Number of violations = 1122.
+  [WARNING DRT-9910] 1122 violations are left after 17 rounds; this call does not close the route.
