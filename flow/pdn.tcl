@@ -1,4 +1,4 @@
-# power grid: M1 rails, M9 straps, M8 straps over the SRAMs, stacked vias down to the rails and the SRAMs' M4 pins
+# power grid: M1 rails, M9 straps, stacked vias down to the rails and the SRAMs' M4 pins
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -30,16 +30,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 # the cut pitches keep the stacked vias apart by the V6 and V8 spacing rules, which pdngen's defaults break
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.12 0.12}
+# four columns of cuts keep each stack's pad on the vertical M7 under the deck's 640 nm wrong-way width
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.12 0.12} -max_columns 4
 
 # SRAM grids
-# M8 runs along the M1 rails, and pdngen cannot pass a rail's via stack beside an M8 strap, so M8 straps
-# lie only over the SRAMs, where they carry the macros' current across the rows to the M9 straps. Across
-# the core, straps of 1.6 um, and of 0.32 um each over a rail of its own net, left rails with no via
-# stack (PDN-0179).
+# Every M4 stripe of the supply pins gets a via stack under each M9 strap of its net. M8 straps in this
+# grid stopped the stacks of the other net's stripes under them, and left 37 to 39 of the 55 stripes of
+# each pin on a deskew macro, and 32 of the 44 on a staging macro, with no via.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {2 2 2 2}
-set sram_strap_pitch 10.8
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing [expr {$sram_strap_pitch / 2 - $strap_width}] \
-  -pitch $sram_strap_pitch -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.12 0.12}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.12 0.12} -max_columns 4
