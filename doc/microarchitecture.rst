@@ -2,7 +2,7 @@ Stonington-EPP microarchitecture
 ================================
 
 The RTL follows the units of the specification, one module per file, with
-shared widths, configuration field offsets and GF(16) helpers in
+shared widths, configuration field offsets and GF(16) functions in
 ``rtl/epp_pkg.sv``. This document gives the pipeline and the signals between
 units. Lane ``t`` is track ``t``. Every stage after the deskew buffer advances
 in every cycle and carries a valid bit per lane.

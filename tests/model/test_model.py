@@ -92,7 +92,7 @@ def test_generated_codewords_have_zero_syndrome():
         assert m.codeword_syndrome(codeword_bits(rng)) == 0
 
 
-# arithmetic helpers
+# arithmetic functions
 
 def test_saturation_and_sign():
     assert m.sat(130, 8) == 127
