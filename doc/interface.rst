@@ -4,7 +4,7 @@ Stonington-EPP interface
 The block has one chclk datapath from the detector on the west edge to the
 LDPC decoder on the east edge, a configuration ring on its own clock, and a
 write-path bus that crosses from north to south. Arithmetic and behavior are
-in the specification (``doc/specification.rst``). This document gives what is
+in the Stonington-EPP specification. This document gives what is
 seen at the ports and in the configuration registers, fully enough to verify
 the block from outside.
 

@@ -12,7 +12,7 @@ north to south through two register stages. The block is one flat ASAP7
 level closed at 1.45 GHz (chclk period 689.6 ps).
 
 This document fixes widths, formats and behavior. Ports and the configuration
-register map are in the interface document (``doc/interface.rst``). Where the
+register map are in the Stonington-EPP interface document. Where the
 two meet, the interface document gives the bit positions and this document the
 arithmetic. The reference model (``model/epp_model.py``) implements this
 document bit for bit, and the RTL is compared with it.
