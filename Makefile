@@ -7,7 +7,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export FLOW_HOME PLATFORM_DIR
 
 TOP := epp
-THREADS ?= 4
+# layout results repeat exactly only at one thread count, and the recorded runs used 12
+THREADS ?= 12
 
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps

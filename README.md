@@ -71,7 +71,7 @@ instead.
 ```
 signoff run signoff/epp.toml --only lock,design,bench,coverage,mutants
 python3 -m pytest -q tests/model
-make THREADS=8 route layout-checks equivalence check-floorplan
+make route layout-checks equivalence check-floorplan
 signoff run signoff/epp.toml --early build/flow/orfs/results/asap7/epp/base/3_place.def
 ```
 
