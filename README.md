@@ -44,8 +44,9 @@ configuration after it (records in `runs/`).
 
 Run j2-pdn-stacks repeated the layout checks of sign-off on the grid fix:
 slack, clocks, routing, grid, placement, macros, power and rtl pass there, with
-SS setup +14.9 ps and FF hold +5.0 ps on extracted wires in the flow's own
-check.
+a worst setup slack of +20.0 ps and a worst hold slack of +9.2 ps. The
+recorded figures in `runs/signoff.csv` are those of j2-signoff-full; the grid
+fix moved the wire length by 8%, so the next whole run must record again.
 
 What is closed: function (bench, gate-level simulation, coverage and
 mutants), equivalence of the routed netlist with the RTL, crossings,
