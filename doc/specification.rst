@@ -355,3 +355,42 @@ In the ``shift`` mode (``scan_en`` = 1) every flip-flop lies on one of the
 scan chains from ``scan_in`` to ``scan_out``. Chains hold flip-flops of one
 clock, at most 700 each. Clock gates are transparent while ``scan_en`` is 1.
 In the RTL the scan outputs are tied low. Chains are stitched after placement.
+
+Floorplan
+---------
+
+The core is sized once, from the first synthesis of the frozen RTL: 11,980 um2
+of cells, 6,180 um2 of macros and 167 um2 of taps at 58% starting utilization
+give 31,630 um2, which at an aspect of 1.6:1 is a core of 224.9 x 140.7 um
+inside a die of 229.2 x 145.0 um. The data flow sets the rest.
+
+* West band. Track 0's four deskew macros lie along the north edge and track
+  1's along the south edge. The two macros of a pair face each other across a
+  channel of at least 19 um, so that the rows in it keep their taps. Between
+  the rows lie the input registers, deskew control, formatter, configuration
+  ring, reset synchronizers, and each track's residual and matched filter
+  beside its own macro row.
+* Centre. The single metrics, cross-track matrix and syndrome bins fill the
+  middle, where both tracks' metric streams meet.
+* East. The selector lies beside the bins, the staging register files sit at
+  the north-east and south-east corners, and the output registers run along
+  the east edge.
+* Pins. ``det_t0_`` on the upper third of the west edge and ``det_t1_`` on the
+  lower third, with clock, resets, ring and scan between them. ``ldpc_t0_`` on
+  the upper half of the east edge and ``ldpc_t1_`` on the lower half. ``wpn_``
+  and ``wps_`` on the north and south edges over the deskew band, so that the
+  write-path bus stays off the matrix.
+
+The plan's placement densities (45% west, 50% matrix, 60% elsewhere) cannot
+hold the scan netlist at 58% starting utilization, so the flow raises the
+three together until the rows hold the cells (by 7 to 8 points).
+
+Clocking
+--------
+
+``chclk`` enters on the west edge and is built as one balanced tree with a
+skew bound of 30 ps, the port registers' budget. The SRAM clock pins hang on
+the register tree behind their own clock gates, which stop the macro clock in
+cycles without an access. ``ring_clk`` clocks only the shadow chain, the
+status synchronizers and the ring side of the update crossing, and is
+asynchronous to ``chclk``. In the shift mode both clocks run at 10 ns.
