@@ -100,7 +100,7 @@ KLayout and Python 3 with pytest.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | behavior, widths, arithmetic, configuration and resets |
+| `doc/specification.rst` | behavior, widths, arithmetic, configuration, resets, floorplan and clocking |
 | `doc/interface.rst` | ports, configuration ring and register map |
 | `doc/microarchitecture.rst` | pipeline and signals between units |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
