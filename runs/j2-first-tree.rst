@@ -24,3 +24,5 @@ Report lines::
 
   [ERROR DRT-0073] No access point for u_corrector.g_lane\[0\].u_staging.u_macro/rdata_out[0] (fakeregfile_128x64). 724 pins have none
   [INFO CTS-0901]  Latency 212.5 - 225.1 ps, skew 12.6 ps, largest slew at a register 33.4 ps, wire 19196 um
+
+No layout picture was kept of this run: its database was overwritten by the next run before one was drawn.

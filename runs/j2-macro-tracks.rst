@@ -22,3 +22,5 @@ Report lines::
   [INFO GRT-9038] Overflow of the first routes: 86829 tracks on 44997 gcell edges, 39851 edges short of tracks.
   [INFO GRT-9010] 468 gcell edges exceed the adjusted capacity by 497 tracks; all have free tracks.
   FAIL density east: 91.6% of the free area, target 60.0%
+
+No layout picture was kept of this run: its database was overwritten by the next run before one was drawn.

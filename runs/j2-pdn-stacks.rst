@@ -39,3 +39,7 @@ Report lines::
           fail rule/M5.W.3: 8715 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
           fail rule/V1.S.3: 152 of 'Min. corner-to-corner spacing between two V1 instances'
   PASS  rtl          7 of 7 items passed, 1324 s
+
+Picture
+  ``j2-pdn-stacks.png``, drawn from the routed DEF of the same commit rebuilt by the clean-clone CI run
+  at the same thread count, whose layout checks gave the same slack to the picosecond.

@@ -57,3 +57,5 @@ Report lines::
   u_metric0.met_lambda[*]                      32     -201.2    -17.1
   u_config_ring.shadow[*]                       3     -171.6    -57.5
   u_cross_matrix.g_p[*].g_q[*]                 27      -98.7     -9.5
+
+No layout picture was kept of this run: its database was overwritten by the next run before one was drawn.

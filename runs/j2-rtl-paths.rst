@@ -61,3 +61,5 @@ Report lines::
   u_cross_matrix.joint_metric[*]              100    -1075.0    -28.8
   u_syndrome_bins.g_joint_row[*].g_live        11     -147.7    -24.2
   g_track[*].u_matched_filter.total_q[*][*]     8      -37.6    -11.8
+
+No layout picture was kept of this run: its database was overwritten by the next run before one was drawn.

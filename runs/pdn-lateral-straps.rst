@@ -67,3 +67,5 @@ Report lines of the routed attempt::
 
   [INFO DRT-0199]   Number of violations = 1122.
   [WARNING DRT-9910] 1122 violations are left after 17 rounds; this call does not close the route.
+
+No layout picture was kept of this run: its database was overwritten by the next run before one was drawn.
