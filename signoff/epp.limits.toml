@@ -4,6 +4,8 @@ cells = 170000
 
 [limits]
 ir_drop_pct = 2.5
+# synthesized cells at most twice the planned 85,000
+size_ratio = 1.0
 
 [timing]
 max_delay_ns = 0.6896
@@ -84,3 +86,15 @@ min = 5.8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 1.6:1 at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33100
+max = 33360
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

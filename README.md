@@ -60,10 +60,9 @@ equivalence run. The end cross-energy of joint events whose two
 partners end at different bits is an approximation of the specification
 (design review, case S5).
 
-The locked limits give the planned size as 170,000 cells, where the
-specification plans about 85,000, so the size check's bar of 1.5 times that
-figure holds no real limit. The block is held to 85,000 by the sizing record
-instead.
+The limits give the planned size as 170,000 cells with a size ratio of 1.0,
+so synthesis may give at most 170,000 cells, twice the 85,000 that the
+specification plans. The block synthesizes to 78,138 cells (sizing record).
 
 ## Using the repository
 
