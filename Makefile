@@ -39,7 +39,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
 FUNC_SDC := constraints/func.sdc
 FLOW_SDC := $(BUILD)/flow.sdc
-FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
+FLOORPLAN_FILES := flow/config.mk flow/start_utilization.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
@@ -47,7 +47,7 @@ ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow
 FINAL_FILES := flow/upper_metal_rc.tcl
 
 .PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \
-  power-sources versions clean FORCE
+  power-sources ir-estimate versions clean FORCE
 all: views
 
 # tool commands, and the equivalence target
@@ -114,7 +114,7 @@ $(FLOW_SDC): $(FUNC_SDC) Makefile
 
 # layout
 LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
-  PROJECT_DIR=$(CURDIR) OUTLINE_FILE=$(CURDIR)/$(FLOORPLAN_DIR)/outline.mk NUM_CORES=$(THREADS) \
+  PROJECT_DIR=$(CURDIR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" STAGING_LEF=$(abspath $(STAGING_LEF)) $(LAYOUT_SETTINGS)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -122,8 +122,8 @@ floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v $(STAGING_LEF) $(FLOW_SDC)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS) $(FLOORPLAN_DIR)
-	python3 flow/size_floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) --top $(TOP) \
-	  --report $(FLOORPLAN_DIR)/size.txt --outline $(FLOORPLAN_DIR)/outline.mk
+	python3 flow/start_utilization.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) --top $(TOP) \
+	  --config flow/config.mk --report $(FLOORPLAN_DIR)/size.txt
 	cat $(FLOORPLAN_DIR)/size.txt
 	cp $(SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -216,13 +216,21 @@ signoff:
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk \
-	  --outline $(FLOORPLAN_DIR)/outline.mk --report $(BUILD)/check_floorplan.txt
+	  --size $(FLOORPLAN_DIR)/size.txt --report $(BUILD)/check_floorplan.txt
 
 picture: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE=$@ \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# static drop estimate of the grid on the clock tree database, at the bump feed points
+ir-estimate: $(STAMPS)/cts.done
+	@mkdir -p $(BUILD)/ir_estimate
+	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) IR_DB=$(LAYOUT_RESULTS)/4_cts.odb IR_SDC=$(LAYOUT_RESULTS)/4_cts.sdc \
+	IR_WORK=$(CURDIR)/$(BUILD)/ir_estimate $(LAYOUT_EXE) -threads $(THREADS) -exit flow/ir_estimate.tcl \
+	  > $(BUILD)/ir_estimate/log 2>&1 || { tail -20 $(BUILD)/ir_estimate/log; exit 1; }
+	python3 flow/ir_worst.py $(BUILD)/ir_estimate
 
 # feed points for the sign-off IR drop check, at bump sites over the placed grid
 power-sources: $(STAMPS)/place.done

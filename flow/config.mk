@@ -17,9 +17,11 @@ export SDC_FILE = $(FLOW_SDC)
 # The floorplan's timing repair runs before any stage sets the don't-use list, so the hook sets it.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-include $(OUTLINE_FILE)
-export CORE_AREA
-export DIE_AREA
+# Outline fixed at RTL freeze: a 1.6:1 die at 58% starting utilization of the frozen netlist (78,138
+# cells, 11,980 um2 of cells, 6,180 um2 of macros and about 170 um2 of taps). The core keeps 2.16 um to
+# the die on every side and is a whole number of rows (518) and sites (4,192).
+export DIE_AREA = 0 0 230.688 144.180
+export CORE_AREA = 2.160 2.160 228.528 142.020
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/density.tcl
 export MACRO_ROWS_HALO_X = 2

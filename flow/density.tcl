@@ -1,8 +1,6 @@
 # placement density by region: the west band, the matrix and bins in the middle, the selector and corrector east
-# The plan holds them near 45, 50 and 60%. Those figures hold less than the scan netlist places at the 58%
-# starting utilization (13,050 against 14,000 um2 in the first full-size run, whose east filled to 92%),
-# so all three rise together, a point at a time, until the rows beside the macros hold the cells with 2%
-# to spare for port buffers, taps and the first repairs.
+# The caps are the specification's (floorplan): 52, 57 and 67%, the plan's 45, 50 and 60% raised together
+# by the 7 points that the scan netlist, its port buffers and taps need at the 58% starting utilization.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,9 +33,9 @@ if {$band_right <= $core_left} { error "density.tcl: no deskew macro is placed" 
 # (RSZ-0022), so the east one stops a micron short of it.
 set matrix_right [expr {$band_right + 0.6 * ($core_right - $band_right)}]
 set regions [list \
-  [list $core_left $core_bottom $band_right $core_top 45] \
-  [list $band_right $core_bottom $matrix_right $core_top 50] \
-  [list $matrix_right $core_bottom [expr {$core_right - 1.0}] $core_top 60]]
+  [list $core_left $core_bottom $band_right $core_top 52] \
+  [list $band_right $core_bottom $matrix_right $core_top 57] \
+  [list $matrix_right $core_bottom [expr {$core_right - 1.0}] $core_top 67]]
 
 proc free_area {region macro_boxes} {
   lassign $region x0 y0 x1 y1
@@ -51,16 +49,15 @@ proc free_area {region macro_boxes} {
   return $area
 }
 
-for {set raise 0} {$raise <= 20} {incr raise} {
-  set capacity 0.0
-  foreach region $regions {
-    set capacity [expr {$capacity + [free_area $region $macro_boxes] * ([lindex $region 4] + $raise) / 100.0}]
-  }
-  if {$capacity >= 1.02 * $cell_area} break
+# the rows must hold the cells with 2% to spare for the first repairs
+set capacity 0.0
+foreach region $regions {
+  set capacity [expr {$capacity + [free_area $region $macro_boxes] * [lindex $region 4] / 100.0}]
 }
-puts [format "density: cells %.0f um2, caps raised %d points, rows hold %.0f um2" $cell_area $raise $capacity]
+puts [format "density: cells %.0f um2, rows hold %.0f um2 under the caps" $cell_area $capacity]
+if {$capacity < 1.02 * $cell_area} { error "density.tcl: the density caps hold less than the cells and 2% to spare" }
 
 foreach region $regions {
   lassign $region x0 y0 x1 y1 target
-  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {$target + $raise}]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $target
 }

@@ -7,14 +7,14 @@ import sys
 
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+DIE_ASPECT = (1.59, 1.61)
+DIE_AREA_UM2 = (33100.0, 33360.0)
 PAIR_CHANNEL_UM = 19.0
 ROW_HALO_UM = 2.0
-REGION_DENSITY = {'west band': 45.0, 'matrix': 50.0, 'east': 60.0}
-DENSITY_TOLERANCE = 5.0
+REGION_DENSITY = {'west band': 52.0, 'matrix': 57.0, 'east': 67.0}
+DENSITY_TOLERANCE = 1.0
 TOP_SIGNAL_LAYER = 'M7'
-SUPPLY_STRAP_LAYERS = {'M1', 'M8', 'M9'}
+SUPPLY_STRAP_LAYERS = {'M1', 'M2', 'M7', 'M8', 'M9'}
 SCAN_CHAIN_FLOPS = 700
 DESKEW = 'fakeram_256x64'
 STAGING = 'fakeregfile_128x64'
@@ -133,7 +133,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--config', required=True)
-    parser.add_argument('--outline', required=True)
+    parser.add_argument('--size', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--pending', default='signoff/pending')
     parser.add_argument('--platform', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7'))
@@ -141,20 +141,26 @@ def main():
 
     report = Report(read_pending(args.pending))
     settings = read_make_settings(args.config)
-    outline = read_make_settings(args.outline)
     lefs = [os.path.join(args.platform, 'lef', name) for name in os.listdir(os.path.join(args.platform, 'lef'))
             if name.endswith('.lef') and ('_1x_' in name or name.startswith(('fakeram_256x64', 'fakeregfile_128x64')))]
     sizes = lef_sizes(lefs)
     design = read_def(args.def_file)
     die = design['die']
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    core = [float(v) for v in outline['CORE_AREA'].split()]
+    core = [float(v) for v in settings['CORE_AREA'].split()]
+    fixed_die = [float(v) for v in settings['DIE_AREA'].split()]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
 
     # outline
-    aspect = core_width / core_height
-    report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, 'aspect', f'{aspect:.3f} wide to 1 tall, target {ASPECT}')
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, fixed_die)), 'fixed outline',
+                 f'die {die} in the layout, {fixed_die} in the settings')
+    aspect = die_width / die_height
+    report.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], 'die aspect',
+                 f'{aspect:.4f} wide to 1 tall, between {DIE_ASPECT[0]} and {DIE_ASPECT[1]}')
+    die_area = die_width * die_height
+    report.check(DIE_AREA_UM2[0] <= die_area <= DIE_AREA_UM2[1], 'die area',
+                 f'{die_area:.1f} um2, between {DIE_AREA_UM2[0]:.0f} and {DIE_AREA_UM2[1]:.0f}')
     unknown = sorted({c['master'] for c in design['components'] if c['master'] not in sizes})
     report.check(not unknown, 'views', 'every cell has a LEF size' if not unknown else f'no LEF for {unknown[:5]}')
     if unknown:
@@ -168,7 +174,7 @@ def main():
     placed_utilization = 100 * (cell_area + macro_area) / core_area
     report.check(placed_utilization >= UTILIZATION - UTILIZATION_TOLERANCE, 'utilization',
                  f'{placed_utilization:.1f}% placed (cells, taps and macros over the core), starting target {UTILIZATION}%')
-    size_report = os.path.join(os.path.dirname(args.outline), 'size.txt')
+    size_report = args.size
     if os.path.exists(size_report):
         start = float(re.search(r'utilization_pct (\S+)', open(size_report).read()).group(1))
         report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, 'starting utilization',

@@ -1,14 +1,10 @@
-"""Size the core from the synthesized netlist: cells, taps and macros at the starting utilization."""
+"""Starting utilization of the synthesized netlist in the fixed outline: cells, taps and macros over the core."""
 import argparse
-import math
 import re
 from collections import Counter
 
-UTILIZATION = 0.58
-ASPECT = 1.6
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
-CORE_MARGIN = 2.160
 TAP_DISTANCE = 25.0
 TAP_AREA = 0.108 * 0.270
 
@@ -47,8 +43,15 @@ def netlist_masters(path, top, known):
     return counts
 
 
-def snap(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
+def fixed_outline(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r'\s*export\s+(CORE_AREA|DIE_AREA)\s*=\s*(.*?)\s*$', line)
+        if match:
+            settings[match.group(1)] = [float(v) for v in match.group(2).split()]
+    if set(settings) != {'CORE_AREA', 'DIE_AREA'}:
+        raise SystemExit(f'{path}: CORE_AREA and DIE_AREA must both be set')
+    return settings['CORE_AREA'], settings['DIE_AREA']
 
 
 def main():
@@ -56,8 +59,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--top', required=True)
+    parser.add_argument('--config', required=True)
     parser.add_argument('--report', required=True)
-    parser.add_argument('--outline', required=True)
     args = parser.parse_args()
 
     sizes, classes = lef_sizes(args.lef)
@@ -67,23 +70,18 @@ def main():
     cells = sum(n for m, n in counts.items() if classes.get(m) != 'BLOCK')
     macros = sum(n for m, n in counts.items() if classes.get(m) == 'BLOCK')
 
-    # taps follow the outline, so size again with their area
-    tap_area = 0.0
-    for _ in range(3):
-        core_area = (cell_area + macro_area + tap_area) / UTILIZATION
-        height = math.sqrt(core_area / ASPECT)
-        width = ASPECT * height
-        rows = height / ROW_HEIGHT
-        tap_area = rows * (width / TAP_DISTANCE + 2) * TAP_AREA
-    width = ASPECT * height
-    height = snap(height, ROW_HEIGHT)
-    width = snap(width, SITE_WIDTH)
-    utilization = (cell_area + macro_area + tap_area) / (width * height)
+    core, die = fixed_outline(args.config)
+    width, height = core[2] - core[0], core[3] - core[1]
+    for value, grid, name in ((width, SITE_WIDTH, 'core width'), (height, ROW_HEIGHT, 'core height')):
+        if abs(value / grid - round(value / grid)) > 1e-6:
+            raise SystemExit(f'{args.config}: the {name} {value:.3f} is no multiple of {grid}')
 
-    x0 = y0 = CORE_MARGIN
-    with open(args.outline, 'w') as out:
-        out.write(f'CORE_AREA = {x0:.3f} {y0:.3f} {x0 + width:.3f} {y0 + height:.3f}\n')
-        out.write(f'DIE_AREA = 0 0 {width + 2 * x0:.3f} {height + 2 * y0:.3f}\n')
+    # one tap at each row end and every TAP_DISTANCE along it
+    rows = round(height / ROW_HEIGHT)
+    tap_area = rows * (width / TAP_DISTANCE + 2) * TAP_AREA
+    utilization = (cell_area + macro_area + tap_area) / (width * height)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
     with open(args.report, 'w') as out:
         out.write(f'cells {cells}\n')
         out.write(f'cell_area_um2 {cell_area:.1f}\n')
@@ -91,7 +89,9 @@ def main():
         out.write(f'macro_area_um2 {macro_area:.1f}\n')
         out.write(f'tap_area_um2 {tap_area:.1f}\n')
         out.write(f'core_um {width:.3f} x {height:.3f}\n')
-        out.write(f'aspect {width / height:.3f}\n')
+        out.write(f'die_um {die_width:.3f} x {die_height:.3f}\n')
+        out.write(f'die_area_um2 {die_width * die_height:.1f}\n')
+        out.write(f'die_aspect {die_width / die_height:.4f}\n')
         out.write(f'utilization_pct {100 * utilization:.1f}\n')
 
 
