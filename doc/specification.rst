@@ -359,10 +359,10 @@ In the RTL the scan outputs are tied low. Chains are stitched after placement.
 Floorplan
 ---------
 
-The core is sized once, from the first synthesis of the frozen RTL: 11,980 um2
-of cells, 6,180 um2 of macros and 167 um2 of taps at 58% starting utilization
-give 31,630 um2, which at an aspect of 1.6:1 is a core of 224.9 x 140.7 um
-inside a die of 229.2 x 145.0 um. The data flow sets the rest.
+The outline is fixed at RTL freeze: a die of 230.688 x 144.180 um (1.6:1,
+33,261 um2) with a core of 226.368 x 139.860 um (518 rows of 4,192 sites) 2.16 um
+inside it. The frozen netlist's 11,980 um2 of cells, 6,180 um2 of macros and
+167 um2 of taps fill 57.9% of that core. The data flow sets the rest.
 
 * West band. Track 0's four deskew macros lie along the north edge and track
   1's along the south edge. The two macros of a pair face each other across a
@@ -381,9 +381,52 @@ inside a die of 229.2 x 145.0 um. The data flow sets the rest.
   and ``wps_`` on the north and south edges over the deskew band, so that the
   write-path bus stays off the matrix.
 
-The plan's placement densities (45% west, 50% matrix, 60% elsewhere) cannot
-hold the scan netlist at 58% starting utilization, so the flow raises the
-three together until the rows hold the cells (by 7 to 8 points).
+Placement is capped at 52% of the free area in the west band, 57% over the
+matrix and bins and 67% in the east. These are the plan's 45, 50 and 60%
+raised together by 7 points: under the plan's figures the rows hold about
+12,100 um2, less than the 13,460 um2 that the scan netlist places with its port
+buffers and taps. The matrix stays the least dense region east of the band.
+
+Power grid
+----------
+
+The grid is budgeted at the slow corner, where the block takes 75.7 mW (run
+j2-signoff-full), about 120 mA on each rail. The drop allowed is 2.5% of
+0.63 V, 15.75 mV on each rail. The SoC feeds each net from bumps on a 50 um
+grid (VDD from 15 bumps, VSS from 12), so a bump serves up to 10 mA. The
+layers' sheet resistances are the kit's: 1.268 ohm on M1, 0.832 on M2, 0.401
+on M7, M8 and M9.
+
+=====================  =========================================================
+layer                  use
+=====================  =========================================================
+M1, M2                 rails along every row boundary, joined by V1 along their
+                       length
+M7                     0.288 um straps, north to south, one of each net every
+                       3.6 um, with a two-column via stack to every rail of its
+                       net; over each SRAM one of each net every 1.35 um, with
+                       a stack to every M4 supply stripe of the macro
+M8                     1.6 um straps, east to west, one of each net every 5.4 um,
+                       joined to each M7 strap of the net that they cross
+M9                     1.6 um straps, north to south, one of each net every 5.4 um,
+                       joined to M8 at every crossing of one net; the bumps land
+                       on them
+=====================  =========================================================
+
+The M8 and M9 straps form a mesh of about 1.35 ohm a square in each direction
+(0.401 x 5.4 / 1.6), and neighbouring straps keep the 1 um that the wide-metal
+spacing rule asks. A bump's 10 mA spreads through it with a drop of
+I R / 2 pi x ln(r / a), about 3.2 mV from a 16 um pad (a = 8 um) to the
+35 um that separate the east corners from the nearest VSS bump. The rails
+cannot reach M8 through the other net's M8 straps, which lie along them, so
+they climb to M7 straps that pass under those straps. With M1 and M2 in
+parallel (28 ohm per um of rail) and a stack every 3.6 um, the drop along a
+rail is under 0.1 mV at the average current and a few millivolts under a
+cluster of strong buffers. A staging macro takes 6.45 mW (10 mA) through a
+8.36 um outline, which is why its M7 straps are four times as dense as the
+core's. The flow's estimate on the placed and clock-tree database, at a flat
+activity of 0.1 (78.7 mW), reads 6.7 mV on VDD and 9.8 mV on VSS (run
+pdn-mesh), and the remaining budget covers the workload's local peaks.
 
 Clocking
 --------

@@ -1,41 +1,47 @@
-# power grid: M1 rails, M9 straps, stacked vias down to the rails and the SRAMs' M4 pins
+# power grid: M1 and M2 rails, M7 straps over the rails' via stacks, an M8 and M9 mesh, SRAM pins joined on M7
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+# mesh
+# M9 runs north to south and M8 east to west, 1.6 um wide at a 5.4 um pitch for each net, so that
+# neighbouring straps keep the 1 um that the wide-metal rule asks of straps over 1 um. The two join at
+# every crossing of one net. At 0.401 ohm a square the mesh spreads a bump's current at about 1.35 ohm a
+# square in both directions (specification, power grid).
+set mesh_width 1.6
+set mesh_pitch 5.4
 
-# strap geometry
-# M9 runs across the M1 rails: one VDD and one VSS strap every 5.4 um, 2.7 um apart, so that every
-# deskew macro and every pair channel lies under both nets. At 10.8 um the M1 rails between two straps
-# of a net dropped 0.1 V near the clock's entry, in the final report's analysis.
-set strap_width 1.6
-set strap_pitch 5.4
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+# rail straps
+# The rails cannot reach M8 or M9 through the other net's M8 straps, which lie along them. So every rail
+# has a via stack to an M7 strap of its net every 3.6 um, and the M7 straps pass under the M8 straps of
+# the other net to reach their own. 0.288 um is a width that the M7 rules allow (an odd multiple of the
+# minimum), and two cut columns keep the M5 pads of the stacks at an odd multiple of the M5 minimum too.
+set rail_strap_width 0.288
+set rail_strap_pitch 3.6
 
-# The staging macros are only 8.36 um wide and sit flush with the east edge, so the M9 offset puts the
-# middle of a VDD and VSS pair over their middle.
-set staging_master [[ord::get_db] findMaster fakeregfile_128x64]
-set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
-set pair_middle [expr {$core_width - $staging_width / 2}]
-set m9_offset [expr {fmod($pair_middle - $strap_pitch / 4 - $strap_width / 2, $strap_pitch)}]
-set m9_offset [expr {round($m9_offset * 1000) / 1000.0}]
-
-# core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset -starts_with POWER
-# the cut pitches keep the stacked vias apart by the V6 and V8 spacing rules, which pdngen's defaults break
-# four columns of cuts keep each stack's pad on the vertical M7 under the deck's 640 nm wrong-way width
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.12 0.12} -max_columns 4
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $rail_strap_width -spacing [expr {$rail_strap_pitch / 2 - $rail_strap_width}] \
+  -pitch $rail_strap_pitch -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset 0.5 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset 0.5 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.12 0.12} -max_columns 2
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # SRAM grids
-# Every M4 stripe of the supply pins gets a via stack under each M9 strap of its net. M8 straps in this
-# grid stopped the stacks of the other net's stripes under them, and left 37 to 39 of the 55 stripes of
-# each pin on a deskew macro, and 32 of the 44 on a staging macro, with no via.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {2 2 2 2}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.12 0.12} -max_columns 4
+# Each M4 supply stripe of a macro gets a stack to M7 straps at a 1.35 um pitch over the macro, which the
+# core's M8 straps cross. A staging macro draws about 10 mA from an 8.4 um wide outline, so its straps are
+# four times as dense as the core's. The halo is narrower than the rows' keep-out, so that the core's M7
+# straps still reach the first rail beside a macro.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M7 -width $rail_strap_width -spacing [expr {1.35 / 2 - $rail_strap_width}] -pitch 1.35 \
+  -offset 0.5 -starts_with POWER
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 2
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.12 0.12}

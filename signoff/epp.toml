@@ -1,10 +1,14 @@
 include = ["signoff/epp.limits.toml", "signoff/epp.power.toml"]
 design = "design.json"
 
+# the make build folder, which -D build=... points elsewhere
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/epp.v"
-def = "build/flow/orfs/results/asap7/epp/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/epp/base/6_final.gds"
+synth = "$build/synth/epp.v"
+def = "$build/orfs/results/asap7/epp/base/6_final.def"
+gds = "$build/orfs/results/asap7/epp/base/6_final.gds"
 
 # scan
 # Flops become their scan twins after the floorplan and are stitched into chains after the first global
@@ -25,7 +29,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 # The staging macro's abstract has its M4 obstruction widened to the outline (flow/staging_view.py).
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/flow/macros/fakeregfile_128x64.lef"
+lef = "$build/macros/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
