@@ -7,6 +7,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export FLOW_HOME PLATFORM_DIR
 
 TOP := epp
+PYTHON_EXE ?= python3
 # layout results repeat exactly only at one thread count, and the recorded runs used 12
 THREADS ?= 12
 
@@ -47,7 +48,7 @@ ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow
 FINAL_FILES := flow/upper_metal_rc.tcl
 
 .PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \
-  power-sources ir-estimate versions clean FORCE
+  power-sources ir-estimate mesh-picture versions clean FORCE
 all: views
 
 # tool commands, and the equivalence target
@@ -223,6 +224,13 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE=$@ \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# supply mesh picture from the final DEF, the whole die and the south-east staging corner
+mesh-picture: $(STAMPS)/final.done flow/mesh_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/mesh_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
+	  --output $(BUILD)/mesh.png --width 1200 > $(BUILD)/mesh_picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/mesh_picture.py --def $(LAYOUT_RESULTS)/6_final.def \
+	  --output $(BUILD)/mesh_corner.png --width 900 --window 196,0,230.7,42 >> $(BUILD)/mesh_picture.log 2>&1
 
 # static drop estimate of the grid on the clock tree database, at the bump feed points
 ir-estimate: $(STAMPS)/cts.done

@@ -386,6 +386,9 @@ matrix and bins and 67% in the east. These are the plan's 45, 50 and 60%
 raised together by 7 points: under the plan's figures the rows hold about
 12,100 um2, less than the 13,460 um2 that the scan netlist places with its port
 buffers and taps. The matrix stays the least dense region east of the band.
+The caps bind global placement only. They are taken off before detailed
+placement, so that the clock tree, hold buffers and timing repair can use the
+whole of the rows.
 
 Power grid
 ----------
@@ -404,8 +407,8 @@ M1, M2                 rails along every row boundary, joined by V1 along their
                        length
 M7                     0.288 um straps, north to south, one of each net every
                        3.6 um, with a two-column via stack to every rail of its
-                       net; over each SRAM one of each net every 1.35 um, with
-                       a stack to every M4 supply stripe of the macro
+                       net and to every M4 supply stripe of a deskew macro;
+                       over a staging macro one of each net every 1.35 um
 M8                     1.6 um straps, east to west, one of each net every 5.4 um,
                        joined to each M7 strap of the net that they cross
 M9                     1.6 um straps, north to south, one of each net every 5.4 um,
@@ -416,17 +419,26 @@ M9                     1.6 um straps, north to south, one of each net every 5.4 
 The M8 and M9 straps form a mesh of about 1.35 ohm a square in each direction
 (0.401 x 5.4 / 1.6), and neighbouring straps keep the 1 um that the wide-metal
 spacing rule asks. A bump's 10 mA spreads through it with a drop of
-I R / 2 pi x ln(r / a), about 3.2 mV from a 16 um pad (a = 8 um) to the
-35 um that separate the east corners from the nearest VSS bump. The rails
-cannot reach M8 through the other net's M8 straps, which lie along them, so
-they climb to M7 straps that pass under those straps. With M1 and M2 in
-parallel (28 ohm per um of rail) and a stack every 3.6 um, the drop along a
-rail is under 0.1 mV at the average current and a few millivolts under a
-cluster of strong buffers. A staging macro takes 6.45 mW (10 mA) through a
-8.36 um outline, which is why its M7 straps are four times as dense as the
-core's. The flow's estimate on the placed and clock-tree database, at a flat
-activity of 0.1 (78.7 mW), reads 6.7 mV on VDD and 9.8 mV on VSS (run
-pdn-mesh), and the remaining budget covers the workload's local peaks.
+I R / 2 pi x ln(r / a), about 3.2 mV from a 16 um pad (a = 8 um) to the 35 um
+that separate the east corners from the nearest VSS bump. The rails cannot
+reach M8 through the other net's M8 straps, which lie along them, so they
+climb to M7 straps that pass under those straps. With M1 and M2 in parallel
+(28 ohm per um of rail) and a stack every 3.6 um, the drop along a rail is
+under 0.1 mV at the average current and a few millivolts under a cluster of
+strong buffers.
+
+Sign-off charges each SRAM its Liberty power at SS and the requirement's 1.5
+or 2 mW on top: 1.63 mW for a deskew macro and 6.45 mW (10.2 mA) for a staging
+macro. A staging macro draws that current through an outline of 8.36 x 33.6 um
+in an east corner, 35 um from the nearest VSS bump, which adds
+I R / pi x ln(35 / 8), about 6.5 mV, where its current meets the bump's own
+spreading. So the staging macros carry six M7 straps of each net across their
+width (1.35 um, 2.7 times the core's density), while the deskew macros keep
+the core's 3.6 um and leave M7 to the write path that crosses them. The
+written budget at a staging corner is then 3.2 + 6.5 + 0.1 = 9.8 mV of 15.75.
+The flow's estimate on the placed and clock-tree database, at a flat activity
+of 0.1 (77.4 mW), reads 7.2 mV on VDD and 10.6 mV on VSS, both at the staging
+macros and the strong clock buffers beside them (run pdn-mesh).
 
 Clocking
 --------

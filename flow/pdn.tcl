@@ -36,12 +36,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # SRAM grids
-# Each M4 supply stripe of a macro gets a stack to M7 straps at a 1.35 um pitch over the macro, which the
-# core's M8 straps cross. A staging macro draws about 10 mA from an 8.4 um wide outline, so its straps are
-# four times as dense as the core's. The halo is narrower than the rows' keep-out, so that the core's M7
-# straps still reach the first rail beside a macro.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M7 -width $rail_strap_width -spacing [expr {1.35 / 2 - $rail_strap_width}] -pitch 1.35 \
-  -offset 0.5 -starts_with POWER
-add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 2
-add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.12 0.12}
+# Each M4 supply stripe of a macro gets a stack to the M7 straps over it, which the core's M8 straps cross.
+# Over the deskew macros the straps keep the core's 3.6 um, which leaves M7 to the write path that crosses
+# them. A staging macro draws 10 mA through its 8.36 um width (its Liberty power at SS and the 2 mW that
+# sign-off adds), so its straps stand every 1.35 um, six of each net. The halo is narrower than the rows'
+# keep-out, so that the core's M7 straps still reach the first rail beside a macro.
+foreach {grid cell pitch} {deskew fakeram_256x64 3.6 staging fakeregfile_128x64 1.35} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell -halo {1 1 1 1}
+  add_pdn_stripe -grid $grid -layer M7 -width $rail_strap_width -spacing [expr {$pitch / 2 - $rail_strap_width}] \
+    -pitch $pitch -offset 0.5 -starts_with POWER
+  add_pdn_connect -grid $grid -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 2
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.12 0.12}
+}
