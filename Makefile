@@ -163,35 +163,56 @@ $(LAYOUT_RESULTS)/6_final.gds: $(STAMPS)/final.done
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) gds
 
 # hand-off views
-# Each corner's timing view is written in a session of its own, from constraints without the driving
-# cells that name the slow library, so that a fast view never takes slow clock-to-output times.
+# Each corner's parasitics and timing view are written in a session that loads that corner alone, since
+# with both loaded the fast view takes the slow clock-to-output. The views read the mode's constraints
+# without set_driving_cell, which the timing model would otherwise count into every arc. The kit ships
+# one set of extraction rules with a single model and no minimum or maximum RC, so both corners are
+# extracted from that model, as sign-off extracts them, and the SS and FF parasitics are the same.
 VIEWS := $(BUILD)/views
-VIEW_SDC := $(VIEWS)/$(TOP).sdc
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
-  $(VIEWS)/$(TOP).spef $(VIEW_SDC)
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_TIMING) $(VIEWS)/$(TOP)_vt.txt \
+  $(VIEWS)/$(TOP)_scan_chains.tsv
+
+$(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
+	$(call content_stamp,$< flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
 
 $(VIEWS)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(STAMPS)/final.done
+$(VIEWS)/$(TOP).v: $(STAMPS)/views.hash $(STAMPS)/final.done
 	@mkdir -p $(@D)
-	cp $(LAYOUT_RESULTS)/6_final$(suffix $@) $@
+	cp $(LAYOUT_RESULTS)/6_final.v $@
 
-$(VIEW_SDC): $(FUNC_SDC) $(STAMPS)/final.done
+$(VIEWS)/$(TOP)_scan_chains.tsv: $(STAMPS)/views.hash $(STAMPS)/final.done
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+	cp $(LAYOUT_RESULTS)/scan_chains.tsv $@
 
-$(VIEWS)/$(TOP)_ss.lib: VIEW_CORNER = slow
-$(VIEWS)/$(TOP)_ff.lib: VIEW_CORNER = fast
-$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib: $(VIEW_SDC) flow/views.tcl $(STAMPS)/final.done
-	VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ VIEW_LEF=$(VIEWS)/$(TOP).lef \
-	VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-	  $(LAYOUT_EXE) -no_init -exit flow/views.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+# constraints of each mode as the views take them
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.hash $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' constraints/$*.sdc
+	grep -v '^set_driving_cell' constraints/$*.sdc > $@
+
+VIEW_CORNER_ss := slow
+VIEW_CORNER_ff := fast
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_func.sdc $(STAMPS)/views.hash $(STAMPS)/final.done
+	@mkdir -p $(VIEWS)/reports
+	VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_SDC=$< VIEW_LIB=$(VIEWS)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef \
+	VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_REPORTS=$(VIEWS)/reports VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	STAGING_LEF=$(abspath $(STAGING_LEF)) \
+	  $(LAYOUT_EXE) -no_init -exit flow/views.tcl > $(VIEWS)/$(TOP)_$*.log 2>&1 || { tail -20 $(VIEWS)/$(TOP)_$*.log; exit 1; }
 
 # the abstract is written in the slow corner's session
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib
 	test -s $@
+
+# threshold voltage count of the hand-off netlist
+$(VIEWS)/$(TOP)_vt.txt: $(VIEWS)/$(TOP).v
+	python3 scripts/vt_mix.py $< > $@
 
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
