@@ -111,7 +111,9 @@ $(FLOW_SDC): $(FUNC_SDC) Makefile
 	{ grep -v '^set_case_analysis 0 \[get_ports scan_en\]$$' $<; \
 	  echo 'set_false_path -setup -from [get_ports scan_en]'; \
 	  echo 'set_input_delay {*}$$ring_outside -min 0 -add_delay [get_ports scan_in*]'; \
-	  echo 'set_output_delay {*}$$ring_outside -min 0 -add_delay [get_ports scan_out*]'; } > $@
+	  echo 'set_output_delay {*}$$ring_outside -min 0 -add_delay [get_ports scan_out*]'; } > $@.new
+	@# an edit elsewhere in the Makefile leaves the file and its date alone, so the layout is not redone
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout
 LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \

@@ -406,7 +406,7 @@ layer                  use
 M1, M2                 rails along every row boundary, joined by V1 along their
                        length
 M7                     0.288 um straps, north to south, one of each net every
-                       3.6 um, with a two-column via stack to every rail of its
+                       3.6 um, with a three-column via stack to every rail of its
                        net and to every M4 supply stripe of a deskew macro;
                        over a staging macro one of each net every 1.35 um
 M8                     1.6 um straps, east to west, one of each net every 5.4 um,

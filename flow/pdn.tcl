@@ -17,7 +17,8 @@ set mesh_pitch 5.4
 # The rails cannot reach M8 or M9 through the other net's M8 straps, which lie along them. So every rail
 # has a via stack to an M7 strap of its net every 3.6 um, and the M7 straps pass under the M8 straps of
 # the other net to reach their own. 0.288 um is a width that the M7 rules allow (an odd multiple of the
-# minimum), and two cut columns keep the M5 pads of the stacks at an odd multiple of the M5 minimum too.
+# 32 nm minimum). Three cut columns make the stacks' M5 pads 264 nm wide, an odd multiple of the 24 nm
+# minimum, where two or four columns give the even multiples that the M5 width rule forbids.
 set rail_strap_width 0.288
 set rail_strap_pitch 3.6
 
@@ -31,7 +32,7 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
   -offset 0.5 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.12 0.12}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.12 0.12} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.12 0.12} -max_columns 3
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
@@ -45,6 +46,6 @@ foreach {grid cell pitch} {deskew fakeram_256x64 3.6 staging fakeregfile_128x64 
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell -halo {1 1 1 1}
   add_pdn_stripe -grid $grid -layer M7 -width $rail_strap_width -spacing [expr {$pitch / 2 - $rail_strap_width}] \
     -pitch $pitch -offset 0.5 -starts_with POWER
-  add_pdn_connect -grid $grid -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 2
+  add_pdn_connect -grid $grid -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 3
   add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.12 0.12}
 }
