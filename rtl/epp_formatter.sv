@@ -41,15 +41,15 @@ module epp_formatter
   logic                        select_lane;
   logic [2:0]                  select_tap;
 
-  logic [ALIGN_WINDOW:1]       history_valid [2];
-  logic [DESKEW_BEAT_BITS-1:0] history_beat [2][ALIGN_WINDOW:1];
+  logic [1:0][ALIGN_WINDOW-1:0]                       history_valid;
+  logic [1:0][ALIGN_WINDOW-1:0][DESKEW_BEAT_BITS-1:0] history_beat;
 
   logic [1:0]                  tapped_valid;
   logic [DESKEW_BEAT_BITS-1:0] tapped_beat [2];
   logic [1:0]                  tapped_first;
 
   logic [1:0]                  in_codeword;
-  logic [5:0]                  beat_count [2];
+  logic [1:0][5:0]             beat_count;
   logic [1:0]                  partner;
   logic [1:0]                  sequence_bit;
   logic [1:0]                  start;
@@ -119,9 +119,9 @@ module epp_formatter
   always_ff @(posedge clk) begin
     if (slot_valid) begin
       for (int t = 0; t < 2; t++) begin
-        history_valid[t][1] <= lane_valid[t];
-        history_beat[t][1] <= lane_beat[t];
-        for (int m = 2; m <= ALIGN_WINDOW; m++) begin
+        history_valid[t][0] <= lane_valid[t];
+        history_beat[t][0] <= lane_beat[t];
+        for (int m = 1; m < ALIGN_WINDOW; m++) begin
           history_valid[t][m] <= history_valid[t][m-1];
           history_beat[t][m] <= history_beat[t][m-1];
         end
@@ -138,20 +138,20 @@ module epp_formatter
         case (select_tap)
           3'd0: ;
           3'd1: begin
+            tapped_valid[t] = history_valid[t][0];
+            tapped_beat[t] = history_beat[t][0];
+          end
+          3'd2: begin
             tapped_valid[t] = history_valid[t][1];
             tapped_beat[t] = history_beat[t][1];
           end
-          3'd2: begin
+          3'd3: begin
             tapped_valid[t] = history_valid[t][2];
             tapped_beat[t] = history_beat[t][2];
           end
-          3'd3: begin
+          default: begin
             tapped_valid[t] = history_valid[t][3];
             tapped_beat[t] = history_beat[t][3];
-          end
-          default: begin
-            tapped_valid[t] = history_valid[t][4];
-            tapped_beat[t] = history_beat[t][4];
           end
         endcase
       end
@@ -176,8 +176,7 @@ module epp_formatter
       in_codeword <= '0;
       partner <= '0;
       sequence_bit <= '0;
-      for (int t = 0; t < 2; t++)
-        beat_count[t] <= '0;
+      beat_count <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
         if (start[t]) begin
