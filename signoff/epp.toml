@@ -66,11 +66,3 @@ scheme = "qualified"
 from = ["u_config_ring.shadow"]
 to = ["u_config_ring.cfg_bank_a", "u_config_ring.cfg_bank_b", "u_config_ring.cfg_delay0", "u_config_ring.cfg_delay1"]
 reason = "the shadow chain holds still while the copy enables, which follow from the synchronized request toggle, load the banks and delays"
-
-# The formatter keeps its alignment history in an unpacked array indexed from 1 and its beat counts
-# in an unpacked array of words; the rtl check pairs neither with the netlist's flat bit names, nor
-# the framing flags that the top names by their output net. The equivalence proof of the routed
-# netlist (make equivalence, in CI) covers these registers.
-[[retimed]]
-registers = ["u_formatter.*", "frame_error", "u_config_ring.framing"]
-reason = "register names of the formatter's unpacked arrays, which the rtl check does not pair; the routed netlist is proved equal to the RTL by the project's equivalence run"
