@@ -49,13 +49,13 @@ proc free_area {region macro_boxes} {
   return $area
 }
 
-# the rows must hold the cells with 2% to spare for the first repairs
+# the rows must hold the cells with 1% to spare, since the caps are taken off before detailed placement
 set capacity 0.0
 foreach region $regions {
   set capacity [expr {$capacity + [free_area $region $macro_boxes] * [lindex $region 4] / 100.0}]
 }
 puts [format "density: cells %.0f um2, rows hold %.0f um2 under the caps" $cell_area $capacity]
-if {$capacity < 1.02 * $cell_area} { error "density.tcl: the density caps hold less than the cells and 2% to spare" }
+if {$capacity < 1.01 * $cell_area} { error "density.tcl: the density caps hold less than the cells and 1% to spare" }
 
 foreach region $regions {
   lassign $region x0 y0 x1 y1 target
