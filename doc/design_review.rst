@@ -140,14 +140,27 @@ case, and low otherwise. Bench runs are named by their case folder under
      - ``config``: probe shifts while pending, replacement, rejection
    * - S5
      - An event ending at bit 254 or 255 gets a truncated correlation but is
-       charged its full energy, so true errors at the end lose.
+       charged its full energy, so true errors at the end lose. One end
+       cross-energy per type pair and offset does not mend joint events. With
+       on-track targets 14, 28, 14 and intertrack targets 3, 6, 3 on both
+       readers, type 0 on both tracks at offset 0 needs 52 when both end at
+       bit 254 and 10 when both end at 255, and the host's value of 10 puts
+       the first off by 42.
      - medium
-     - End energies per type for a last flipped bit of 254 and 255, and an end
-       cross-energy per type pair and offset. The single end energies are
-       exact. The end cross-energy is an approximation where the two partners
-       end at different bits, which stays open.
-     - ``gaps`` and ``joint_rows``: events ending at 254 and 255, joint
-       events in the last beats with their own end cross-energy
+     - End energies per type for a last flipped bit of 254 and 255. A joint
+       candidate takes its cross-energy by the earlier last flipped bit of
+       its partners: ``X`` up to 253, ``Xend0`` by the difference of the last
+       bits at 254, and ``Xend1`` when both end at 255. This is exact at
+       every position and needs 2 J^2 ring bytes fewer than before (8 for
+       J = 2). The model, the RTL and the bench still hold one end
+       cross-energy, so the case stays open until they follow.
+     - ``gaps`` for single events ending at 254 and 255. ``joint_ends``, to be
+       generated with the model change: every type pair and offset placed
+       so that the later last flipped bit is 253, 254 and 255, which reaches
+       every end register and every pair of last bits, with ``X``, ``Xend0``
+       and ``Xend1`` set apart so that the applied score shows the value
+       taken. A model test compares the three values with the cross-energy
+       of the two responses cut at bit 255, for random targets.
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.

@@ -67,7 +67,7 @@ Configuration ring
 ------------------
 
 The chain is ``N + 1`` bytes long: configuration bytes ``C[0]`` to ``C[N-1]``
-followed by the status byte. ``N = 128 + 20 J^2`` (208 for ``J = 2``, the built value). At a
+followed by the status byte. ``N = 128 + 18 J^2`` (200 for ``J = 2``, the built value). At a
 ``ring_clk`` rising edge with ``ring_shift`` = 1, ``C[0]`` takes ``ring_din``,
 each ``C[k]`` takes ``C[k-1]``, and the status byte takes ``C[N-1]``. At an edge
 with ``ring_shift`` = 0, the status byte takes the current status.
@@ -123,8 +123,14 @@ offset (byte)        size   field   meaning
 124                  2      [11:0]  ``T_single``
 126                  2      [11:0]  ``T_double``
 128 + 2x             2      [10:0]  ``X[p][q][d]``, x = (p J + q) 5 + d + 2
-128 + 10 J^2 + 2x    2      [10:0]  ``Xend[p][q][d]``
+128 + 10 J^2 + 2y    2      [10:0]  ``Xend0[p][q][delta]``, earlier last flipped bit 254,
+                                    y = (p J + q) 3 + delta + 1, delta = -1 to 1
+128 + 16 J^2 + 2z    2      [10:0]  ``Xend1[p][q]``, both last flipped bits 255, z = p J + q
 ===================  =====  ======  ============================================
+
+``delta`` is track 1's last flipped bit minus track 0's, ``d + last_q -
+last_p``. An ``Xend0`` or ``Xend1`` entry whose offset ``d`` would lie outside
+-2 to +2 is read by no candidate. This happens only for ``J`` of 3 or more.
 
 After ``ch_rst_n`` both banks hold zeros in every field.
 

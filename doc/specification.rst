@@ -205,15 +205,32 @@ candidates are valid. Its metric is::
 
     mu(p, q, d, i) = sat_12( lambda_0(p, i) + lambda_1(q, i+d) - X )
 
-where ``X`` is the programmed 11-bit signed cross-energy ``Xend[p][q][d]``
-when the last flipped bit of either partner is 254 or 255, and ``X[p][q][d]``
-otherwise. Its joint index is ``(p * J + q) * 5 + (d + 2)``, and its position is
-``i`` (track 0).
+where ``X`` is a programmed 11-bit signed cross-energy. Its joint index is
+``(p * J + q) * 5 + (d + 2)``, and its position is ``i`` (track 0).
 
-The single ``Xend`` per type pair and offset is exact when only one partner's
-response is truncated, or when both are truncated alike. Where the two
-partners end at different bits among 254 and 255, it is an approximation that
-the host chooses.
+``X`` is chosen by the earlier of the two partners' last flipped bits,
+``e = min(i + last_p, i + d + last_q)``. The difference of the last flipped
+bits, ``delta = d + last_q - last_p`` (track 1 minus track 0), is fixed by the
+type pair and offset.
+
+===========  ========================
+``e``        ``X``
+===========  ========================
+at most 253  ``X[p][q][d]``
+254          ``Xend0[p][q][delta]``
+255          ``Xend1[p][q]``
+===========  ========================
+
+When ``e`` is 254 both partners are valid only for ``delta`` from -1 to +1,
+and when ``e`` is 255 both end at bit 255, so ``delta`` is 0.
+
+The three values are the cross-energies of the two partners' responses on
+both readers, summed over residual indices up to 255, which the host computes
+from the same targets as the end energies. The responses overlap only up to
+two bits past ``e``, so the matched filter's window cuts the cross-energy only
+when ``e`` is 254 or 255, and by an amount that depends only on the type pair,
+``delta`` and ``e``. The cross-energy charged at the codeword's end is then
+the part that the window leaves, as it is for the single end energies.
 
 Syndrome bins
 -------------

@@ -56,9 +56,11 @@ with its figure and reason, is listed in `signoff/pending`: the static drop at
 the SRAMs far from a bump of their net, DRC on the power grid's via stacks, and
 the plan's placement densities by region. The rtl check pairs the formatter's
 registers only through the `[[retimed]]` entry, whose proof is the project's
-equivalence run. The end cross-energy of joint events whose two
-partners end at different bits is an approximation of the specification
-(design review, case S5).
+equivalence run. The specification chooses a joint event's cross-energy
+by the earlier last flipped bit of its partners (design review, case S5). The
+model, the RTL and the bench still hold one end cross-energy per type pair and
+offset, so the block's register map differs from the specification's until
+they follow.
 
 The limits give the planned size as 170,000 cells with a size ratio of 1.0,
 so synthesis may give at most 170,000 cells, twice the 85,000 that the
