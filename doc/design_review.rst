@@ -4,7 +4,7 @@ Design review
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second reading of the
 plan raised further cases (S1 to S5), and writing the specification raised
-more (P1 to P5). Each row gives the failing case, its severity, the fix or the
+more (P1 to P6). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
@@ -192,3 +192,15 @@ case, and low otherwise. Bench runs are named by their case folder under
      - low
      - Taken as 1,024.
      - ``deskew_large``
+   * - P6
+     - The host computes every cross-energy for partners whose first flipped
+       bits carry the same hard decision. When they differ, the cross-energy
+       of the two responses changes sign. With the targets of case S5, type 0
+       on both tracks at offset 0 is charged 63 where -63 is due, so the joint
+       metric is off by 126. The energies of types 4, 6 and 7 depend in the
+       same way on a pair of flipped bits that the polarity check leaves free
+       (51 to 52 with those targets).
+     - medium
+     - None yet. The metric subtracts one programmed value whatever the
+       decisions, so the case is open.
+     - none yet
