@@ -2,8 +2,8 @@
 
 import random
 
-from epp_model import (CODEWORD_BITS, EVENT_LAST, EVENT_MASKS, Config, gf_mul, gf_pow,
-                       joint_index)
+from epp_model import (CODEWORD_BITS, EVENT_LAST, EVENT_MASKS, JOINT_OFFSETS, Config, end0_index,
+                       end1_index, gf_mul, gf_pow, joint_index)
 
 
 def codeword_bits(rng, constraint=None, tries=2000):
@@ -70,13 +70,30 @@ def _event_pattern(event_type, start):
     return [(start + j, -2 * (1 if j % 2 == 0 else -1)) for j in EVENT_MASKS[event_type]]
 
 
+def cross_energy(channel, p, q, offset, position):
+    """<eA, eB> / 32 of type p at position on track 0 and type q at position + offset on
+    track 1, over both readers and residual indices up to 255, rounded and saturated."""
+    h = channel.h
+    g = channel.g
+    pattern0 = _event_pattern(p, position)
+    pattern1 = _event_pattern(q, position + offset)
+    inner = 0
+    # track 0 reaches reader 0 through h0 and reader 1 through g1, track 1 the other way
+    for taps0, taps1 in ((h[0], g[0]), (g[1], h[1])):
+        own = _response(pattern0, taps0, CODEWORD_BITS)
+        other = _response(pattern1, taps1, CODEWORD_BITS)
+        inner += sum(x * y for x, y in zip(own, other))
+    return max(-1024, min(1023, int(round(inner / 32.0))))
+
+
 def host_fields(channel, joint_types, delays, t_single, t_double):
     """Configuration as a host computes it from the targets.
 
     The matched filter correlates with the targets, so f = h of the own track
     and c = g of the other reader. Energies are ||e||^2 / 64 of the event's
     signal on both readers for the alternating pattern, rounded. End energies
-    truncate the signal after bit 255, and cross-energies are <eA, eB> / 32.
+    truncate the signal after bit 255, and cross-energies are <eA, eB> / 32 over
+    the same window, with both partners placed as each register is read.
     """
     h = channel.h
     g = channel.g
@@ -110,29 +127,27 @@ def host_fields(channel, joint_types, delays, t_single, t_double):
                     fields["energy"][t][e] = value
                 else:
                     fields["energy_end"][t][e][n] = value
-    pairs = 5 * joint_types * joint_types
-    fields["cross"] = [0] * pairs
-    fields["cross_end"] = [0] * pairs
+    squares = joint_types * joint_types
+    fields["cross"] = [0] * (5 * squares)
+    fields["cross_end0"] = [0] * (3 * squares)
+    fields["cross_end1"] = [0] * squares
     for p in range(joint_types):
         for q in range(joint_types):
-            for offset in range(-2, 3):
+            for offset in JOINT_OFFSETS:
                 index = joint_index(joint_types, p, q, offset)
-                for end in (False, True):
-                    start0 = 8
-                    start1 = 8 + offset
-                    limit = window + 8
-                    if end:
-                        last = max(start0 + EVENT_LAST[p], start1 + EVENT_LAST[q])
-                        limit = last + 1
-                    pattern0 = _event_pattern(p, start0)
-                    pattern1 = _event_pattern(q, start1)
-                    a0 = _response(pattern0, h[0], limit)
-                    a1 = _response(pattern0, g[1], limit)
-                    b0 = _response(pattern1, g[0], limit)
-                    b1 = _response(pattern1, h[1], limit)
-                    inner = sum(x * y for x, y in zip(a0, b0)) + sum(x * y for x, y in zip(a1, b1))
-                    value = max(-1024, min(1023, int(round(inner / 32.0))))
-                    fields["cross_end" if end else "cross"][index] = value
+                fields["cross"][index] = cross_energy(channel, p, q, offset, 100)
+            # placed so that the earlier last flipped bit is 254, or both end at 255
+            for delta in (-1, 0, 1):
+                offset = delta + EVENT_LAST[p] - EVENT_LAST[q]
+                if offset in JOINT_OFFSETS:
+                    position = 254 - EVENT_LAST[p] - min(0, delta)
+                    index = end0_index(joint_types, p, q, delta)
+                    fields["cross_end0"][index] = cross_energy(channel, p, q, offset, position)
+            offset = EVENT_LAST[p] - EVENT_LAST[q]
+            if offset in JOINT_OFFSETS:
+                position = 255 - EVENT_LAST[p]
+                index = end1_index(joint_types, p, q)
+                fields["cross_end1"][index] = cross_energy(channel, p, q, offset, position)
     return fields
 
 

@@ -106,10 +106,37 @@ def joint_index(joint_types, p, q, offset):
     return (p * joint_types + q) * 5 + offset + 2
 
 
+def end0_index(joint_types, p, q, delta):
+    return (p * joint_types + q) * 3 + delta + 1
+
+
+def end1_index(joint_types, p, q):
+    return p * joint_types + q
+
+
+def cross_register(joint_types, p, q, offset, position):
+    """The cross-energy field and index that a joint candidate takes.
+
+    The earlier of the partners' last flipped bits chooses X, Xend0 or Xend1,
+    and Xend0 is indexed by track 1's last flipped bit minus track 0's.
+    """
+    last0 = position + EVENT_LAST[p]
+    last1 = position + offset + EVENT_LAST[q]
+    earlier = min(last0, last1)
+    if earlier <= 253:
+        return "cross", joint_index(joint_types, p, q, offset)
+    if earlier == 254:
+        delta = last1 - last0
+        assert -1 <= delta <= 1, "a partner ends past bit 255"
+        return "cross_end0", end0_index(joint_types, p, q, delta)
+    assert last0 == last1 == 255
+    return "cross_end1", end1_index(joint_types, p, q)
+
+
 # configuration register map
 
 def config_bytes_count(joint_types):
-    return 128 + 20 * joint_types * joint_types
+    return 128 + 18 * joint_types * joint_types
 
 
 class Config:
@@ -137,10 +164,14 @@ class Config:
         self.delay = [min(MAX_DELAY, value) for value in self.delay_raw]
         self.t_single = to_signed(word(124), 12)
         self.t_double = to_signed(word(126), 12)
-        pairs = 5 * joint_types * joint_types
-        self.cross = [to_signed(word(128 + 2 * x), 11) for x in range(pairs)]
-        self.cross_end = [to_signed(word(128 + 10 * joint_types * joint_types + 2 * x), 11)
-                          for x in range(pairs)]
+        squares = joint_types * joint_types
+        self.cross = [to_signed(word(128 + 2 * x), 11) for x in range(5 * squares)]
+        self.cross_end0 = [to_signed(word(128 + 10 * squares + 2 * y), 11) for y in range(3 * squares)]
+        self.cross_end1 = [to_signed(word(128 + 16 * squares + 2 * z), 11) for z in range(squares)]
+
+    def cross_energy(self, p, q, offset, position):
+        field, index = cross_register(self.joint_types, p, q, offset, position)
+        return getattr(self, field)[index]
 
     @staticmethod
     def encode(fields, joint_types):
@@ -168,10 +199,13 @@ class Config:
             put_word(62 * t + 60, fields["delay"][t], 11)
         put_word(124, fields["t_single"], 12)
         put_word(126, fields["t_double"], 12)
-        pairs = 5 * joint_types * joint_types
-        for x in range(pairs):
+        squares = joint_types * joint_types
+        for x in range(5 * squares):
             put_word(128 + 2 * x, fields["cross"][x], 11)
-            put_word(128 + 10 * joint_types * joint_types + 2 * x, fields["cross_end"][x], 11)
+        for y in range(3 * squares):
+            put_word(128 + 10 * squares + 2 * y, fields["cross_end0"][y], 11)
+        for z in range(squares):
+            put_word(128 + 16 * squares + 2 * z, fields["cross_end1"][z], 11)
         return data
 
 
@@ -310,8 +344,6 @@ def joint_bins(metric0, metric1, config):
         for q in range(joint_types):
             for offset in JOINT_OFFSETS:
                 index = joint_index(joint_types, p, q, offset)
-                cross = config.cross[index]
-                cross_end = config.cross_end[index]
                 row0 = metric0[p]
                 row1 = metric1[q]
                 for i in range(CODEWORD_BITS):
@@ -322,11 +354,7 @@ def joint_bins(metric0, metric1, config):
                     lambda1 = row1[i1]
                     if lambda0 is None or lambda1 is None:
                         continue
-                    if max(i + EVENT_LAST[p], i1 + EVENT_LAST[q]) >= 254:
-                        subtract = cross_end
-                    else:
-                        subtract = cross
-                    value = sat(lambda0 + lambda1 - subtract, 12)
+                    value = sat(lambda0 + lambda1 - config.cross_energy(p, q, offset, i), 12)
                     s0 = event_syndrome(p, i)
                     key = (s0, gf_div(event_syndrome(q, i1), s0))
                     best = bins.get(key)

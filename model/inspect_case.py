@@ -15,7 +15,7 @@ from epp_model import (Beat, Block, Candidate, Cycle, Event, Timing, pack_beat, 
 
 def read_hex(path):
     with open(path) as handle:
-        return [int(line, 16) for line in handle if line.strip()]
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
 def unpack_stimulus(value):

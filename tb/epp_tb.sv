@@ -212,7 +212,7 @@ module epp_tb;
       $display("ERROR expected beats %0d, %0d above %0d", expected_count[0], expected_count[1], MAX_BEATS);
       ok = 1'b0;
     end
-    if (joint_types < 2 || joint_types > 5 || cfg_bytes != 128 + 20 * joint_types * joint_types) begin
+    if (joint_types < 2 || joint_types > 5 || cfg_bytes != 128 + 18 * joint_types * joint_types) begin
       $display("ERROR joint types %0d with %0d configuration bytes", joint_types, cfg_bytes);
       ok = 1'b0;
     end

@@ -6,7 +6,7 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import epp_model as m  # noqa: E402
-from channel import codeword_bits, host_config, new_rng, plausible_channel  # noqa: E402
+from channel import Channel, codeword_bits, host_config, new_rng, plausible_channel  # noqa: E402
 from gen_cases import JOINT_TYPES as J, Case, check_ring_timeline, joint_row_plans  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
@@ -27,7 +27,8 @@ def zero_fields(joint_types=J):
         "t_single": 0,
         "t_double": 0,
         "cross": [0] * pairs,
-        "cross_end": [0] * pairs,
+        "cross_end0": [0] * (3 * joint_types * joint_types),
+        "cross_end1": [0] * (joint_types * joint_types),
     }
 
 
@@ -102,7 +103,7 @@ def test_saturation_and_sign():
     assert m.to_signed(0x1F, 6) == 31
 
 
-@pytest.mark.parametrize("joint_types, count", [(2, 208), (3, 308), (4, 448), (5, 628)])
+@pytest.mark.parametrize("joint_types, count", [(2, 200), (3, 290), (4, 416), (5, 578)])
 def test_configuration_bytes_count(joint_types, count):
     assert m.config_bytes_count(joint_types) == count
 
@@ -116,10 +117,13 @@ def test_register_map_round_trip(joint_types):
     fields["delay"] = [2047, 5]
     fields["t_single"] = -2048
     fields["t_double"] = 2047
+    squares = joint_types * joint_types
     fields["cross"][0] = 1023
     fields["cross"][pairs - 1] = -7
-    fields["cross_end"][0] = 3
-    fields["cross_end"][pairs - 1] = -1024
+    fields["cross_end0"][0] = 3
+    fields["cross_end0"][3 * squares - 1] = 5
+    fields["cross_end1"][0] = -2
+    fields["cross_end1"][squares - 1] = -1024
     data = m.Config.encode(fields, joint_types)
     cfg = m.Config(data, joint_types)
     assert cfg.h[1] == [-3, 31, -32]
@@ -128,10 +132,13 @@ def test_register_map_round_trip(joint_types):
     assert cfg.t_single == -2048
     assert cfg.t_double == 2047
     assert cfg.cross[0] == 1023 and cfg.cross[pairs - 1] == -7
-    assert cfg.cross_end[0] == 3 and cfg.cross_end[pairs - 1] == -1024
-    assert len(cfg.data) == 128 + 20 * joint_types * joint_types
-    # the end cross-energies follow the cross-energies, and the last field fills the chain
-    assert data[128 + 2 * pairs] == 3
+    assert cfg.cross_end0[0] == 3 and cfg.cross_end0[3 * squares - 1] == 5
+    assert cfg.cross_end1[0] == -2 and cfg.cross_end1[squares - 1] == -1024
+    assert len(cfg.data) == 128 + 18 * squares
+    # Xend0 follows X, Xend1 follows Xend0, and the last field fills the chain
+    assert data[128 + 10 * squares] == 3
+    assert data[128 + 16 * squares - 2] == 5
+    assert data[128 + 16 * squares:128 + 16 * squares + 2] == [0xFE, 0x07]
     assert data[-2:] == [0x00, 0x04]
 
 
@@ -148,7 +155,8 @@ def test_host_configuration_decodes_at_every_size(joint_types):
     channel = plausible_channel(new_rng(3), 12, 3, 2.0)
     data, fields = host_config(channel, joint_types, (7, 0))
     cfg = m.Config(data, joint_types)
-    assert cfg.cross == fields["cross"] and cfg.cross_end == fields["cross_end"]
+    assert cfg.cross == fields["cross"]
+    assert cfg.cross_end0 == fields["cross_end0"] and cfg.cross_end1 == fields["cross_end1"]
     assert cfg.energy == fields["energy"] and cfg.delay == [7, 0]
 
 
@@ -236,21 +244,184 @@ def test_joint_offsets_reach_minus_two():
     assert bins[(m.gf_pow(100), m.gf_pow(-2))].metric == 20
 
 
-def test_joint_uses_end_cross_energy():
-    cross = [0] * (5 * J * J)
-    cross_end = [0] * (5 * J * J)
-    cross[m.joint_index(J, 0, 0, 1)] = 5
-    cross_end[m.joint_index(J, 0, 0, 1)] = 50
-    cfg = config(cross=cross, cross_end=cross_end)
+def distinct_cross_config(joint_types=J):
+    """Every cross-energy register holds its own value: X 100 + x, Xend0 300 + y, Xend1 500 + z."""
+    squares = joint_types * joint_types
+    return config(joint_types, cross=[100 + x for x in range(5 * squares)],
+                  cross_end0=[300 + y for y in range(3 * squares)],
+                  cross_end1=[500 + z for z in range(squares)])
+
+
+def single_joint_bin(cfg, p, i0, q, i1):
+    """The joint bin metric of one candidate whose two single metrics are 0."""
     metric0 = [[None] * 256 for _ in range(8)]
     metric1 = [[None] * 256 for _ in range(8)]
-    metric0[0][253] = 100
-    metric1[0][254] = 100
-    metric0[0][10] = 100
-    metric1[0][11] = 100
+    metric0[p][i0] = 0
+    metric1[q][i1] = 0
     bins = m.joint_bins(metric0, metric1, cfg)
-    assert bins[(m.gf_pow(253), m.gf_pow(1))].metric == 150
-    assert bins[(m.gf_pow(10), m.gf_pow(1))].metric == 195
+    assert len(bins) == 1
+    (candidate,) = bins.values()
+    assert candidate.events == ((0, p, i0), (1, q, i1))
+    return candidate.metric
+
+
+@pytest.mark.parametrize("p, i0, q, i1, register", [
+    # both end at 253 or below, though the later one ends at 255
+    (0, 253, 0, 255, ("X", (0, 0, 2))),
+    (1, 252, 1, 254, ("X", (1, 1, 2))),
+    (1, 252, 0, 254, ("X", (1, 0, 2))),
+    # the earlier ends at 254: Xend0 by track 1's last flipped bit minus track 0's
+    (0, 254, 0, 254, ("Xend0", (0, 0, 0))),
+    (0, 254, 1, 254, ("Xend0", (0, 1, 1))),
+    (1, 254, 0, 254, ("Xend0", (1, 0, -1))),
+    (1, 253, 0, 255, ("Xend0", (1, 0, 1))),
+    (1, 254, 1, 253, ("Xend0", (1, 1, -1))),
+    # both end at 255
+    (0, 255, 0, 255, ("Xend1", (0, 0))),
+    (1, 254, 0, 255, ("Xend1", (1, 0))),
+    (0, 255, 1, 254, ("Xend1", (0, 1))),
+])
+def test_worked_joint_cross_energy_at_the_end(p, i0, q, i1, register):
+    cfg = distinct_cross_config()
+    kind, where = register
+    if kind == "X":
+        expected = 100 + m.joint_index(J, *where)
+    elif kind == "Xend0":
+        expected = 300 + m.end0_index(J, *where)
+    else:
+        expected = 500 + m.end1_index(J, *where)
+    assert single_joint_bin(cfg, p, i0, q, i1) == -expected
+
+
+def table_register(joint_types, p, q, offset, position):
+    """The specification's table, by the earlier last flipped bit."""
+    last0 = position + m.EVENT_LAST[p]
+    last1 = position + offset + m.EVENT_LAST[q]
+    earlier = min(last0, last1)
+    if earlier <= 253:
+        return 100 + (p * joint_types + q) * 5 + offset + 2
+    if earlier == 254:
+        return 300 + (p * joint_types + q) * 3 + (last1 - last0) + 1
+    return 500 + p * joint_types + q
+
+
+def valid_joint_positions(joint_types, low=0):
+    for p in range(joint_types):
+        for q in range(joint_types):
+            for offset in m.JOINT_OFFSETS:
+                for i0 in range(low, 256):
+                    i1 = i0 + offset
+                    if 0 <= i1 and i0 + m.EVENT_LAST[p] <= 255 and i1 + m.EVENT_LAST[q] <= 255:
+                        yield p, q, offset, i0, i1
+
+
+@pytest.mark.parametrize("joint_types", JOINT_RANGE)
+def test_joint_cross_energy_follows_the_table_at_every_position(joint_types):
+    cfg = distinct_cross_config(joint_types)
+    read = set()
+    for p, q, offset, i0, i1 in valid_joint_positions(joint_types):
+        value = cfg.cross_energy(p, q, offset, i0)
+        assert value == table_register(joint_types, p, q, offset, i0), (p, q, offset, i0)
+        read.add(value)
+    # every X, and exactly the Xend0 and Xend1 entries whose offset lies within -2 to +2
+    squares = joint_types * joint_types
+    reachable = {100 + x for x in range(5 * squares)}
+    for p in range(joint_types):
+        for q in range(joint_types):
+            for delta in (-1, 0, 1):
+                if -2 <= delta + m.EVENT_LAST[p] - m.EVENT_LAST[q] <= 2:
+                    reachable.add(300 + m.end0_index(joint_types, p, q, delta))
+            if -2 <= m.EVENT_LAST[p] - m.EVENT_LAST[q] <= 2:
+                reachable.add(500 + m.end1_index(joint_types, p, q))
+    assert read == reachable
+    assert (len(reachable) == 9 * squares) == (joint_types == 2)
+
+
+def test_joint_bins_take_the_tabled_cross_energy_near_the_end():
+    cfg = distinct_cross_config()
+    for p, q, offset, i0, i1 in valid_joint_positions(J, low=248):
+        assert single_joint_bin(cfg, p, i0, q, i1) == -table_register(J, p, q, offset, i0)
+
+
+# exactness of the host's cross-energies against the channel
+
+def random_channel(rng):
+    """Targets of either sign, small enough that no cross-energy saturates."""
+    h = [[rng.randrange(-16, 16) for _ in range(3)] for _ in range(2)]
+    g = [[rng.randrange(-8, 8) for _ in range(3)] for _ in range(2)]
+    return Channel(h, g, 0.0)
+
+
+def window_metric(channel, samples, decisions, flips):
+    """(||r||^2 - ||r'||^2) / 64 over both readers and residuals up to 255, without
+    saturation, where r' is the residual after the decisions at flips are inverted."""
+    changed = [list(decisions[0]), list(decisions[1])]
+    for track, position in flips:
+        changed[track][position] = -changed[track][position]
+    low = min(position for _, position in flips)
+    total = 0
+    for t in range(2):
+        o = 1 - t
+        for n in range(low, 256):
+            before = samples[t][n]
+            after = samples[t][n]
+            for k in range(3):
+                if n - k >= 0:
+                    before -= channel.h[t][k] * decisions[t][n - k] + channel.g[t][k] * decisions[o][n - k]
+                    after -= channel.h[t][k] * changed[t][n - k] + channel.g[t][k] * changed[o][n - k]
+            total += before * before - after * after
+    return total / 64.0
+
+
+def event_flips(track, event_type, position):
+    return [(track, position + j) for j in m.EVENT_MASKS[event_type]]
+
+
+def true_cross_energy(channel, rng, p, i0, q, i1):
+    """The joint metric's shortfall from the sum of the single metrics, with the residuals
+    of random samples and decisions. The partners' flipped bits alternate from a +1 decision,
+    the polarity for which the host computes the cross-energies."""
+    decisions = [[rng.choice((-1, 1)) for _ in range(256)] for _ in range(2)]
+    for track, event_type, position in ((0, p, i0), (1, q, i1)):
+        for j in m.EVENT_MASKS[event_type]:
+            decisions[track][position + j] = 1 if j % 2 == 0 else -1
+    samples = [[rng.randrange(-64, 64) for _ in range(256)] for _ in range(2)]
+    flips0 = event_flips(0, p, i0)
+    flips1 = event_flips(1, q, i1)
+    single0 = window_metric(channel, samples, decisions, flips0)
+    single1 = window_metric(channel, samples, decisions, flips1)
+    joint = window_metric(channel, samples, decisions, flips0 + flips1)
+    return single0 + single1 - joint
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_cross_energy_is_exact_at_every_end_position(seed):
+    rng = new_rng(700 + seed)
+    joint_types = JOINT_RANGE[seed % len(JOINT_RANGE)]
+    channel = random_channel(rng)
+    data, _ = host_config(channel, joint_types, (0, 0))
+    cfg = m.Config(data, joint_types)
+    worst = 0.0
+    for p, q, offset, i0, i1 in valid_joint_positions(joint_types, low=244):
+        true = true_cross_energy(channel, rng, p, i0, q, i1)
+        assert abs(true) < 1000
+        worst = max(worst, abs(cfg.cross_energy(p, q, offset, i0) - true))
+    # the host rounds <eA, eB> / 32 to the nearest integer
+    assert worst <= 0.5
+
+
+def test_cross_energy_is_exact_on_the_bench_targets():
+    # on-track 14, 28, 14 and intertrack 3, 6, 3 on both readers, as in the review's case
+    channel = Channel([[14, 28, 14], [14, 28, 14]], [[3, 6, 3], [3, 6, 3]], 0.0)
+    data, _ = host_config(channel, J, (0, 0))
+    cfg = m.Config(data, J)
+    rng = new_rng(9)
+    assert cfg.cross_energy(0, 0, 0, 253) == cfg.cross[m.joint_index(J, 0, 0, 0)]
+    assert cfg.cross_end0[m.end0_index(J, 0, 0, 0)] == 52
+    assert cfg.cross_end1[m.end1_index(J, 0, 0)] == 10
+    for p, q, offset, i0, i1 in valid_joint_positions(J, low=240):
+        true = true_cross_energy(channel, rng, p, i0, q, i1)
+        assert abs(cfg.cross_energy(p, q, offset, i0) - true) <= 0.5, (p, q, offset, i0)
 
 
 # selector
