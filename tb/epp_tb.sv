@@ -102,6 +102,8 @@ module epp_tb;
   logic [63:0]  expected_t0 [MAX_BEATS];
   logic [63:0]  expected_t1 [MAX_BEATS];
 
+  string case_list = "";
+  string case_names [$];
   string case_name = "";
   string case_dir = "";
   real   period_ns = 0.6896;
@@ -162,16 +164,33 @@ module epp_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit load_case();
+  // +case=a,b runs the cases one after the other in one simulation
+  function automatic bit read_case_names();
+    int start;
+    if (!$value$plusargs("case=%s", case_list)) begin
+      $display("ERROR no +case=<name> given");
+      return 1'b0;
+    end
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++)
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (i == start) begin
+          $display("ERROR empty case name in +case=%s", case_list);
+          return 1'b0;
+        end
+        case_names.push_back(case_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(input string name);
     string files [6];
     bit ok;
     int lines;
 
     ok = 1'b1;
-    if (!$value$plusargs("case=%s", case_name)) begin
-      $display("ERROR no +case=<name> given");
-      return 1'b0;
-    end
+    case_name = name;
     case_dir = {"tests/cases/", case_name, "/"};
     files = '{"meta.hex", "stim.hex", "events.hex", "cfg.hex", "exp_t0.hex", "exp_t1.hex"};
     foreach (files[i])
@@ -702,10 +721,6 @@ module epp_tb;
     if (!ring_reset_seen)
       $display("NOTE ring_dout not checked for unknowns: the case never resets the ring");
 
-    if (worst_latency >= 0)
-      $display("FIGURE latency_cycles %0d", worst_latency);
-    else
-      $display("FIGURE latency_cycles n/a (no codeword came out)");
     if (case_leaf() == "workload") begin
       if (longest_run_cycles == 0)
         fail("workload: no output on track 0 to measure throughput");
@@ -714,71 +729,113 @@ module epp_tb;
     end
   endfunction
 
-  // watchdog
+  // watchdog, with a deadline that each case moves on
   real watchdog_ns = 1.0e6;
+  real deadline_ns = 1.0e6;
   initial begin
     #1;
     wait (case_loaded);
-    #(watchdog_ns);
-    $display("ERROR watchdog: run still going after %0.0f ns, at cycle %0d", watchdog_ns, cycle);
+    while ($realtime < deadline_ns)
+      #(deadline_ns - $realtime);
+    $display("ERROR watchdog: case %s still going after %0.0f ns, at cycle %0d", case_name, watchdog_ns, cycle);
     $display("BENCH FAIL");
     $error("BENCH FAIL watchdog");
     $finish;
   end
 
+  function automatic void clear_case_state();
+    next_event = 0;
+    status_checks.delete();
+    expected_index = '{0, 0};
+    burst_beat = '{0, 0};
+    mismatches = '{0, 0};
+    cut_beats = '{0, 0};
+    codewords = '{0, 0};
+    status_count = 0;
+    joint_field_failed = 1'b0;
+    first_cycle_t0.delete();
+    first_cycle_t1.delete();
+    run_length = 0;
+    longest_run_beats = 0;
+    longest_run_cycles = 0;
+    ring_queue_head = 0;
+    ring_queue_tail = 0;
+    ring_event_count = 0;
+    dout_checks = 0;
+    ring_reset_seen = 1'b0;
+  endfunction
+
   // main sequence
   initial begin
-    int last_cycle;
-    real ring_event_ns;
-
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!load_case()) begin
-      $display("BENCH FAIL case %s could not be loaded", case_name);
+    if (!read_case_names()) begin
+      $display("BENCH FAIL");
       $error("BENCH FAIL");
       $finish;
     end
 
-    // last cycle that has stimulus or starts an event, then ring time and drain
-    last_cycle = stim_count;
-    ring_event_ns = 0.0;
-    for (int i = 0; i < event_count; i++) begin
-      int argument;
-      argument = int'(events[i][63:40]);
-      if (int'(events[i][31:0]) + 1 > last_cycle)
-        last_cycle = int'(events[i][31:0]) + 1;
-      case (int'(events[i][39:32]))
-        EVENT_SHIFT_CONFIG: ring_event_ns += (cfg_bytes + 4) * RING_PERIOD_NS;
-        EVENT_SHIFT_PROBE: ring_event_ns += (argument + 4) * RING_PERIOD_NS;
-        EVENT_RING_RESET: ring_event_ns += (argument + 2) * RING_PERIOD_NS;
-        default: ring_event_ns += 5 * RING_PERIOD_NS;
-      endcase
-    end
-    watchdog_ns = 2.0 * ((last_cycle + DRAIN_CYCLES) * period_ns + ring_event_ns) + 10000.0;
-    $display("case %s: %0d cycles, %0d events, %0d and %0d beats expected, %0d configuration sets, J = %0d, period %0.4f ns",
-             case_name, stim_count, event_count, expected_count[0], expected_count[1], cfg_sets, joint_types, period_ns);
-    case_loaded = 1'b1;
+    foreach (case_names[n]) begin
+      int last_cycle;
+      int errors_before;
+      real ring_event_ns;
 
-    begin
-      int drain;
-      drain = DRAIN_CYCLES;
-      cycle = 0;
-      forever begin
-        @(posedge chclk);
-        #(period_ns * 0.2);
-        drive_cycle();
-        dispatch_events();
-        @(negedge chclk);
-        check_cycle();
-        if (cycle >= last_cycle && !ring_busy && ring_queue_head == ring_queue_tail && ring_resets_active == 0) begin
-          drain--;
-          if (drain == 0)
-            break;
-        end
-        cycle++;
+      clear_case_state();
+      errors_before = errors;
+      if (!load_case(case_names[n])) begin
+        $display("BENCH FAIL case %s could not be loaded", case_name);
+        $error("BENCH FAIL");
+        $finish;
       end
+
+      // last cycle that has stimulus or starts an event, then ring time and drain
+      last_cycle = stim_count;
+      ring_event_ns = 0.0;
+      for (int i = 0; i < event_count; i++) begin
+        int argument;
+        argument = int'(events[i][63:40]);
+        if (int'(events[i][31:0]) + 1 > last_cycle)
+          last_cycle = int'(events[i][31:0]) + 1;
+        case (int'(events[i][39:32]))
+          EVENT_SHIFT_CONFIG: ring_event_ns += (cfg_bytes + 4) * RING_PERIOD_NS;
+          EVENT_SHIFT_PROBE: ring_event_ns += (argument + 4) * RING_PERIOD_NS;
+          EVENT_RING_RESET: ring_event_ns += (argument + 2) * RING_PERIOD_NS;
+          default: ring_event_ns += 5 * RING_PERIOD_NS;
+        endcase
+      end
+      watchdog_ns = 2.0 * ((last_cycle + DRAIN_CYCLES) * period_ns + ring_event_ns) + 10000.0;
+      deadline_ns = $realtime + watchdog_ns;
+      $display("case %s: %0d cycles, %0d events, %0d and %0d beats expected, %0d configuration sets, J = %0d, period %0.4f ns",
+               case_name, stim_count, event_count, expected_count[0], expected_count[1], cfg_sets, joint_types, period_ns);
+      case_loaded = 1'b1;
+
+      begin
+        int drain;
+        drain = DRAIN_CYCLES;
+        cycle = 0;
+        forever begin
+          @(posedge chclk);
+          #(period_ns * 0.2);
+          drive_cycle();
+          dispatch_events();
+          @(negedge chclk);
+          check_cycle();
+          if (cycle >= last_cycle && !ring_busy && ring_queue_head == ring_queue_tail && ring_resets_active == 0) begin
+            drain--;
+            if (drain == 0)
+              break;
+          end
+          cycle++;
+        end
+      end
+
+      finish_case();
+      $display("case %s: %0d errors", case_name, errors - errors_before);
     end
 
-    finish_case();
+    if (worst_latency >= 0)
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    else
+      $display("FIGURE latency_cycles n/a (no codeword came out)");
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $error("BENCH FAIL");
