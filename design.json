@@ -49,7 +49,7 @@
       "+case=ch_reset",
       "+case=ring_reset",
       "+case=bins",
-      "+case=joint_rows",
+      "+case=joint_rows,joint_ends",
       "+case=deskew_track0"
     ]
   },

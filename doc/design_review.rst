@@ -8,7 +8,8 @@ more (P1 to P6). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
-``tests/cases``.
+``tests/cases``. The sign-off bench takes at most twelve runs, so
+``joint_ends`` runs after ``joint_rows`` in the same simulation.
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +153,18 @@ case, and low otherwise. Bench runs are named by their case folder under
        its partners: ``X`` up to 253, ``Xend0`` by the difference of the last
        bits at 254, and ``Xend1`` when both end at 255. This is exact at
        every position and needs 2 J^2 ring bytes fewer than before (8 for
-       J = 2). The model, the RTL and the bench still hold one end
-       cross-energy, so the case stays open until they follow.
-     - ``gaps`` for single events ending at 254 and 255. ``joint_ends``, to be
-       generated with the model change: every type pair and offset placed
-       so that the later last flipped bit is 253, 254 and 255, which reaches
-       every end register and every pair of last bits, with ``X``, ``Xend0``
-       and ``Xend1`` set apart so that the applied score shows the value
-       taken. A model test compares the three values with the cross-energy
-       of the two responses cut at bit 255, for random targets.
+       J = 2). The model and the bench follow it. The RTL still holds one
+       end cross-energy, so the case stays open until it follows.
+     - ``gaps`` for single events ending at 254 and 255. ``joint_ends``:
+       every type pair and offset placed so that the later last flipped bit
+       is 253, 254 and 255, which reaches every end register and every pair
+       of last bits, with one configuration per type pair whose nine
+       cross-energies lie 8 apart, so that the flipped bits' reliability
+       shows the value taken. Model tests compare the value taken at every
+       position from bit 244 on with the joint metric's shortfall from its
+       two single metrics, found by flipping the decisions of random
+       codewords on random targets with the polarity that the host assumes
+       (P6). They agree within the host's rounding of 0.5.
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.

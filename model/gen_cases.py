@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from epp_model import (ACTION_CHECK_STATUS, ACTION_RING_RESET, ACTION_SHIFT_CONFIG, ACTION_SHIFT_PROBE,
                        ACTION_UPDATE, CODEWORD_BITS, EVENT_LAST, EVENT_MASKS, RING_PERIOD_CYCLES,
-                       cross_register, joint_index, Block, Config, Event, Timing, config_bytes_count,
+                       cross_register, end0_index, end1_index, joint_index, Block, Config, Event,
+                       Timing, config_bytes_count,
                        decide_codeword, event_syndrome, gf_div, gf_pow, GF_LOG, pack_beat, pack_event,
                        pack_stimulus, TrackWord)
 from channel import Channel, host_config, new_rng, plausible_channel
@@ -406,9 +407,10 @@ def directed_fields(joint_types):
 class Directed:
     """Codeword pairs whose samples are set so that chosen candidates get chosen metrics."""
 
-    def __init__(self, streams, config):
+    def __init__(self, streams, config, background=0):
         self.streams = streams
         self.config = config
+        self.background = background
         self.results = []
 
     def pair(self, flips0, flips1, values0, values1, constraint=None, check=None, name=""):
@@ -428,6 +430,11 @@ class Directed:
         for words, values0, values1, check, name in self.results:
             for t, values in ((0, values0), (1, values1)):
                 base = words[t].start_bit
+                # samples that agree with the decisions keep every other candidate low
+                if self.background:
+                    for position in range(base, base + CODEWORD_BITS):
+                        d = 2 * streams.hard(t, position) - 1
+                        streams.samples[t][position] = d * self.background
                 for (e, i), metric in values.items():
                     last = i + EVENT_LAST[e]
                     if last >= 254:
@@ -1191,6 +1198,112 @@ def case_ring_reset():
     return case
 
 
+# case 13: joint events at the codeword's end, one configuration per type pair
+
+END_LATEST = (253, 254, 255)
+
+
+def end_fields(joint_types, p, q):
+    """Directed fields whose nine cross-energies of type pair (p, q) lie 8 apart.
+
+    X[p][q][d] is -40 + 8 (d + 2), Xend0[p][q][delta] is 8 (delta + 1) and Xend1[p][q]
+    is 24. Every other type pair's cross-energy is 1,023, so a value read from another
+    pair's registers leaves the joint candidate below T_double.
+    """
+    squares = joint_types * joint_types
+    fields = directed_fields(joint_types)
+    fields["t_double"] = -64
+    fields["cross"] = [1023] * (5 * squares)
+    fields["cross_end0"] = [1023] * (3 * squares)
+    fields["cross_end1"] = [1023] * squares
+    for offset in range(-2, 3):
+        fields["cross"][joint_index(joint_types, p, q, offset)] = -40 + 8 * (offset + 2)
+    for delta in (-1, 0, 1):
+        fields["cross_end0"][end0_index(joint_types, p, q, delta)] = 8 * (delta + 1)
+    fields["cross_end1"][end1_index(joint_types, p, q)] = 24
+    return fields
+
+
+def end_placement(p, q, offset, latest):
+    """Positions on both tracks whose later last flipped bit is latest, and the cross-energy
+    that the specification's table gives for them: (field, value in end_fields)."""
+    delta = offset + EVENT_LAST[q] - EVENT_LAST[p]
+    last0 = latest - max(0, delta)
+    position = last0 - EVENT_LAST[p]
+    earlier = min(last0, last0 + delta)
+    if earlier == 255:
+        expected = ("Xend1", 24)
+    elif earlier == 254:
+        expected = ("Xend0", 8 * (delta + 1))
+    else:
+        expected = ("X", -40 + 8 * (offset + 2))
+    return position, position + offset, expected
+
+
+def case_joint_ends():
+    """Every type pair and offset with the later last flipped bit at 253, 254 and 255.
+
+    This reaches every pair of last flipped bits that the validity rules allow (at most 253,
+    254 and 255 on either track) and every X, Xend0 and Xend1 register of the type pairs
+    below J. Both single metrics are 30 and T_double is -64, so the flipped bits' reliability
+    is 20 - k for the k-th of the nine values of end_fields, and a value from another register
+    shows as another reliability or as a refused joint candidate.
+    """
+    case = Case("joint_ends")
+    rng = new_rng(1313)
+    joint_types = case.joint_types
+    pairs = [(p, q) for p in range(joint_types) for q in range(joint_types)]
+    configs = []
+    for p, q in pairs:
+        data = Config.encode(end_fields(joint_types, p, q), joint_types)
+        configs.append(Config(data, joint_types))
+        case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    # each next set shifts in while the traffic of this one runs, and is copied in the gap
+    # after it, so that every codeword is decided with its own pair's set
+    channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
+    segments = []
+    first_slot = 0
+    shift = start
+    for index, (p, q) in enumerate(pairs):
+        streams = Streams(rng)
+        directed = Directed(streams, configs[index], background=63)
+        plans = [(offset, latest) for offset in range(-2, 3) for latest in END_LATEST]
+        rng.shuffle(plans)
+        for offset, latest in plans:
+            i0, i1, (field, cross) = end_placement(p, q, offset, latest)
+            score = 60 - cross
+            reliability = min(31, (score + 64) >> 3)
+            planned = ((0, p, i0), (1, q, i1))
+            directed.pair([(p, i0)], [(q, i1)], {(p, i0): 30}, {(q, i1): 30},
+                          check=lambda r, planned=planned, score=score, reliability=reliability:
+                          r.chosen == "joint" and r.applied and r.joint.events == planned
+                          and r.score == score and r.flip_rel == {0: reliability, 1: reliability},
+                          name="joint %d %d %+d ending at %d, %s" % (p, q, offset, latest, field))
+        directed.finish(channel)
+        segments.append((first_slot, streams, (0, 0)))
+        if index + 1 < len(pairs):
+            events, update = load_events(shift, index + 1, joint_types)
+            case.events.extend(events)
+
+        def gaps(k):
+            return 1 if k % 64 == 0 and (k // 64) % 4 == 2 else 0
+        schedule.slots(streams.slots(0), gaps)
+        first_slot += streams.slots(0)
+        if index + 1 < len(pairs):
+            idle_until(schedule, update - 10)
+            schedule.idle(100)
+            case.events[-1].cycle = len(schedule) - 90
+            shift = len(schedule) + 10
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, segmented_inputs(segments, rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1204,6 +1317,7 @@ CASES = {
     "bins": case_bins,
     "joint_rows": case_joint_rows,
     "deskew_track0": case_deskew_track0,
+    "joint_ends": case_joint_ends,
 }
 
 

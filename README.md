@@ -58,9 +58,9 @@ the plan's placement densities by region. The rtl check pairs the formatter's
 registers only through the `[[retimed]]` entry, whose proof is the project's
 equivalence run. The specification chooses a joint event's cross-energy
 by the earlier last flipped bit of its partners (design review, case S5). The
-model, the RTL and the bench still hold one end cross-energy per type pair and
-offset, so the block's register map differs from the specification's until
-they follow.
+model and the bench follow it, but the RTL still holds one end cross-energy
+per type pair and offset, so its register map differs from the
+specification's and the bench fails on it until it follows.
 
 The limits give the planned size as 170,000 cells with a size ratio of 1.0,
 so synthesis may give at most 170,000 cells, twice the 85,000 that the
