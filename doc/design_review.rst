@@ -4,11 +4,12 @@ Design review
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second reading of the
 plan raised further cases (S1 to S5), and writing the specification raised
-more (P1 to P5). Each row gives the failing case, its severity, the fix or the
+more (P1 to P6). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
-``tests/cases``.
+``tests/cases``. The sign-off bench takes at most twelve runs, so
+``joint_ends`` runs after ``joint_rows`` in the same simulation.
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +141,30 @@ case, and low otherwise. Bench runs are named by their case folder under
      - ``config``: probe shifts while pending, replacement, rejection
    * - S5
      - An event ending at bit 254 or 255 gets a truncated correlation but is
-       charged its full energy, so true errors at the end lose.
+       charged its full energy, so true errors at the end lose. One end
+       cross-energy per type pair and offset does not mend joint events. With
+       on-track targets 14, 28, 14 and intertrack targets 3, 6, 3 on both
+       readers, type 0 on both tracks at offset 0 needs 52 when both end at
+       bit 254 and 10 when both end at 255, and the host's value of 10 puts
+       the first off by 42.
      - medium
-     - End energies per type for a last flipped bit of 254 and 255, and an end
-       cross-energy per type pair and offset. The single end energies are
-       exact. The end cross-energy is an approximation where the two partners
-       end at different bits, which stays open.
-     - ``gaps`` and ``joint_rows``: events ending at 254 and 255, joint
-       events in the last beats with their own end cross-energy
+     - End energies per type for a last flipped bit of 254 and 255. A joint
+       candidate takes its cross-energy by the earlier last flipped bit of
+       its partners: ``X`` up to 253, ``Xend0`` by the difference of the last
+       bits at 254, and ``Xend1`` when both end at 255. This is exact at
+       every position and needs 2 J^2 ring bytes fewer than before (8 for
+       J = 2). The model and the bench follow it. The RTL still holds one
+       end cross-energy, so the case stays open until it follows.
+     - ``gaps`` for single events ending at 254 and 255. ``joint_ends``:
+       every type pair and offset placed so that the later last flipped bit
+       is 253, 254 and 255, which reaches every end register and every pair
+       of last bits, with one configuration per type pair whose nine
+       cross-energies lie 8 apart, so that the flipped bits' reliability
+       shows the value taken. Model tests compare the value taken at every
+       position from bit 244 on with the joint metric's shortfall from its
+       two single metrics, found by flipping the decisions of random
+       codewords on random targets with the polarity that the host assumes
+       (P6). They agree within the host's rounding of 0.5.
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.
@@ -179,3 +196,15 @@ case, and low otherwise. Bench runs are named by their case folder under
      - low
      - Taken as 1,024.
      - ``deskew_large``
+   * - P6
+     - The host computes every cross-energy for partners whose first flipped
+       bits carry the same hard decision. When they differ, the cross-energy
+       of the two responses changes sign. With the targets of case S5, type 0
+       on both tracks at offset 0 is charged 63 where -63 is due, so the joint
+       metric is off by 126. The energies of types 4, 6 and 7 depend in the
+       same way on a pair of flipped bits that the polarity check leaves free
+       (51 to 52 with those targets).
+     - medium
+     - None yet. The metric subtracts one programmed value whatever the
+       decisions, so the case is open.
+     - none yet
