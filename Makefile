@@ -47,7 +47,7 @@ CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
 FINAL_FILES := flow/upper_metal_rc.tcl
 
-.PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \
+.PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture pictures check-floorplan \
   power-sources ir-estimate mesh-picture versions clean FORCE
 all: views
 
@@ -243,6 +243,13 @@ check-floorplan: place
 	  --size $(FLOORPLAN_DIR)/size.txt --report $(BUILD)/check_floorplan.txt
 
 picture: $(BUILD)/place.png
+
+# routed layout pictures for the records: a small one at 0.5 um a pixel and one about 1,200 pixels wide
+pictures: $(STAMPS)/final.done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE=$(BUILD)/layout.png \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE=$(BUILD)/layout_large.png PICTURE_RESOLUTION=0.19 \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl >> $(BUILD)/picture.log 2>&1
 
 $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE=$@ \
