@@ -24,6 +24,8 @@ module epp_config_ring
   localparam int BYTES = cfg_ring_bytes(JOINT_TYPES);
   localparam int BANK_BITS = cfg_bits(JOINT_TYPES);
   localparam int CROSS_ENTRIES = 5 * JOINT_TYPES * JOINT_TYPES;
+  localparam int CROSS_END0_ENTRIES = 3 * JOINT_TYPES * JOINT_TYPES;
+  localparam int CROSS_END1_ENTRIES = JOINT_TYPES * JOINT_TYPES;
   localparam int ENABLE_COPIES = 8;
 
   logic [8*BYTES-1:0]      shadow;
@@ -78,10 +80,12 @@ module epp_config_ring
     end
     shadow_bank[CFG_T_SINGLE +: THRESHOLD_BITS] = chain_pair(shadow, 124)[THRESHOLD_BITS-1:0];
     shadow_bank[CFG_T_DOUBLE +: THRESHOLD_BITS] = chain_pair(shadow, 126)[THRESHOLD_BITS-1:0];
-    for (int x = 0; x < CROSS_ENTRIES; x++) begin
+    for (int x = 0; x < CROSS_ENTRIES; x++)
       shadow_bank[cfg_cross(JOINT_TYPES, x) +: CROSS_BITS] = chain_pair(shadow, 128 + 2 * x)[CROSS_BITS-1:0];
-      shadow_bank[cfg_cross_end(JOINT_TYPES, x) +: CROSS_BITS] = chain_pair(shadow, 128 + 2 * CROSS_ENTRIES + 2 * x)[CROSS_BITS-1:0];
-    end
+    for (int y = 0; y < CROSS_END0_ENTRIES; y++)
+      shadow_bank[cfg_cross_end0(JOINT_TYPES, y) +: CROSS_BITS] = chain_pair(shadow, 128 + 2 * CROSS_ENTRIES + 2 * y)[CROSS_BITS-1:0];
+    for (int z = 0; z < CROSS_END1_ENTRIES; z++)
+      shadow_bank[cfg_cross_end1(JOINT_TYPES, z) +: CROSS_BITS] = chain_pair(shadow, 128 + 2 * (CROSS_ENTRIES + CROSS_END0_ENTRIES) + 2 * z)[CROSS_BITS-1:0];
   end
 
   // shadow chain and status byte

@@ -34,7 +34,8 @@ module epp_cross_matrix
   logic                       ahead_beat62;
   logic                       ahead_beat63;
   logic [J*J*5-1:0][CROSS_BITS-1:0] cross_energy_q;
-  logic [J*J*5-1:0][CROSS_BITS-1:0] cross_energy_end_q;
+  logic [J*J*3-1:0][CROSS_BITS-1:0] cross_energy_end0_q;
+  logic [J*J-1:0][CROSS_BITS-1:0]   cross_energy_end1_q;
 
   // track 1 positions 4b+2 and 4b+3 become 4b-2 and 4b-1 of the next beat
   always_ff @(posedge clk) begin
@@ -57,10 +58,12 @@ module epp_cross_matrix
     ahead_bank <= mf_t0_bank;
     ahead_beat62 <= mf_t0_beat == 6'd62;
     ahead_beat63 <= mf_t0_beat == 6'd63;
-    for (int x = 0; x < J*J*5; x++) begin
+    for (int x = 0; x < J*J*5; x++)
       cross_energy_q[x] <= ahead_bank ? cfg_bank_b[cfg_cross(J, x) +: CROSS_BITS] : cfg_bank_a[cfg_cross(J, x) +: CROSS_BITS];
-      cross_energy_end_q[x] <= ahead_bank ? cfg_bank_b[cfg_cross_end(J, x) +: CROSS_BITS] : cfg_bank_a[cfg_cross_end(J, x) +: CROSS_BITS];
-    end
+    for (int y = 0; y < J*J*3; y++)
+      cross_energy_end0_q[y] <= ahead_bank ? cfg_bank_b[cfg_cross_end0(J, y) +: CROSS_BITS] : cfg_bank_a[cfg_cross_end0(J, y) +: CROSS_BITS];
+    for (int z = 0; z < J*J; z++)
+      cross_energy_end1_q[z] <= ahead_bank ? cfg_bank_b[cfg_cross_end1(J, z) +: CROSS_BITS] : cfg_bank_a[cfg_cross_end1(J, z) +: CROSS_BITS];
   end
 
   // candidate c = joint index * 4 + j, track 0 at 4b+j and track 1 at 4b+j+d
@@ -68,15 +71,23 @@ module epp_cross_matrix
     for (genvar q = 0; q < J; q++) begin : g_q
       for (genvar d = -2; d <= 2; d++) begin : g_d
         localparam int INDEX = joint_index(J, p, q, d);
+        localparam int DELTA = d + event_last(q) - event_last(p);
         for (genvar j = 0; j < 4; j++) begin : g_j
           localparam int C = INDEX * 4 + j;
           localparam int K = j + d;
-          localparam bit END62 = 248 + j + event_last(p) >= 254 || 248 + K + event_last(q) >= 254;
-          localparam bit END63 = 252 + j + event_last(p) >= 254 || 252 + K + event_last(q) >= 254;
+          localparam int LAST0_62 = 248 + j + event_last(p);
+          localparam int LAST1_62 = 248 + K + event_last(q);
+          localparam int LAST0_63 = 252 + j + event_last(p);
+          localparam int LAST1_63 = 252 + K + event_last(q);
+          localparam int EARLIER62 = LAST0_62 < LAST1_62 ? LAST0_62 : LAST1_62;
+          localparam int EARLIER63 = LAST0_63 < LAST1_63 ? LAST0_63 : LAST1_63;
+          localparam bit END0_62 = EARLIER62 == 254 && DELTA >= -1 && DELTA <= 1;
+          localparam bit END0_63 = EARLIER63 == 254 && DELTA >= -1 && DELTA <= 1;
+          localparam bit END1_62 = EARLIER62 == 255 && DELTA == 0;
+          localparam bit END1_63 = EARLIER63 == 255 && DELTA == 0;
           logic signed [11:0] lambda0;
           logic signed [11:0] lambda1;
           logic               cand1;
-          logic               end_copy;
           logic signed [10:0] cross_energy;
           logic signed [13:0] sum;
 
@@ -90,11 +101,25 @@ module epp_cross_matrix
             assign cand1 = met_t1_cand[K*EVENT_TYPES + q];
           end
 
-          // last flipped bit 254 or 255 on either track
-          always_ff @(posedge clk)
-            end_copy <= (END62 && ahead_beat62) || (END63 && ahead_beat63);
+          // earlier last flipped bit 254 or 255; a candidate reaches it in one beat at most, since
+          // the two end beats are four bits apart, so one end value and one select serve it
+          if (END0_62 || END0_63) begin : g_end0
+            logic end_copy;
 
-          assign cross_energy = end_copy ? cross_energy_end_q[INDEX] : cross_energy_q[INDEX];
+            always_ff @(posedge clk)
+              end_copy <= END0_62 ? ahead_beat62 : ahead_beat63;
+
+            assign cross_energy = end_copy ? cross_energy_end0_q[cross_end0_index(J, p, q, DELTA)] : cross_energy_q[INDEX];
+          end else if (END1_62 || END1_63) begin : g_end1
+            logic end_copy;
+
+            always_ff @(posedge clk)
+              end_copy <= END1_62 ? ahead_beat62 : ahead_beat63;
+
+            assign cross_energy = end_copy ? cross_energy_end1_q[p*J + q] : cross_energy_q[INDEX];
+          end else begin : g_inner
+            assign cross_energy = cross_energy_q[INDEX];
+          end
 
           assign sum = 14'(lambda0) + 14'(lambda1) - 14'(cross_energy);
 

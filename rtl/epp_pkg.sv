@@ -27,11 +27,11 @@ package epp_pkg;
   localparam int CFG_CROSS = 648;
 
   function automatic int cfg_bits(input int joint_types);
-    return 648 + 110 * joint_types * joint_types;
+    return 648 + 99 * joint_types * joint_types;
   endfunction
 
   function automatic int cfg_ring_bytes(input int joint_types);
-    return 128 + 20 * joint_types * joint_types;
+    return 128 + 18 * joint_types * joint_types;
   endfunction
 
   function automatic int cfg_h(input int track, input int k);
@@ -67,8 +67,17 @@ package epp_pkg;
     return CFG_CROSS + 11 * index;
   endfunction
 
-  function automatic int cfg_cross_end(input int joint_types, input int index);
+  // end cross-energies: Xend0 by the difference of the last flipped bits, Xend1 by the type pair
+  function automatic int cross_end0_index(input int joint_types, input int p, input int q, input int delta);
+    return (p * joint_types + q) * 3 + delta + 1;
+  endfunction
+
+  function automatic int cfg_cross_end0(input int joint_types, input int index);
     return CFG_CROSS + 55 * joint_types * joint_types + 11 * index;
+  endfunction
+
+  function automatic int cfg_cross_end1(input int joint_types, input int index);
+    return CFG_CROSS + 88 * joint_types * joint_types + 11 * index;
   endfunction
 
   // event types: flip masks over bits i .. i+3
