@@ -33,7 +33,7 @@ bench run measures this latency.
 Configuration banks
 -------------------
 
-A bank is a flat vector of ``cfg_bits(J) = 648 + 110 J^2`` bits (1,088 for
+A bank is a flat vector of ``cfg_bits(J) = 648 + 99 J^2`` bits (1,044 for
 ``J = 2``), each field at its exact width:
 
 =========================  ===========================  =====
@@ -48,7 +48,8 @@ field                      offset (function in epp_pkg)  bits
 ``T_single``               CFG_T_SINGLE                  12
 ``T_double``               CFG_T_DOUBLE                  12
 ``X[x]``                   cfg_cross(J, x)               11
-``Xend[x]``                cfg_cross_end(J, x)           11
+``Xend0[y]``               cfg_cross_end0(J, y)          11
+``Xend1[z]``               cfg_cross_end1(J, z)          11
 =========================  ===========================  =====
 
 ``epp_config_ring`` drives ``cfg_bank_a`` and ``cfg_bank_b``, and every beat
@@ -129,6 +130,14 @@ cross-energy selection looks ahead at lane 0's filter output
 (``mf_t0_bank``, ``mf_t0_beat``), which relies on the metric unit taking
 exactly two cycles. It keeps lane 1's positions ``4b - 2`` and ``4b - 1`` from
 the previous beat. Candidate ``c`` is joint index times four plus ``j``.
+
+The earlier last flipped bit of a candidate is fixed by its type pair, offset
+and ``j`` once the beat is known, and it can be 254 or 255 in beat 62 or 63
+only. Beats 62 and 63 are four bits apart, so a candidate reaches an end value
+in one of them at most, and that value (``Xend0`` at its ``delta`` or
+``Xend1``) is fixed at elaboration. Such a candidate has one select register,
+set in that beat, between ``X`` and its end value. Every other candidate takes
+``X`` without a select.
 
 ``epp_syndrome_bins`` accumulates the codeword syndromes, rotates the bin
 registers by ``alpha^-4`` each beat so that every candidate of a beat lands in
