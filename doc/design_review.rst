@@ -153,8 +153,7 @@ case, and low otherwise. Bench runs are named by their case folder under
        its partners: ``X`` up to 253, ``Xend0`` by the difference of the last
        bits at 254, and ``Xend1`` when both end at 255. This is exact at
        every position and needs 2 J^2 ring bytes fewer than before (8 for
-       J = 2). The model and the bench follow it. The RTL still holds one
-       end cross-energy, so the case stays open until it follows.
+       J = 2). The model, the RTL and the bench follow it.
      - ``gaps`` for single events ending at 254 and 255. ``joint_ends``:
        every type pair and offset placed so that the later last flipped bit
        is 253, 254 and 255, which reaches every end register and every pair
@@ -164,7 +163,8 @@ case, and low otherwise. Bench runs are named by their case folder under
        position from bit 244 on with the joint metric's shortfall from its
        two single metrics, found by flipping the decisions of random
        codewords on random targets with the polarity that the host assumes
-       (P6). They agree within the host's rounding of 0.5.
+       (P6). They agree within the host's rounding of 0.5. Run
+       j2-cross-end.
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.

@@ -56,15 +56,15 @@ with its figure and reason, is listed in `signoff/pending`: the static drop at
 the SRAMs far from a bump of their net, DRC on the power grid's via stacks, and
 the plan's placement densities by region. The rtl check pairs the formatter's
 registers only through the `[[retimed]]` entry, whose proof is the project's
-equivalence run. The specification chooses a joint event's cross-energy
-by the earlier last flipped bit of its partners (design review, case S5). The
-model and the bench follow it, but the RTL still holds one end cross-energy
-per type pair and offset, so its register map differs from the
-specification's and the bench fails on it until it follows.
+equivalence run. A joint event's cross-energy is chosen by the earlier last
+flipped bit of its partners (design review, case S5). The RTL of that change
+has been taken through detailed routing, the bench and equivalence (run
+j2-cross-end), but not yet through a whole sign-off run, so the figures in the
+table above are those of the RTL before it.
 
 The limits give the planned size as 170,000 cells with a size ratio of 1.0,
 so synthesis may give at most 170,000 cells, twice the 85,000 that the
-specification plans. The block synthesizes to 78,138 cells (sizing record).
+specification plans. The block synthesizes to 75,987 cells (run j2-cross-end).
 
 ## Using the repository
 
