@@ -177,8 +177,11 @@ def main():
     size_report = args.size
     if os.path.exists(size_report):
         start = float(re.search(r'utilization_pct (\S+)', open(size_report).read()).group(1))
-        report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, 'starting utilization',
-                     f'{start:.1f}% from the synthesized netlist, target {UTILIZATION}%')
+        # The outline was sized at 58% for the netlist frozen with the RTL. Later RTL changes may lower the
+        # figure in the fixed outline, but not raise it past the target.
+        report.check(start <= UTILIZATION + UTILIZATION_TOLERANCE, 'starting utilization',
+                     f'{start:.1f}% from the synthesized netlist in the fixed outline, at most {UTILIZATION}%'
+                     f' and {UTILIZATION_TOLERANCE} point')
     else:
         report.check(False, 'starting utilization', f'{size_report} is missing')
 
