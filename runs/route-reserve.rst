@@ -4,8 +4,8 @@ route-reserve
 Global routing overflow, on commit 1f1dac3 (build folder ``build/flow2``, eight threads).
 
 Cause
-  The last recorded global route (j2-signoff-full) ended with 4,002 to 4,583 tracks over the adjusted
-  capacity, spread over M3 (1,702), M5 (1,208), M7 (1,025) and M2 (613), all with free tracks, while
+  The last recorded global routes ended with 4,002 (j2-signoff-full) and 4,583 (j2-pdn-stacks) tracks
+  over the adjusted capacity, spread over M3 (1,702), M5 (1,208), M7 (1,025) and M2 (613), all with free tracks, while
   detailed routing closed. Two things stood behind it. The old grid's stacks from every rail to M9 had
   four-column pads on every layer, which took half of the vertical tracks in their columns (M3 602,083
   tracks before the mesh, 1,110,232 after). And the platform reserves 25% of every layer for pin
@@ -21,9 +21,9 @@ Fix
 Figures
 
   ==================================  =============  ===========  ===========
-  item                                j2-signoff-full  pdn-mesh    this run
+  item                                j2-pdn-stacks  pdn-mesh     this run
   ==================================  =============  ===========  ===========
-  overflow after global routing       4,002 tracks   0 (15%)      0 (10%)
+  overflow after global routing       4,583 tracks   0 (15%)      0 (10%)
   tightest gcell, of what detailed    97%            84%          76%
   routing can fill
   global route wire length            900,653 um     807,269 um   770,113 um
