@@ -200,13 +200,24 @@ Cross-track matrix
 
 A joint candidate pairs type ``p`` at position ``i`` on track 0 with type ``q``
 at position ``i + d`` on track 1, for ``p`` and ``q`` below ``J`` and offset
-``d`` from -2 to +2, in a partnered codeword. It is valid when both single
-candidates are valid. Its metric is::
+``d`` from -2 to +2, in a partnered codeword. Both partners start at bit 0 or
+later. It is valid when both single candidates are valid. Its metric is::
 
-    mu(p, q, d, i) = sat_12( lambda_0(p, i) + lambda_1(q, i+d) - X )
+    mu(p, q, d, i) = sat_12( lambda_0(p, i) + lambda_1(q, i+d) - d_0[i] * d_1[i+d] * X )
 
-where ``X`` is a programmed 11-bit signed cross-energy. Its joint index is
-``(p * J + q) * 5 + (d + 2)``, and its position is ``i`` (track 0).
+where ``X`` is a programmed 11-bit signed cross-energy and ``d_0[i]`` and
+``d_1[i+d]`` are the decisions (+1 or -1) at the two partners' first flipped
+bits. Its joint index is ``(p * J + q) * 5 + (d + 2)``, and its position is
+``i`` (track 0).
+
+The cross-energy of the two error responses follows the product of the two
+partners' decisions, because each flip changes its bit by ``-2 d``. The host
+therefore computes every ``X`` for partners whose first decisions agree, and
+the metric subtracts it when they agree and adds it when they differ. The
+polarity checks fix the decisions of every other flipped bit of types 0 to 3
+relative to the first. Types 4, 6 and 7 keep a pair of flipped bits that the
+checks leave free, and their energies and cross-energies hold for one
+relative polarity of that pair only (design review, C2).
 
 ``X`` is chosen by the earlier of the two partners' last flipped bits,
 ``e = min(i + last_p, i + d + last_q)``. The difference of the last flipped
