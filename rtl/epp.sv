@@ -307,6 +307,8 @@ module epp #(
   logic [1:0]                            met_partner;
   logic [1:0]                            met_bank;
   logic [1:0][3:0]                       met_hard;
+  logic [3:0]                            met_t0_next_hard;
+  logic [5:0]                            met_t1_next_hard;
   logic [T0_METRICS*METRIC_BITS-1:0]     met_t0_lambda;
   logic [T0_METRICS-1:0]                 met_t0_cand;
   logic [T1_METRICS*METRIC_BITS-1:0]     met_t1_lambda;
@@ -336,6 +338,7 @@ module epp #(
     .met_partner (met_partner[0]),
     .met_bank    (met_bank[0]),
     .met_hard    (met_hard[0]),
+    .met_next_hard (met_t0_next_hard),
     .met_lambda  (met_t0_lambda),
     .met_cand    (met_t0_cand)
   );
@@ -362,6 +365,7 @@ module epp #(
     .met_partner (met_partner[1]),
     .met_bank    (met_bank[1]),
     .met_hard    (met_hard[1]),
+    .met_next_hard (met_t1_next_hard),
     .met_lambda  (met_t1_lambda),
     .met_cand    (met_t1_cand)
   );
@@ -402,8 +406,11 @@ module epp #(
     .met_t0_beat   (met_beat[0]),
     .met_t0_lambda (met_t0_lambda),
     .met_t0_cand   (met_t0_cand),
+    .met_t0_next_hard (met_t0_next_hard),
     .met_t1_lambda (met_t1_lambda),
     .met_t1_cand   (met_t1_cand),
+    .met_t1_hard   (met_hard[1]),
+    .met_t1_next_hard (met_t1_next_hard),
     .joint_metric  (joint_metric),
     .joint_cand    (joint_cand)
   );

@@ -18,8 +18,11 @@ module epp_cross_matrix
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4*EVENT_TYPES*METRIC_BITS-1:0] met_t0_lambda,
   input  logic [4*EVENT_TYPES-1:0]           met_t0_cand,
+  input  logic [3:0]                         met_t0_next_hard,
   input  logic [6*EVENT_TYPES*METRIC_BITS-1:0] met_t1_lambda,
   input  logic [6*EVENT_TYPES-1:0]           met_t1_cand,
+  input  logic [3:0]                         met_t1_hard,
+  input  logic [5:0]                         met_t1_next_hard,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [CANDIDATES*METRIC_BITS-1:0]  joint_metric,
   output logic [CANDIDATES-1:0]              joint_cand
@@ -29,6 +32,8 @@ module epp_cross_matrix
 
   logic [2*J*METRIC_BITS-1:0] history_lambda;
   logic [2*J-1:0]             history_cand;
+  logic [1:0]                 history_hard;
+  logic [1:0]                 next_history_hard;
   logic                       beat0;
   logic                       ahead_bank;
   logic                       ahead_beat62;
@@ -48,6 +53,12 @@ module epp_cross_matrix
       end
     end
   end
+
+  // track 1 decisions at 4b-2 and 4b-1 for the beat in the metric unit's first stage
+  assign next_history_hard = met_t1_valid ? met_t1_hard[3:2] : history_hard;
+
+  always_ff @(posedge clk)
+    history_hard <= next_history_hard;
 
   assign beat0 = met_t0_beat == 6'd0;
 
@@ -88,7 +99,10 @@ module epp_cross_matrix
           logic signed [11:0] lambda0;
           logic signed [11:0] lambda1;
           logic               cand1;
+          logic               next_hard1;
+          logic               agree;
           logic signed [10:0] cross_energy;
+          logic signed [10:0] charge;
           logic signed [13:0] sum;
 
           assign lambda0 = met_t0_lambda[(j*EVENT_TYPES + p)*METRIC_BITS +: METRIC_BITS];
@@ -96,9 +110,11 @@ module epp_cross_matrix
           if (K < 0) begin : g_history
             assign lambda1 = history_lambda[((K + 2)*J + q)*METRIC_BITS +: METRIC_BITS];
             assign cand1 = history_cand[(K + 2)*J + q] && !beat0;
+            assign next_hard1 = next_history_hard[K + 2];
           end else begin : g_current
             assign lambda1 = met_t1_lambda[(K*EVENT_TYPES + q)*METRIC_BITS +: METRIC_BITS];
             assign cand1 = met_t1_cand[K*EVENT_TYPES + q];
+            assign next_hard1 = met_t1_next_hard[K];
           end
 
           // earlier last flipped bit 254 or 255; a candidate reaches it in one beat at most, since
@@ -121,7 +137,14 @@ module epp_cross_matrix
             assign cross_energy = cross_energy_q[INDEX];
           end
 
-          assign sum = 14'(lambda0) + 14'(lambda1) - 14'(cross_energy);
+          // The sign is registered per candidate from the decisions a stage ahead, and X is
+          // subtracted as its complement and a carry-in, so that the cross-energy's path gains one
+          // gate and the lambdas' path none.
+          always_ff @(posedge clk)
+            agree <= met_t0_next_hard[j] == next_hard1;
+
+          assign charge = agree ? ~cross_energy : cross_energy;
+          assign sum = 14'(lambda0) + 14'(lambda1) + 14'(charge) + 14'(signed'({1'b0, agree}));
 
           always_ff @(posedge clk) begin
             joint_metric[C*METRIC_BITS +: METRIC_BITS] <= sum > 14'sd2047 ? 12'sd2047 : sum < -14'sd2048 ? -12'sd2048 : sum[11:0];

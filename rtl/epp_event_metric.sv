@@ -28,6 +28,7 @@ module epp_event_metric
   output logic                                         met_partner,
   output logic                                         met_bank,
   output logic [3:0]                                   met_hard,
+  output logic [POSITIONS-1:0]                         met_next_hard,
   output logic [POSITIONS*EVENT_TYPES*METRIC_BITS-1:0] met_lambda,
   output logic [POSITIONS*EVENT_TYPES-1:0]             met_cand
 );
@@ -39,7 +40,7 @@ module epp_event_metric
   logic                    s1_last;
   logic                    s1_partner;
   logic                    s1_bank;
-  logic [3:0]              s1_hard;
+  logic [POSITIONS-1:0]    s1_hard;
   logic                    s1_beat62;
   logic                    s1_beat63;
   logic signed [10:0]      term [TERMS];
@@ -62,7 +63,7 @@ module epp_event_metric
     s1_last <= mf_last;
     s1_partner <= mf_partner;
     s1_bank <= mf_bank;
-    s1_hard <= mf_hard[3:0];
+    s1_hard <= mf_hard[POSITIONS-1:0];
     s1_beat62 <= mf_beat == 6'd62;
     s1_beat63 <= mf_beat == 6'd63;
   end
@@ -167,8 +168,11 @@ module epp_event_metric
     met_last <= s1_last;
     met_partner <= s1_partner;
     met_bank <= s1_bank;
-    met_hard <= s1_hard;
+    met_hard <= s1_hard[3:0];
     met_cand <= s1_cand;
   end
+
+  // decisions of the beat in stage 1, for the matrix's sign registers
+  assign met_next_hard = s1_hard;
 
 endmodule
