@@ -123,7 +123,9 @@ Single metrics, matrix and bins
 ``epp_event_metric`` gives per lane ``met_valid``, ``met_beat``, ``met_last``,
 ``met_partner``, ``met_bank``, ``met_hard[3:0]``, and for position ``j`` and type
 ``e`` the metric ``met_lambda[(8j + e) * 12 +: 12]`` and the candidate bit
-``met_cand[8j + e]``. Lane 0 gives four positions and lane 1 six.
+``met_cand[8j + e]``. Lane 0 gives four positions and lane 1 six. Each lane
+also gives ``met_next_hard``, the decisions of the beat in its first stage at
+every position it scores, one cycle ahead of that beat's metrics.
 
 ``epp_cross_matrix`` forms every joint candidate in one cycle. Its
 cross-energy selection looks ahead at lane 0's filter output
@@ -138,6 +140,13 @@ in one of them at most, and that value (``Xend0`` at its ``delta`` or
 ``Xend1``) is fixed at elaboration. Such a candidate has one select register,
 set in that beat, between ``X`` and its end value. Every other candidate takes
 ``X`` without a select.
+
+Every candidate also has a sign register, loaded one cycle ahead from lane 0's
+``met_next_hard`` at ``j`` and lane 1's at ``j + d``, where positions ``4b - 2``
+and ``4b - 1`` come from the beat before as for the metrics. When the two
+decisions agree, the cross-energy enters the sum as its complement with a
+carry-in of 1, and otherwise as it is. The sign thus adds one gate to the
+cross-energy's path and none to the metrics', which set the stage's timing.
 
 ``epp_syndrome_bins`` accumulates the codeword syndromes, rotates the bin
 registers by ``alpha^-4`` each beat so that every candidate of a beat lands in
