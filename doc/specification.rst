@@ -213,11 +213,18 @@ bits. Its joint index is ``(p * J + q) * 5 + (d + 2)``, and its position is
 The cross-energy of the two error responses follows the product of the two
 partners' decisions, because each flip changes its bit by ``-2 d``. The host
 therefore computes every ``X`` for partners whose first decisions agree, and
-the metric subtracts it when they agree and adds it when they differ. The
-polarity checks fix the decisions of every other flipped bit of types 0 to 3
-relative to the first. Types 4, 6 and 7 keep a pair of flipped bits that the
-checks leave free, and their energies and cross-energies hold for one
-relative polarity of that pair only (design review, C2).
+the metric subtracts it when they agree and adds it when they differ.
+
+The host computes every energy and cross-energy for flipped bits whose
+decisions alternate from the first, so that the decision at bit ``i + j`` is
+``(-1)^j d[i]``. The polarity checks enforce this for types 0 to 3. Types 4
+and 7 leave bits ``i`` and ``i + 2`` free, and type 6 bits ``i + 1`` and
+``i + 3``. The host's values hold only when that pair carries equal
+decisions. When it does not, the energies of types 4, 6 and 7 are wrong, and
+so are the cross-energies of type 4 when ``J`` is 5 (design review, P6).
+Type 5 leaves bits ``i`` and ``i + 3`` free as well, but with three-tap
+targets their responses do not overlap, so its energy holds for either
+polarity.
 
 ``X`` is chosen by the earlier of the two partners' last flipped bits,
 ``e = min(i + last_p, i + d + last_q)``. The difference of the last flipped
