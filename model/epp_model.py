@@ -337,7 +337,14 @@ def single_bins(metric):
     return bins
 
 
-def joint_bins(metric0, metric1, config):
+def joint_metric(config, lambda0, lambda1, hard0, hard1, p, q, offset, position):
+    """The cross-energy takes the sign of d_0[i] * d_1[i+d], the decisions at the partners'
+    first flipped bits, because the host computes it for partners whose decisions agree."""
+    sign = 1 if hard0[position] == hard1[position + offset] else -1
+    return sat(lambda0 + lambda1 - sign * config.cross_energy(p, q, offset, position), 12)
+
+
+def joint_bins(metric0, metric1, hard0, hard1, config):
     joint_types = config.joint_types
     bins = {}
     for p in range(joint_types):
@@ -354,7 +361,7 @@ def joint_bins(metric0, metric1, config):
                     lambda1 = row1[i1]
                     if lambda0 is None or lambda1 is None:
                         continue
-                    value = sat(lambda0 + lambda1 - config.cross_energy(p, q, offset, i), 12)
+                    value = joint_metric(config, lambda0, lambda1, hard0, hard1, p, q, offset, i)
                     s0 = event_syndrome(p, i)
                     key = (s0, gf_div(event_syndrome(q, i1), s0))
                     best = bins.get(key)
@@ -501,7 +508,8 @@ def decide_codeword(words, config):
         result.syndrome[t] = codeword_syndrome(words[t].hard)
         result.single_bins[t] = single_bins(result.metric[t])
     if result.partnered:
-        result.joint_bins = joint_bins(result.metric[0], result.metric[1], config)
+        result.joint_bins = joint_bins(result.metric[0], result.metric[1], words[0].hard, words[1].hard,
+                                       config)
     select(result, config)
     for t in result.lanes:
         result.beats[t] = output_beats(words[t], result.flips[t], result.flip_rel[t], result.status[t])

@@ -159,6 +159,8 @@ def coverage(result):
                 count("applied joint at the end, offset %+d" % (i1 - i0))
             field, _ = cross_register(word.config.joint_types, p, q, i1 - i0, i0)
             count("applied joint with " + field)
+            hard = {w.lane: [bit for beat in w.beats for bit in beat.hard] for w in (word, word.partner)}
+            count("applied joint, first decisions " + ("agree" if hard[0][i0] == hard[1][i1] else "differ"))
         if decision.pair_excluded:
             count("pair excluded, " + decision.pair_excluded)
         if decision.chosen in ("pair", "joint") and decision.joint is not None \
@@ -413,14 +415,16 @@ class Directed:
         self.background = background
         self.results = []
 
-    def pair(self, flips0, flips1, values0, values1, constraint=None, check=None, name=""):
+    def pair(self, flips0, flips1, values0, values1, constraint=None, check=None, name="", decisions=None):
         """flips: (type, position) events; values: {(type, position): metric wanted};
-        constraint: a further condition on track 0's bits."""
+        constraint: a further condition on track 0's bits; decisions: {(track, position): hard
+        decision}, for the first flipped bits of joint candidates."""
         words = []
         for t, flips in ((0, flips0), (1, flips1)):
             values = values0 if t == 0 else values1
+            fixed = {i: a for (track, i), a in (decisions or {}).items() if track == t}
             words.append(self.streams.codeword(t, flips, require=list(values.keys()),
-                                               extra=constraint if t == 0 else None))
+                                               extra=constraint if t == 0 else None, decisions=fixed))
         self.results.append((words, values0, values1, check, name))
         return words
 
@@ -464,6 +468,11 @@ class Directed:
                                             result.pair, result.joint))
 
 
+def joint_decisions(i0, i1, a0, a1):
+    """Hard decisions a0 and a1 at the first flipped bits of the partners at i0 and i1."""
+    return {(0, i0): a0, (1, i1): a1}
+
+
 def find_joint_decoy(s0, s1, avoid, joint_types, p_first=0):
     """A joint candidate (p, i, q, i + d) with syndromes s0 and s1, away from avoid."""
     for p in range(joint_types):
@@ -492,23 +501,25 @@ def case_selector():
     start = prologue(case, schedule, 0)
     schedule.idle(start - len(schedule))
 
+    # samples that agree with the decisions keep the aliases of a planned joint candidate
+    # low: at metric -8 and with opposite decisions they would score 24 and take its bin
     streams = Streams(rng)
-    directed = Directed(streams, config)
+    directed = Directed(streams, config, background=63)
 
     # pair excluded, joint refused: track 0 at 100 metric 30, track 1 at 101 metric 28,
     # cross-energy 40, threshold 40, so the joint scores 18 and the pair is excluded
     directed.pair([(0, 100)], [(0, 101)], {(0, 100): 30}, {(0, 101): 28},
                   check=lambda r: (r.pair_excluded == "joint offset" and r.joint.metric == 18
                                    and not r.applied and r.status == {0: 2, 1: 2}),
-                  name="pair exclusion")
+                  name="pair exclusion", decisions=joint_decisions(100, 101, 1, 1))
     # pair and joint tie: the pair is taken
     directed.pair([(0, 40)], [(0, 150)], {(0, 40): 32}, {(0, 150): 42, (1, 41): 2},
                   check=lambda r: r.chosen == "pair" and r.joint.metric == r.pair[2] == 74
-                  and r.applied, name="pair joint tie")
+                  and r.applied, name="pair joint tie", decisions=joint_decisions(40, 41, 0, 0))
     # joint one higher: the joint is taken
     directed.pair([(0, 40)], [(0, 150)], {(0, 40): 32}, {(0, 150): 42, (1, 41): 3},
                   check=lambda r: r.chosen == "joint" and r.score == 75 and r.applied,
-                  name="joint wins")
+                  name="joint wins", decisions=joint_decisions(40, 41, 1, 1))
     # one-track error on track 0: type 1 at 60 and type 0 at 124 share the syndrome, equal
     # metrics, the lower type is taken
     directed.pair([(1, 60)], [], {(1, 60): 32, (0, 124): 32}, {},
@@ -560,17 +571,20 @@ def case_selector():
     # joint applied at the threshold and refused one below, pair excluded
     directed.pair([(0, 120)], [(0, 122)], {(0, 120): 40}, {(0, 122): 40},
                   check=lambda r: r.chosen == "joint" and r.score == 40 and r.applied
-                  and r.pair_excluded == "joint offset", name="joint at threshold")
+                  and r.pair_excluded == "joint offset", name="joint at threshold",
+                  decisions=joint_decisions(120, 122, 0, 0))
     directed.pair([(0, 120)], [(0, 122)], {(0, 120): 40}, {(0, 122): 39},
                   check=lambda r: r.chosen == "joint" and r.score == 39 and not r.applied,
-                  name="joint below")
+                  name="joint below", decisions=joint_decisions(120, 122, 1, 1))
     # joint events at the codeword ends, with the end cross-energy
     directed.pair([(1, 253)], [(0, 255)], {(1, 253): 45}, {(0, 255): 45},
                   check=lambda r: r.chosen == "joint" and r.score == 50 and r.applied
-                  and r.joint.events == ((0, 1, 253), (1, 0, 255)), name="joint at the end")
+                  and r.joint.events == ((0, 1, 253), (1, 0, 255)), name="joint at the end",
+                  decisions=joint_decisions(253, 255, 1, 1))
     directed.pair([(1, 0)], [(0, 1)], {(1, 0): 45}, {(0, 1): 45},
                   check=lambda r: r.chosen == "joint" and r.score == 50 and r.applied
-                  and r.joint.events == ((0, 1, 0), (1, 0, 1)), name="joint at the start")
+                  and r.joint.events == ((0, 1, 0), (1, 0, 1)), name="joint at the start",
+                  decisions=joint_decisions(0, 1, 0, 0))
     # one-track error at bit 1
     directed.pair([(0, 1)], [], {(0, 1): 45}, {},
                   check=lambda r: r.case == "single track 0" and r.applied, name="single at bit 1")
@@ -610,9 +624,9 @@ def joint_row_plans(rng, joint_types):
     """Directed joint errors, one per joint bin (s0, ratio) that a candidate can reach.
 
     Each bin is read with a joint candidate of small score that wins it: the track 1 metric
-    is below zero and the cross-energy is -60 (-50 at the end), so scores run from 63 to 126,
-    below the reliability cap and with bit 7 clear. For two joint types the first 80 cover every type
-    pair, offset and track 0 bit of a beat once.
+    is below zero, the partners' first decisions agree and the cross-energy is -60 (-50 at the
+    end), so scores run from 63 to 126, below the reliability cap and with bit 7 clear. For two
+    joint types the first 80 cover every type pair, offset and track 0 bit of a beat once.
     """
     by_ratio = {}
     for p in range(joint_types):
@@ -670,8 +684,10 @@ def joint_row_plans(rng, joint_types):
         # (type 1 four bits earlier for type 0) has
         metric1 = -rng.randrange(1, 8)
         planned = ((0, p, i), (1, q, i + offset))
+        decision = len(plans) % 2
         plans.append(([(p, i)], [(q, i + offset)], {(p, i): metric0}, {(q, i + offset): metric1},
-                      None, joint_planned(planned), "joint %d %d %+d at %d" % (p, q, offset, i), None))
+                      None, joint_planned(planned), "joint %d %d %+d at %d" % (p, q, offset, i), None,
+                      joint_decisions(i, i + offset, decision, decision)))
     return plans
 
 
@@ -709,14 +725,14 @@ def case_bins():
         plans.append(([(0, position)], [], {(0, position): 30}, {},
                       lambda bits: len(set(bits[:7])) == 1,
                       lambda r, position=position: r.case == "single track 0" and r.applied
-                      and r.chosen.position == position, "bin at the start", (e, j)))
+                      and r.chosen.position == position, "bin at the start", (e, j), None))
 
     # track 0 type 3 ending at bit 255, decided with the end energy of bank A
     for metric in (26, 41, 65, 100, 155):
         plans.append(([(3, 252)], [], {(3, 252): metric}, {}, None,
                       lambda r: r.case == "single track 0" and r.applied
                       and r.chosen.index == 3 and r.chosen.position == 252,
-                      "type 3 at the end", None))
+                      "type 3 at the end", None, None))
 
     channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
     segments = []
@@ -727,9 +743,10 @@ def case_bins():
             streams.filler(t, prefix)
         directed = Directed(streams, config)
         planted = []
-        for flips0, flips1, values0, values1, constraint, check, name, fail in plans[first_plan:last_plan]:
+        for flips0, flips1, values0, values1, constraint, check, name, fail, decisions \
+                in plans[first_plan:last_plan]:
             words = directed.pair(flips0, flips1, values0, values1, constraint=constraint,
-                                  check=check, name=name)
+                                  check=check, name=name, decisions=decisions)
             if fail is not None:
                 planted.append((words[0], fail))
         # the failing candidate's metric is at least 118
@@ -767,8 +784,10 @@ def case_joint_rows():
 
     streams = Streams(rng)
     directed = Directed(streams, config)
-    for flips0, flips1, values0, values1, constraint, check, name, _ in joint_row_plans(rng, joint_types)[80:]:
-        directed.pair(flips0, flips1, values0, values1, constraint=constraint, check=check, name=name)
+    for flips0, flips1, values0, values1, constraint, check, name, _, decisions \
+            in joint_row_plans(rng, joint_types)[80:]:
+        directed.pair(flips0, flips1, values0, values1, constraint=constraint, check=check, name=name,
+                      decisions=decisions)
     channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
     directed.finish(channel)
 
@@ -1206,21 +1225,21 @@ END_LATEST = (253, 254, 255)
 def end_fields(joint_types, p, q):
     """Directed fields whose nine cross-energies of type pair (p, q) lie 8 apart.
 
-    X[p][q][d] is -40 + 8 (d + 2), Xend0[p][q][delta] is 8 (delta + 1) and Xend1[p][q]
-    is 24. Every other type pair's cross-energy is 1,023, so a value read from another
-    pair's registers leaves the joint candidate below T_double.
+    X[p][q][d] is 8 (d + 3), Xend0[p][q][delta] is 56 + 8 delta and Xend1[p][q] is 72.
+    Every other type pair's cross-energy is 0, which no register of (p, q) holds, so a value
+    read from another pair's registers shows in the flipped bits' reliability.
     """
     squares = joint_types * joint_types
     fields = directed_fields(joint_types)
     fields["t_double"] = -64
-    fields["cross"] = [1023] * (5 * squares)
-    fields["cross_end0"] = [1023] * (3 * squares)
-    fields["cross_end1"] = [1023] * squares
+    fields["cross"] = [0] * (5 * squares)
+    fields["cross_end0"] = [0] * (3 * squares)
+    fields["cross_end1"] = [0] * squares
     for offset in range(-2, 3):
-        fields["cross"][joint_index(joint_types, p, q, offset)] = -40 + 8 * (offset + 2)
+        fields["cross"][joint_index(joint_types, p, q, offset)] = 8 * (offset + 3)
     for delta in (-1, 0, 1):
-        fields["cross_end0"][end0_index(joint_types, p, q, delta)] = 8 * (delta + 1)
-    fields["cross_end1"][end1_index(joint_types, p, q)] = 24
+        fields["cross_end0"][end0_index(joint_types, p, q, delta)] = 56 + 8 * delta
+    fields["cross_end1"][end1_index(joint_types, p, q)] = 72
     return fields
 
 
@@ -1232,12 +1251,23 @@ def end_placement(p, q, offset, latest):
     position = last0 - EVENT_LAST[p]
     earlier = min(last0, last0 + delta)
     if earlier == 255:
-        expected = ("Xend1", 24)
+        expected = ("Xend1", 72)
     elif earlier == 254:
-        expected = ("Xend0", 8 * (delta + 1))
+        expected = ("Xend0", 56 + 8 * delta)
     else:
-        expected = ("X", -40 + 8 * (offset + 2))
+        expected = ("X", 8 * (offset + 3))
     return position, position + offset, expected
+
+
+def end_plans(p, q):
+    """(i0, i1, field, cross, a0, a1) for every offset with the later last flipped bit at 253,
+    254 and 255, with agreeing first decisions."""
+    plans = []
+    for offset in range(-2, 3):
+        for latest in END_LATEST:
+            i0, i1, (field, cross) = end_placement(p, q, offset, latest)
+            plans.append((i0, i1, field, cross, latest % 2, latest % 2))
+    return plans
 
 
 def case_joint_ends():
@@ -1245,9 +1275,10 @@ def case_joint_ends():
 
     This reaches every pair of last flipped bits that the validity rules allow (at most 253,
     254 and 255 on either track) and every X, Xend0 and Xend1 register of the type pairs
-    below J. Both single metrics are 30 and T_double is -64, so the flipped bits' reliability
-    is 20 - k for the k-th of the nine values of end_fields, and a value from another register
-    shows as another reliability or as a refused joint candidate.
+    below J. The partners' first decisions agree. Both single metrics are 30 and T_double is
+    -64, so the flipped bits' reliability is (124 - X) >> 3, from 6 to 14 for the nine values
+    of end_fields, and 15 for another pair's register. A value from another register shows as
+    another reliability.
     """
     case = Case("joint_ends")
     rng = new_rng(1313)
@@ -1271,18 +1302,20 @@ def case_joint_ends():
     for index, (p, q) in enumerate(pairs):
         streams = Streams(rng)
         directed = Directed(streams, configs[index], background=63)
-        plans = [(offset, latest) for offset in range(-2, 3) for latest in END_LATEST]
+        plans = end_plans(p, q)
         rng.shuffle(plans)
-        for offset, latest in plans:
-            i0, i1, (field, cross) = end_placement(p, q, offset, latest)
-            score = 60 - cross
+        for i0, i1, field, cross, a0, a1 in plans:
+            agree = a0 == a1
+            score = 60 - (cross if agree else -cross)
             reliability = min(31, (score + 64) >> 3)
             planned = ((0, p, i0), (1, q, i1))
             directed.pair([(p, i0)], [(q, i1)], {(p, i0): 30}, {(q, i1): 30},
                           check=lambda r, planned=planned, score=score, reliability=reliability:
                           r.chosen == "joint" and r.applied and r.joint.events == planned
                           and r.score == score and r.flip_rel == {0: reliability, 1: reliability},
-                          name="joint %d %d %+d ending at %d, %s" % (p, q, offset, latest, field))
+                          name="joint %d %d %+d at %d, %s, %s" % (p, q, i1 - i0, i0, field,
+                                                                   "agreeing" if agree else "opposite"),
+                          decisions=joint_decisions(i0, i1, a0, a1))
         directed.finish(channel)
         segments.append((first_slot, streams, (0, 0)))
         if index + 1 < len(pairs):

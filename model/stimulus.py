@@ -45,16 +45,23 @@ class Streams:
         for t in range(2):
             self.filler(t, length - self.slots(t))
 
-    def codeword(self, t, events=(), garbage=False, require=(), extra=None):
+    def codeword(self, t, events=(), garbage=False, require=(), extra=None, decisions=None):
         """events: (type, position) within the codeword; flips the hard decisions.
 
         require: further candidates that must pass the polarity check.
         extra: a further condition on the codeword's bits before the flips.
+        decisions: {position: hard decision after the flips}.
         """
         start = len(self.bits[t])
         needs = list(events) + list(require)
+        flipped = set()
+        for e, i in events:
+            flipped ^= {i + j for j in EVENT_MASKS[e]}
+        fixed = [(i, value ^ (1 if i in flipped else 0)) for i, value in (decisions or {}).items()]
 
         def constraint(bits):
+            if any(bits[i] != value for i, value in fixed):
+                return False
             if extra is not None and not extra(bits):
                 return False
             return all(polarity_ok(bits, e, i) for e, i in needs)

@@ -12,6 +12,7 @@ from gen_cases import JOINT_TYPES as J, Case, check_ring_timeline, joint_row_pla
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 CASE_NAMES = sorted(os.listdir(CASES))
 JOINT_RANGE = [2, 3, 4, 5]
+AGREE = ([1] * 256, [1] * 256)
 
 
 def zero_fields(joint_types=J):
@@ -210,7 +211,7 @@ def test_joint_bin_tie_goes_to_lower_index():
     metric1[0][101] = 10
     metric0[0][115] = 10
     metric1[0][116] = 10
-    bins = m.joint_bins(metric0, metric1, cfg)
+    bins = m.joint_bins(metric0, metric1, *AGREE, cfg)
     best = bins[(m.gf_pow(100), m.gf_pow(1))]
     assert best.metric == 20
     assert best.position == 100
@@ -224,7 +225,7 @@ def test_joint_bins_take_only_the_joint_types(joint_types):
     for e in range(8):
         metric0[e][100] = 10 + e
         metric1[e][101] = 10 + e
-    bins = m.joint_bins(metric0, metric1, cfg)
+    bins = m.joint_bins(metric0, metric1, *AGREE, cfg)
     types = {(events[0][1], events[1][1]) for events in (c.events for c in bins.values())}
     assert types
     assert all(p < joint_types and q < joint_types for p, q in types)
@@ -240,7 +241,7 @@ def test_joint_offsets_reach_minus_two():
     metric1 = [[None] * 256 for _ in range(8)]
     metric0[0][100] = 10
     metric1[0][98] = 10
-    bins = m.joint_bins(metric0, metric1, cfg)
+    bins = m.joint_bins(metric0, metric1, *AGREE, cfg)
     assert bins[(m.gf_pow(100), m.gf_pow(-2))].metric == 20
 
 
@@ -258,7 +259,7 @@ def single_joint_bin(cfg, p, i0, q, i1):
     metric1 = [[None] * 256 for _ in range(8)]
     metric0[p][i0] = 0
     metric1[q][i1] = 0
-    bins = m.joint_bins(metric0, metric1, cfg)
+    bins = m.joint_bins(metric0, metric1, *AGREE, cfg)
     assert len(bins) == 1
     (candidate,) = bins.values()
     assert candidate.events == ((0, p, i0), (1, q, i1))
@@ -377,14 +378,22 @@ def event_flips(track, event_type, position):
     return [(track, position + j) for j in m.EVENT_MASKS[event_type]]
 
 
-def true_cross_energy(channel, rng, p, i0, q, i1):
-    """The joint metric's shortfall from the sum of the single metrics, with the residuals
-    of random samples and decisions. The partners' flipped bits alternate from a +1 decision,
-    the polarity for which the host computes the cross-energies."""
+FIRST_DECISIONS = {"agree": ((1, 1), (-1, -1)), "differ": ((1, -1), (-1, 1))}
+
+
+def random_decisions(rng, p, i0, q, i1, first):
+    """Random decisions, with each partner's flipped bits alternating from its first decision
+    (the relative polarity that the host assumes) and the two first decisions as given."""
     decisions = [[rng.choice((-1, 1)) for _ in range(256)] for _ in range(2)]
     for track, event_type, position in ((0, p, i0), (1, q, i1)):
         for j in m.EVENT_MASKS[event_type]:
-            decisions[track][position + j] = 1 if j % 2 == 0 else -1
+            decisions[track][position + j] = first[track] * (1 if j % 2 == 0 else -1)
+    return decisions
+
+
+def true_cross_energy(channel, rng, decisions, p, i0, q, i1):
+    """The joint metric's shortfall from the sum of the single metrics, with the residuals
+    of random samples."""
     samples = [[rng.randrange(-64, 64) for _ in range(256)] for _ in range(2)]
     flips0 = event_flips(0, p, i0)
     flips1 = event_flips(1, q, i1)
@@ -394,34 +403,140 @@ def true_cross_energy(channel, rng, p, i0, q, i1):
     return single0 + single1 - joint
 
 
+def charged_cross_energy(cfg, decisions, p, q, offset, i0):
+    """The model's joint metric shortfall for these decisions, with both single metrics 0."""
+    hard = [[(d + 1) // 2 for d in decisions[t]] for t in range(2)]
+    return -m.joint_metric(cfg, 0, 0, hard[0], hard[1], p, q, offset, i0)
+
+
+def worst_cross_error(channel, cfg, rng, positions, polarity):
+    worst = 0.0
+    for k, (p, q, offset, i0, i1) in enumerate(positions):
+        first = FIRST_DECISIONS[polarity][k % 2]
+        decisions = random_decisions(rng, p, i0, q, i1, first)
+        true = true_cross_energy(channel, rng, decisions, p, i0, q, i1)
+        assert abs(true) < 1000
+        worst = max(worst, abs(charged_cross_energy(cfg, decisions, p, q, offset, i0) - true))
+    return worst
+
+
+@pytest.mark.parametrize("polarity", ["agree", "differ"])
 @pytest.mark.parametrize("seed", range(6))
-def test_cross_energy_is_exact_at_every_end_position(seed):
+def test_cross_energy_is_exact_at_every_end_position(seed, polarity):
     rng = new_rng(700 + seed)
     joint_types = JOINT_RANGE[seed % len(JOINT_RANGE)]
     channel = random_channel(rng)
     data, _ = host_config(channel, joint_types, (0, 0))
     cfg = m.Config(data, joint_types)
-    worst = 0.0
-    for p, q, offset, i0, i1 in valid_joint_positions(joint_types, low=244):
-        true = true_cross_energy(channel, rng, p, i0, q, i1)
-        assert abs(true) < 1000
-        worst = max(worst, abs(cfg.cross_energy(p, q, offset, i0) - true))
+    positions = list(valid_joint_positions(joint_types, low=244))
     # the host rounds <eA, eB> / 32 to the nearest integer
-    assert worst <= 0.5
+    assert worst_cross_error(channel, cfg, rng, positions, polarity) <= 0.5
 
 
-def test_cross_energy_is_exact_on_the_bench_targets():
+@pytest.mark.parametrize("polarity", ["agree", "differ"])
+@pytest.mark.parametrize("seed", range(4))
+def test_cross_energy_is_exact_from_the_first_bit(seed, polarity):
+    rng = new_rng(720 + seed)
+    joint_types = JOINT_RANGE[seed]
+    channel = random_channel(rng)
+    data, _ = host_config(channel, joint_types, (0, 0))
+    cfg = m.Config(data, joint_types)
+    positions = [c for c in valid_joint_positions(joint_types) if c[3] < 8 or 124 <= c[3] < 132]
+    assert worst_cross_error(channel, cfg, rng, positions, polarity) <= 0.5
+
+
+BENCH_TARGETS = ([[14, 28, 14], [14, 28, 14]], [[3, 6, 3], [3, 6, 3]])
+
+
+@pytest.mark.parametrize("polarity", ["agree", "differ"])
+def test_cross_energy_is_exact_on_the_bench_targets(polarity):
     # on-track 14, 28, 14 and intertrack 3, 6, 3 on both readers, as in the review's case
-    channel = Channel([[14, 28, 14], [14, 28, 14]], [[3, 6, 3], [3, 6, 3]], 0.0)
+    channel = Channel(*BENCH_TARGETS, 0.0)
     data, _ = host_config(channel, J, (0, 0))
     cfg = m.Config(data, J)
     rng = new_rng(9)
     assert cfg.cross_energy(0, 0, 0, 253) == cfg.cross[m.joint_index(J, 0, 0, 0)]
     assert cfg.cross_end0[m.end0_index(J, 0, 0, 0)] == 52
     assert cfg.cross_end1[m.end1_index(J, 0, 0)] == 10
-    for p, q, offset, i0, i1 in valid_joint_positions(J, low=240):
-        true = true_cross_energy(channel, rng, p, i0, q, i1)
-        assert abs(cfg.cross_energy(p, q, offset, i0) - true) <= 0.5, (p, q, offset, i0)
+    positions = [c for c in valid_joint_positions(J) if c[3] < 4 or 100 <= c[3] < 104 or c[3] >= 240]
+    assert worst_cross_error(channel, cfg, rng, positions, polarity) <= 0.5
+
+
+def test_worked_cross_energy_with_opposite_decisions():
+    # type 0 on both tracks at offset 0 on the bench targets: X is 63, and with opposite
+    # first decisions the joint metric falls short of its singles by -63
+    channel = Channel(*BENCH_TARGETS, 0.0)
+    data, _ = host_config(channel, J, (0, 0))
+    cfg = m.Config(data, J)
+    assert cfg.cross[m.joint_index(J, 0, 0, 0)] == 63
+    rng = new_rng(10)
+    decisions = random_decisions(rng, 0, 100, 0, 100, (1, -1))
+    assert true_cross_energy(channel, rng, decisions, 0, 100, 0, 100) == -63
+    hard = [[(d + 1) // 2 for d in decisions[t]] for t in range(2)]
+    metric0 = [[None] * 256 for _ in range(8)]
+    metric1 = [[None] * 256 for _ in range(8)]
+    metric0[0][100] = 30
+    metric1[0][100] = 28
+    (candidate,) = m.joint_bins(metric0, metric1, hard[0], hard[1], cfg).values()
+    assert candidate.metric == 30 + 28 + 63
+
+
+@pytest.mark.parametrize("first0, first1, sign", [(1, 1, 1), (0, 0, 1), (1, 0, -1), (0, 1, -1)])
+def test_joint_bins_charge_the_sign_of_the_first_decisions(first0, first1, sign):
+    # only the first flipped bits count: every other decision is random
+    cfg = distinct_cross_config()
+    rng = new_rng(11 + 2 * first0 + first1)
+    for p, q, offset, i0, i1 in valid_joint_positions(J):
+        if 8 <= i0 < 248 and i0 % 29:
+            continue
+        hard0 = [rng.randrange(2) for _ in range(256)]
+        hard1 = [rng.randrange(2) for _ in range(256)]
+        hard0[i0] = first0
+        hard1[i1] = first1
+        metric0 = [[None] * 256 for _ in range(8)]
+        metric1 = [[None] * 256 for _ in range(8)]
+        metric0[p][i0] = 0
+        metric1[q][i1] = 0
+        (candidate,) = m.joint_bins(metric0, metric1, hard0, hard1, cfg).values()
+        assert candidate.metric == -sign * table_register(J, p, q, offset, i0), (p, q, offset, i0)
+
+
+def energy_of(channel, track, event_type, decisions):
+    """||e||^2 / 64 on both readers of an event whose flipped bits carry these decisions."""
+    other = 1 - track
+    total = 0
+    for taps in (channel.h[track], channel.g[other]):
+        response = [0] * 12
+        for j, d in zip(m.EVENT_MASKS[event_type], decisions):
+            for k, tap in enumerate(taps):
+                response[j + k] += -2 * d * tap
+        total += sum(x * x for x in response)
+    return total / 64.0
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_energies_hold_for_alternating_decisions_only(seed):
+    rng = new_rng(740 + seed)
+    channel = random_channel(rng) if seed else Channel(*BENCH_TARGETS, 0.0)
+    _, fields = host_config(channel, 2, (0, 0))
+    # the free pair of each type, as the specification names it, by index into the mask
+    free = {4: (0, 1), 5: (0, 1), 6: (1, 2), 7: (0, 1)}
+    for t in range(2):
+        for e in range(8):
+            alternating = [1 if j % 2 == 0 else -1 for j in m.EVENT_MASKS[e]]
+            assert abs(fields["energy"][t][e] - energy_of(channel, t, e, alternating)) <= 0.5
+            if e not in free:
+                continue
+            a, b = free[e]
+            assert (alternating[a] == alternating[b]) == (e != 5)
+            opposite = list(alternating)
+            for k in range(b, len(opposite)):
+                opposite[k] = -opposite[k]
+            changed = energy_of(channel, t, e, opposite) != energy_of(channel, t, e, alternating)
+            if e == 5:
+                assert not changed
+            elif seed == 0:
+                assert changed
 
 
 # selector
