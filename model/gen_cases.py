@@ -585,6 +585,26 @@ def case_selector():
                   check=lambda r: r.chosen == "joint" and r.score == 50 and r.applied
                   and r.joint.events == ((0, 1, 0), (1, 0, 1)), name="joint at the start",
                   decisions=joint_decisions(0, 1, 0, 0))
+    # the same joint candidates with agreeing and with opposite first decisions, at bit 60,
+    # ending at 254 and ending at 255: the sign of the cross-energy alone decides, so each
+    # is applied with one polarity and refused with the other
+    sign_plans = (
+        (1, 60, 0, 62, "X", 40),
+        (0, 80, 1, 81, "X", -40),
+        (1, 253, 1, 253, "Xend0", 40),
+        (0, 255, 1, 254, "Xend1", 40),
+    )
+    polarities = ((1, 0), (0, 0), (0, 1), (1, 1), (1, 1), (0, 1), (0, 0), (1, 0))
+    for k, (p, i0, q, i1, field, cross) in enumerate(sign_plans):
+        for a0, a1 in polarities[2 * k:2 * k + 2]:
+            score = 20 + 20 - (1 if a0 == a1 else -1) * cross
+            planned = ((0, p, i0), (1, q, i1))
+            directed.pair([(p, i0)], [(q, i1)], {(p, i0): 20}, {(q, i1): 20},
+                          check=lambda r, planned=planned, score=score: r.chosen == "joint"
+                          and r.joint.events == planned and r.score == score
+                          and r.applied == (score >= 40) and r.pair_excluded == "joint offset",
+                          name="joint %s %s" % (field, "agreeing" if a0 == a1 else "opposite"),
+                          decisions=joint_decisions(i0, i1, a0, a1))
     # one-track error at bit 1
     directed.pair([(0, 1)], [], {(0, 1): 45}, {},
                   check=lambda r: r.case == "single track 0" and r.applied, name="single at bit 1")
@@ -1220,6 +1240,7 @@ def case_ring_reset():
 # case 13: joint events at the codeword's end, one configuration per type pair
 
 END_LATEST = (253, 254, 255)
+MID_POSITION = 120
 
 
 def end_fields(joint_types, p, q):
@@ -1260,25 +1281,34 @@ def end_placement(p, q, offset, latest):
 
 
 def end_plans(p, q):
-    """(i0, i1, field, cross, a0, a1) for every offset with the later last flipped bit at 253,
-    254 and 255, with agreeing first decisions."""
+    """(i0, i1, field, cross, a0, a1) for every offset: the later last flipped bit at 253, 254
+    and 255 with the four pairs of first decisions, and track 0 at bits 120 to 123 with one
+    agreeing and one opposite pair each."""
     plans = []
     for offset in range(-2, 3):
         for latest in END_LATEST:
             i0, i1, (field, cross) = end_placement(p, q, offset, latest)
-            plans.append((i0, i1, field, cross, latest % 2, latest % 2))
+            for a0, a1 in ((1, 1), (0, 0), (1, 0), (0, 1)):
+                plans.append((i0, i1, field, cross, a0, a1))
+        for j in range(4):
+            i0 = MID_POSITION + j
+            a0 = j % 2
+            for a1 in (a0, 1 - a0):
+                plans.append((i0, i0 + offset, "X", 8 * (offset + 3), a0, a1))
     return plans
 
 
 def case_joint_ends():
-    """Every type pair and offset with the later last flipped bit at 253, 254 and 255.
+    """Every type pair and offset with the later last flipped bit at 253, 254 and 255, and in
+    mid-codeword, with agreeing and with opposite first decisions.
 
     This reaches every pair of last flipped bits that the validity rules allow (at most 253,
     254 and 255 on either track) and every X, Xend0 and Xend1 register of the type pairs
-    below J. The partners' first decisions agree. Both single metrics are 30 and T_double is
-    -64, so the flipped bits' reliability is (124 - X) >> 3, from 6 to 14 for the nine values
-    of end_fields, and 15 for another pair's register. A value from another register shows as
-    another reliability.
+    below J, each with both signs. Both single metrics are 30 and T_double is -64, so the
+    flipped bits' reliability is (124 - X) >> 3 with agreeing and (124 + X) >> 3 with opposite
+    decisions: 6 to 14 and 16 to 24 for the nine values of end_fields, and 15 for another
+    pair's register. A value from another register or with the other sign shows as another
+    reliability.
     """
     case = Case("joint_ends")
     rng = new_rng(1313)
