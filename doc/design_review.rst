@@ -163,8 +163,9 @@ case, and low otherwise. Bench runs are named by their case folder under
        shows the value taken. Model tests compare the value taken at every
        position from bit 244 on with the joint metric's shortfall from its
        two single metrics, found by flipping the decisions of random
-       codewords on random targets with the polarity that the host assumes
-       (P6). They agree within the host's rounding of 0.5.
+       codewords on random targets, with each event's flipped bits in the
+       relative polarity that the host assumes (P6). They agree within the
+       host's rounding of 0.5.
    * - P1
      - An update during a long gap would wait for traffic if the tag needed a
        valid beat.
@@ -205,6 +206,20 @@ case, and low otherwise. Bench runs are named by their case folder under
        same way on a pair of flipped bits that the polarity check leaves free
        (51 to 52 with those targets).
      - medium
-     - None yet. The metric subtracts one programmed value whatever the
-       decisions, so the case is open.
-     - none yet
+     - The metric charges the cross-energy with the sign of the product of
+       the decisions at the partners' first flipped bits, so partners with
+       opposite decisions gain ``X`` where they lost it. The charged value
+       now agrees with the channel within the host's rounding of 0.5 for both
+       polarities. The free pair is not fixed, and that part stays open. The
+       host's energies hold only for equal decisions on it (the
+       specification names the pair), and mending it would need a second
+       energy per type or a change to the polarity check.
+     - ``selector``: joint candidates at bit 60, ending at 254 and ending at
+       255 that are applied with one polarity of the first decisions and
+       refused with the other. ``joint_ends``: every ``X``, ``Xend0`` and
+       ``Xend1`` register of every type pair, read with all four pairs of
+       first decisions at the codeword's end and with both polarities at
+       every lane position in mid-codeword, where the flipped bits'
+       reliability shows the value and sign taken. Model tests compare the
+       charged value with the channel for agreeing and opposite decisions
+       from bit 0 and at every end position. The free pair has no test.
