@@ -15,3 +15,4 @@ views-trial,views,16.3,0.0,15.0,198.2,33.5,7,0,14294,87993
 rtl-register-names,detailed route,14.2,0.0,10.3,,,2,0,14287,88246
 j2-cross-end-before,detailed route,16.3,0.0,15.0,198.2,33.5,7,0,14294,87993
 j2-cross-end,detailed route,13.8,0.0,15.0,198.2,35.1,0,0,14027,86297
+j2-cross-sign,detailed route,13.2,0.0,10.0,,,,0,,
