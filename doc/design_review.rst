@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second reading of the
-plan raised further cases (S1 to S5), and writing the specification raised
-more (P1 to P6). Each row gives the failing case, its severity, the fix or the
+plan raised further cases (S1 to S5), writing the specification raised more
+(P1 to P6), and the plan changed after RTL freeze was reviewed again (C1 to C8,
+in a table of its own below). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
@@ -222,3 +223,95 @@ case, and low otherwise. Bench runs are named by their case folder under
        reliability shows the value and sign taken. Model tests compare the
        charged value with the channel for agreeing and opposite decisions
        from bit 0 and at every end position. The free pair has no test.
+
+Review of the changed plan
+--------------------------
+
+The exact end cross-energy, the fixed outline and the supply mesh changed the
+plan after RTL freeze, so the changed sections were reviewed in the same way,
+against the requirements alone, by working cases through them. The rule for
+the end cross-energy held over 2,674 candidates (all type pairs, offsets -2 to
++2, partners ending anywhere from 246 to 255), and the register map held for
+J = 2 to 5. The outline's area, aspect, rows and utilization checked. These
+faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The cross-energy's sign follows the product of the two partners' hard
+       decisions, but one value is subtracted. Types 0 and 0 at offset 0 need
+       +590 (before the shift by 4) when the decisions agree and -590 when
+       they differ, so with opposite decisions a true joint error scores -40
+       where +32 is due. Xend0 and Xend1 have the same fault. This is row P6
+       worked as a metric.
+     - high
+     - The metric charges the cross-energy with the sign of the product of
+       the partners' first decisions (row P6). Run j2-cross-sign.
+     - ``selector`` (applied with one polarity, refused with the other),
+       ``joint_ends`` (every register with both signs), model tests
+   * - C2
+     - Types 4, 6 and 7 leave a pair of flipped bits two apart free of the
+       polarity check, and their energy takes two values: 2,752 or 2,064 for
+       type 4 (86 or 64 after the shift), so a true error is off by about 21.
+     - medium
+     - None. The energies stand for equal decisions on the free pair, as row
+       P6 and the specification say. Splitting each of these types into its
+       two polarity patterns would add three event types per track. Open.
+     - none
+   * - C3
+     - The residuals of bits 0 and 1 count the decisions before the codeword
+       as 0, though the previous codeword's last two bits reach them when
+       codewords follow each other. With no error, type 0 at bit 0 scores +6 or
+       -79 where a mid-codeword bit scores -37.
+     - medium
+     - None. The block keeps no decisions across codewords. The effect is
+       limited to candidates that start at bits 0 and 1, and is listed as a
+       known limit.
+     - none
+   * - C4
+     - The M7 straps stood every 1.35 um over all ten SRAMs, 43% of M7 over the
+       deskew rows that the write path crosses, justified by the staging
+       macro's current alone, and the text called it four times the core's
+       density (2.7).
+     - medium
+     - The deskew macros keep the core's 3.6 um pitch. The staging macros
+       keep 1.35 um, with their outline and current given in the
+       specification (Power grid).
+     - run pdn-mesh, sign-off ir and drc
+   * - C5
+     - The written drop budget (3.2 mV mesh, 0.1 mV rail) left out the staging
+       macro's concentrated 10.2 mA, about 6.5 mV at 35 um from a bump, so it
+       did not add up to the estimate's 9.8 mV.
+     - low
+     - The specification adds the term (3.2 + 6.5 + 0.1 = 9.8 mV of 15.75).
+     - run pdn-mesh, sign-off ir
+   * - C6
+     - The validity of a joint candidate bounded only the last flipped bits,
+       so a type 1 partner at offset -1 from bit 0 would start at bit -1.
+     - low
+     - The specification states that both partners start at bit 0 or later,
+       as the model and the RTL already do.
+     - ``joint_rows``, ``joint_ends``
+   * - C7
+     - One energy per type serves both partnered and unpartnered codewords,
+       though the other reader's part of the response is absent without a
+       partner: type 0 is 1,204 with a partner and 1,128 without (2.4 after
+       the shift).
+     - low
+     - None. The host programs the partnered value, and unpartnered single
+       candidates are charged up to 3 too much. Listed as a known limit.
+     - none
+   * - C8
+     - The raised density caps hold 13,733 um2 against 13,460 um2 of cells,
+       which leaves little room for the clock tree, hold buffers and repair.
+     - low
+     - The caps bind global placement only and are taken off before detailed
+       placement (specification, Floorplan).
+     - floorplan check, layout checks
