@@ -37,15 +37,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # SRAM grids
-# Each M4 supply stripe of a macro gets a stack to the M7 straps over it, which the core's M8 straps cross.
-# Over the deskew macros the straps keep the core's 3.6 um, which leaves M7 to the write path that crosses
-# them. A staging macro draws 10 mA through its 8.36 um width (its Liberty power at SS and the 2 mW that
-# sign-off adds), so its straps stand every 1.35 um, six of each net. The halo is narrower than the rows'
-# keep-out, so that the core's M7 straps still reach the first rail beside a macro.
-foreach {grid cell pitch} {deskew fakeram_256x64 3.6 staging fakeregfile_128x64 1.35} {
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell -halo {1 1 1 1}
-  add_pdn_stripe -grid $grid -layer M7 -width $rail_strap_width -spacing [expr {$pitch / 2 - $rail_strap_width}] \
-    -pitch $pitch -offset 0.5 -starts_with POWER
-  add_pdn_connect -grid $grid -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 3
-  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.12 0.12}
-}
+# A deskew macro's M4 supply stripes join M5 straps every 3.6 um, which climb to M8 only where they cross
+# its straps. Horizontal wires over the macro then have M6 free of via pads but at those crossings (stacks
+# at every stripe had left global routing short of M6 there), and the write path that crosses the macros
+# keeps M7. A staging macro draws 10 mA through its 8.36 um width (its Liberty power at SS and the 2 mW
+# that sign-off adds), so its stripes join M7 straps every 1.35 um, six of each net. The halo is narrower
+# than the rows' keep-out, so that the core's M7 straps still reach the first rail beside a macro.
+define_pdn_grid -name deskew -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
+add_pdn_stripe -grid deskew -layer M5 -width 0.216 -spacing [expr {3.6 / 2 - 0.216}] -pitch 3.6 -offset 0.5 -starts_with POWER
+add_pdn_connect -grid deskew -layers {M4 M5} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid deskew -layers {M5 M8} -cut_pitch {0.12 0.12} -max_columns 3
+
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+add_pdn_stripe -grid staging -layer M7 -width $rail_strap_width -spacing [expr {1.35 / 2 - $rail_strap_width}] \
+  -pitch 1.35 -offset 0.5 -starts_with POWER
+add_pdn_connect -grid staging -layers {M4 M7} -cut_pitch {0.12 0.12} -max_columns 3
+add_pdn_connect -grid staging -layers {M7 M8} -cut_pitch {0.12 0.12}
