@@ -53,6 +53,21 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
 export EPP_FLOW_SDC = $(FLOW_SDC)
 
+# trunk buffers and tree cells
+export EPP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export EPP_CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# leaf clusters
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
+
+# CTS_ARGS takes the place of the variables above, so it repeats them. CTS_TOOL_ARGS comes from the make
+# include with the tree builder's own skew bound.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr half $(CTS_TOOL_ARGS)
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/routed_timing.tcl
