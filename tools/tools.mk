@@ -5,8 +5,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE)
 
-# the tree builder spends skew on timing unless -max_skew bounds it; 30 ps is the port register budget
-LAYOUT_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30" \
+# the tree builder spends skew on timing unless -max_skew bounds it; 30 ps is the port register budget,
+# and the flow appends CTS_TOOL_ARGS to its own CTS_ARGS
+LAYOUT_SETTINGS = CTS_TOOL_ARGS="-max_skew 30" \
   LAYOUT_ESTIMATES_TCL=$(CURDIR)/tools/layout_estimates.tcl
 
 # the layout tool draws no picture, so pictures are made by OpenROAD from the DEF
