@@ -25,7 +25,7 @@ if { ![info exists ::env(CLOCK_REPORT_CORNER)] } {
     }
   }
   if { $failed } {
-    puts "CLOCK_REPORT FAIL: a corner did not run"
+    puts "CLOCK_REPORT FAIL: a corner's session failed"
   }
   exit $failed
 }
@@ -139,6 +139,46 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# sink groups of the data flow
+# Each group is found by instance name in the flat netlist, registers by
+# their clock pins and macros by every clock pin that they have.
+set sink_groups {
+  deskew_macros     {macro {g_deskew*.u_macro}}
+  matched_filters   {registers {g_track*.u_matched_filter.*}}
+  matrix_and_bins   {registers {u_cross_matrix.* u_syndrome_bins.*}}
+  selector          {registers {u_selector.*}}
+  staging_macros    {macro {u_corrector.g_lane*.u_staging.u_macro}}
+  output_registers  {registers {u_corrector.g_lane*.valid_n* u_corrector.g_lane*.first_n*
+                                u_corrector.g_lane*.bits_n* u_corrector.g_lane*.rel_n*
+                                u_corrector.g_lane*.status_n*}}
+  write_path        {registers {u_write_path.*}}
+}
+
+proc group_pins { kind patterns clock_pin_of } {
+  set pins {}
+  if { $kind eq "macro" } {
+    foreach pattern $patterns {
+      foreach cell [get_cells -quiet $pattern] {
+        foreach pin [get_pins -of_objects $cell] {
+          if { [get_property $pin direction] == "input" && [llength [get_property $pin clocks]] > 0 } {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+    return $pins
+  }
+  dict for {name pin} $clock_pin_of {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
 # figures per clock
 proc report_group { corner group pins } {
   set by_clock {}
@@ -157,9 +197,10 @@ proc report_group { corner group pins } {
     set late_max [tcl::mathfunc::max {*}$late]
     set late_min [tcl::mathfunc::min {*}$late]
     set early_min [tcl::mathfunc::min {*}$early]
+    set late_mean [expr { [tcl::mathop::+ {*}$late] / [llength $late] }]
     puts [format "CLOCK_REPORT corner=%s clock=%s group=%s pins=%d insertion_min_ps=%.1f\
-      insertion_max_ps=%.1f skew_ps=%.1f" $corner $clock $group [llength $late] \
-      $early_min $late_max [expr { $late_max - $late_min }]]
+      insertion_mean_ps=%.1f insertion_max_ps=%.1f skew_ps=%.1f" $corner $clock $group [llength $late] \
+      $early_min $late_mean $late_max [expr { $late_max - $late_min }]]
   }
   if { [llength $pins] == 0 } {
     puts "CLOCK_REPORT corner=$corner group=$group pins=0"
@@ -173,6 +214,16 @@ if { abs($time_unit - 1e-12) > 1e-15 } {
 report_group $corner port_registers [dict values $port_registers]
 report_group $corner macro_clock_pins $macro_pins
 report_group $corner all_registers [dict values $clock_pin_of]
+
+# A group that matches nothing means a renamed instance, and fails the report.
+set empty_groups {}
+dict for {group query} $sink_groups {
+  set pins [group_pins {*}$query $clock_pin_of]
+  if { [llength $pins] == 0 } {
+    lappend empty_groups $group
+  }
+  report_group $corner $group $pins
+}
 
 # utilization
 # Cells, taps and macros over the core; fill and decap cells are left out.
@@ -190,3 +241,7 @@ set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 puts [format "CLOCK_REPORT corner=%s cell_area_um2=%.1f core_area_um2=%.1f utilization_pct=%.2f" \
   $corner $cell_area $core_area [expr { 100.0 * $cell_area / $core_area }]]
+
+if { [llength $empty_groups] > 0 } {
+  error "clock_report: no clock pin in group [join $empty_groups {, }]"
+}
