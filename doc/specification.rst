@@ -388,9 +388,12 @@ three together until the rows hold the cells (by 7 to 8 points).
 Clocking
 --------
 
-``chclk`` enters on the west edge and is built as one balanced tree with a
-skew bound of 30 ps, the port registers' budget. The SRAM clock pins hang on
-the register tree behind their own clock gates, which stop the macro clock in
-cycles without an access. ``ring_clk`` clocks only the shadow chain, the
-status synchronizers and the ring side of the update crossing, and is
-asynchronous to ``chclk``. In the shift mode both clocks run at 10 ns.
+``chclk`` enters on the west edge. A root buffer at the pin drives a trunk
+to a tap buffer at the core centre, and one balanced tree of SLVT buffers
+spreads from the tap with a skew bound of 30 ps, the port registers' budget.
+A leaf drives at most 30 sinks within 20 um. The SRAM clock pins hang on the
+register tree behind their own clock gates, which stop the macro clock in
+cycles without an access, and are balanced to the registers' mean arrival.
+``ring_clk`` clocks only the shadow chain, the status synchronizers and the
+ring side of the update crossing, and is asynchronous to ``chclk``. In the
+shift mode both clocks run at 10 ns.
