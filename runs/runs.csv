@@ -11,3 +11,5 @@ j2-rtl-paths,cts,-40.9,-338.6,-28.6,104.1,13.1,,,14158,86982
 j2-rtl-matrix,cts,-57.5,-681.1,-25.1,94.6,13.9,,,14775,90191
 j2-signoff-full,signoff,6.9,0.0,11.6,,,4002,0,14194,87322
 j2-pdn-stacks,signoff (partial),20.0,0.0,9.2,,,4002,0,14294,87322
+clock-tree-stock,signoff (partial),20.0,0.0,9.2,186.4,26.8,7,0,14294,87993
+clock-tree,signoff (partial),20.8,0.0,12.4,184.5,31.2,9,0,14226,87706
