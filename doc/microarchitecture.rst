@@ -36,9 +36,9 @@ Configuration banks
 A bank is a flat vector of ``cfg_bits(J) = 648 + 99 J^2`` bits (1,044 for
 ``J = 2``), each field at its exact width:
 
-=========================  ===========================  =====
+=========================  ============================  =====
 field                      offset (function in epp_pkg)  bits
-=========================  ===========================  =====
+=========================  ============================  =====
 ``h_t[k]``                 cfg_h(t, k)                   6
 ``g_t[k]``                 cfg_g(t, k)                   6
 ``f_t[k]``                 cfg_f(t, k)                   6
@@ -50,7 +50,7 @@ field                      offset (function in epp_pkg)  bits
 ``X[x]``                   cfg_cross(J, x)               11
 ``Xend0[y]``               cfg_cross_end0(J, y)          11
 ``Xend1[z]``               cfg_cross_end1(J, z)          11
-=========================  ===========================  =====
+=========================  ============================  =====
 
 ``epp_config_ring`` drives ``cfg_bank_a`` and ``cfg_bank_b``, and every beat
 carries a ``bank`` bit (0: A, 1: B). A unit takes each field from the bank that

@@ -16,3 +16,5 @@ rtl-register-names,detailed route,14.2,0.0,10.3,,,2,0,14287,88246
 j2-cross-end-before,detailed route,16.3,0.0,15.0,198.2,33.5,7,0,14294,87993
 j2-cross-end,detailed route,13.8,0.0,15.0,198.2,35.1,0,0,14027,86297
 j2-cross-sign,detailed route,13.2,0.0,10.0,,,,0,,
+clock-tree-stock,signoff (partial),20.0,0.0,9.2,186.4,26.8,7,0,14294,87993
+clock-tree,signoff (partial),20.8,0.0,12.4,184.5,31.2,9,0,14226,87706
