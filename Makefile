@@ -38,15 +38,17 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # sources
 RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 FLOW_SDC := $(BUILD)/flow.sdc
 FLOORPLAN_FILES := flow/config.mk flow/size_floorplan.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
+ECO_FILES := flow/routed_scenes.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_FILES := flow/upper_metal_rc.tcl
 
-.PHONY: all macro-views synth floorplan place cts route final gds views signoff layout-checks picture check-floorplan \
+.PHONY: all macro-views synth floorplan place cts route eco final gds views signoff layout-checks picture check-floorplan \
   power-sources versions clean FORCE
 all: views
 
@@ -76,7 +78,10 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_stamp,$< $(ROUTE_FILES),$(THREADS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call content_stamp,$< $(ECO_FILES),$(THREADS))
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
 
 # synthesis
@@ -151,10 +156,29 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) route
 	touch $@
 
+# timing repair on the routed database, in both modes at both corners
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/$(TOP)/base
+ROUTED_VARS = PROJECT_DIR=$(CURDIR) ROUTED_THREADS=$(THREADS) MODE_FUNC_SDC=$(FUNC_SDC) MODE_SHIFT_SDC=$(SHIFT_SDC)
+
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_RESULTS)/5_5_* $(LAYOUT_RESULTS)/6_*
+	$(ROUTED_VARS) ROUTED_DB=$(LAYOUT_RESULTS)/5_route.odb ECO_OUTPUT=$(LAYOUT_RESULTS)/5_4_eco.odb \
+	ECO_SPEF=$(LAYOUT_RESULTS)/5_4_eco.spef ECO_REPORT=$(LAYOUT_REPORTS)/5_4_eco.rpt \
+	ECO_DRC_REPORT=$(LAYOUT_REPORTS)/5_4_eco_drc.rpt \
+	  $(LAYOUT_EXE) -no_init -exit flow/eco.tcl > $(LAYOUT_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/5_4_eco.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/5_4_eco.rpt
+	touch $@
+
 # final database, netlist, parasitics and report
+# The open flow's finish starts from the database of its fill step, which on this platform (no metal
+# fill) is a copy of the routed one, so the repaired database takes its place.
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	rm -f $(LAYOUT_RESULTS)/6_*
+	cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/6_1_fill.odb
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) finish
 	touch $@
 
