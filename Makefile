@@ -46,9 +46,10 @@ PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.t
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
 ECO_FILES := flow/routed_scenes.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+LEAKAGE_FILES := flow/routed_scenes.tcl flow/leakage_recovery.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_FILES := flow/upper_metal_rc.tcl
 
-.PHONY: all macro-views synth floorplan place cts route eco final gds views signoff layout-checks picture check-floorplan \
+.PHONY: all macro-views synth floorplan place cts route eco leakage final gds views signoff layout-checks picture check-floorplan \
   power-sources versions clean FORCE
 all: views
 
@@ -81,7 +82,10 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call content_stamp,$< $(ECO_FILES),$(THREADS))
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/leakage.hash: $(STAMPS)/eco.hash FORCE
+	$(call content_stamp,$< $(LEAKAGE_FILES),$(THREADS))
+
+$(STAMPS)/final.hash: $(STAMPS)/leakage.hash FORCE
 	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
 
 # synthesis
@@ -172,13 +176,24 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	cat $(LAYOUT_REPORTS)/5_4_eco.rpt
 	touch $@
 
+# LVT and SLVT cells to RVT where the worst slacks hold
+leakage: $(STAMPS)/leakage.done
+$(STAMPS)/leakage.done: $(STAMPS)/leakage.hash $(STAMPS)/eco.done
+	rm -f $(LAYOUT_RESULTS)/5_5_* $(LAYOUT_RESULTS)/6_*
+	$(ROUTED_VARS) ROUTED_DB=$(LAYOUT_RESULTS)/5_4_eco.odb LEAKAGE_OUTPUT=$(LAYOUT_RESULTS)/5_5_leakage.odb \
+	LEAKAGE_SPEF=$(LAYOUT_RESULTS)/5_5_leakage.spef LEAKAGE_REPORT=$(LAYOUT_REPORTS)/5_5_leakage.rpt \
+	  $(LAYOUT_EXE) -no_init -exit flow/leakage_recovery.tcl > $(LAYOUT_LOGS)/5_5_leakage.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/5_5_leakage.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/5_5_leakage.rpt
+	touch $@
+
 # final database, netlist, parasitics and report
 # The open flow's finish starts from the database of its fill step, which on this platform (no metal
-# fill) is a copy of the routed one, so the repaired database takes its place.
+# fill) is a copy of the routed one, so the recovered database takes its place.
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/leakage.done
 	rm -f $(LAYOUT_RESULTS)/6_*
-	cp $(LAYOUT_RESULTS)/5_4_eco.odb $(LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/5_5_leakage.odb $(LAYOUT_RESULTS)/6_1_fill.odb
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) finish
 	touch $@
 
