@@ -48,7 +48,7 @@
       "+case=config",
       "+case=ch_reset",
       "+case=ring_reset",
-      "+case=bins",
+      "+case=bins,bank_ends",
       "+case=joint_rows,joint_ends",
       "+case=deskew_track0"
     ]

@@ -1367,6 +1367,57 @@ def case_joint_ends():
     return case
 
 
+# case 14: every end energy of both banks, each deciding its codeword at the threshold
+
+def case_bank_ends():
+    case = Case("bank_ends")
+    rng = new_rng(1414)
+    joint_types = case.joint_types
+    # end energies 0 and a score of exactly T_single, so that a set bit anywhere in an end
+    # energy of the bank in use drops the codeword below the threshold
+    fields = directed_fields(joint_types)
+    fields["energy_end"] = [[[0, 0] for _ in range(8)] for _ in range(2)]
+    data = Config.encode(fields, joint_types)
+    config = Config(data, joint_types)
+    case.add_config(data)
+    schedule = Schedule()
+    start = prologue(case, schedule, 0)
+    idle_until(schedule, start)
+
+    # the same set again: its copy lands in bank A in the gap between the two halves
+    events, update = load_events(start + 10, 0, joint_types)
+    case.events.extend(events)
+
+    streams = Streams(rng)
+    directed = Directed(streams, config, background=63)
+    for _ in ("bank B", "bank A"):
+        for t in range(2):
+            for e in range(8):
+                for last in (254, 255):
+                    i = last - EVENT_LAST[e]
+                    values = {(e, i): fields["t_single"]}
+                    flips = [(e, i)]
+                    directed.pair(flips if t == 0 else [], flips if t == 1 else [],
+                                  values if t == 0 else {}, values if t == 1 else {},
+                                  check=lambda r, t=t, e=e, i=i: r.case == "single track %d" % t
+                                  and r.applied and r.chosen.index == e and r.chosen.position == i
+                                  and r.score == fields["t_single"],
+                                  name="track %d type %d ending at %d" % (t, e, last))
+    channel = Channel([[0, 0, 0], [0, 0, 0]], [[0, 0, 0], [0, 0, 0]], 0.0)
+    directed.finish(channel)
+
+    half = 32 * 64
+    pause = max(60, update + 100 - (start + half))
+
+    def gaps(k):
+        return pause if k == half else 0
+    schedule.slots(streams.slots(0), gaps)
+    schedule.idle(200)
+    case.stimulus, _ = assemble(schedule, delayed_inputs(streams, (0, 0), rng), rng)
+    case.check_status(len(schedule) - 10)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1381,6 +1432,7 @@ CASES = {
     "joint_rows": case_joint_rows,
     "deskew_track0": case_deskew_track0,
     "joint_ends": case_joint_ends,
+    "bank_ends": case_bank_ends,
 }
 
 
