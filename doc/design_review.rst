@@ -10,7 +10,8 @@ reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
 ``tests/cases``. The sign-off bench takes at most twelve runs, so
-``joint_ends`` runs after ``joint_rows`` in the same simulation.
+``joint_ends`` runs after ``joint_rows`` and ``bank_ends`` after ``bins`` in
+the same simulation.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,66 @@ faults were shown.
      - The caps bind global placement only and are taken off before detailed
        placement (specification, Floorplan).
      - floorplan check, layout checks
+
+Surviving mutants
+-----------------
+
+Before ``bank_ends`` the mutants check of sign-off left seven survivors on
+this RTL, and an earlier draw an eighth. Each was applied by hand to a copy of
+the RTL and the bench was run on it. One changes the ports and is now caught
+by ``bank_ends``, which ``bins`` alone passes. The other
+seven change no port under any input that the specification allows, for the
+reasons below, so no test at the ports can catch them. They were applied in
+two copies (bin ratio, deskew write enable and beat count in one, the other
+four in the second, with the matched filter's changes on both tracks), and
+every run passed on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - change
+     - effect at the ports
+     - test
+   * - Bank A bit 182 (track 0, end energy of type 1 ending at bit 255,
+       bit 0) set whenever ``ch_rst_n`` is high
+     - The metric of that candidate drops by 1 while bank A is in use.
+     - ``bank_ends``: the track 0 codeword of type 1 ending at bit 255 in
+       bank A leaves with status 2 where 1 is due
+   * - Bin ratio register taken through a wrong multiplication by alpha
+     - None. The joint read at a partnered pair's end decodes the ratio
+       computed in that cycle. The register reaches the selector only in
+       later cycles, where a codeword that ends has no partner, because
+       partners end in the same cycle, and the joint bin is not read.
+     - none
+   * - Write enable of a deskew macro held high
+     - None. A read access then also writes the address being read. The
+       macro returns the old word on a write as on a read, and that address
+       is written again before it is next read.
+     - none
+   * - Track 0 single bin 7 always valid
+     - None. Bin 7 holds a valid candidate from beat 0 of every codeword
+       (type 4 at bit 2, which has no polarity check), and every bin that
+       lacks one in beat 0 gets a type 0 or type 4 candidate in beat 1,
+       before its content reaches bin 7. The same change on bin 3 fails
+       ``bins``.
+     - none
+   * - Bit 0 of the window's flush increment held at 0 (track 0)
+     - None. The first flushed window's beat is 62 either way, and the
+       matched filter gives the second flushed window beat 63 itself.
+     - none
+   * - The matched filter's lead flag set whenever out of reset
+     - None. The carried positions are then also loaded from the second
+       flushed window and in cycles without a window. Each codeword's lead
+       window loads them again before its beat 0, and later idle cycles
+       repeat the lead window's values because the window registers hold.
+     - none
+   * - The matched filter's valid flag without its reset
+     - None. The internal reset lasts at least two chclk edges, so the flag
+       follows the cleared stage before it to 0 within the reset.
+     - none
+   * - The formatter's beat count without its reset
+     - None. The count is read only inside a codeword, and every codeword
+       loads it at its first beat. No unit reads the beat index of a slot
+       without a valid beat.
+     - none
