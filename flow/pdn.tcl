@@ -40,13 +40,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 # A deskew macro's M4 supply stripes join M5 straps every 3.6 um, which climb to M8 only where they cross
 # its straps. Horizontal wires over the macro then have M6 free of via pads but at those crossings (stacks
 # at every stripe had left global routing short of M6 there), and the write path that crosses the macros
-# keeps M7. A staging macro draws 10 mA through its 8.36 um width (its Liberty power at SS and the 2 mW
+# keeps M7. Four rows of cuts keep the stacks' M6 pads under the 640 nm that the M6 rules allow across a
+# wire, where the M8 strap's full 1.6 um had broken it. A staging macro draws 10 mA through its 8.36 um width (its Liberty power at SS and the 2 mW
 # that sign-off adds), so its stripes join M7 straps every 1.35 um, six of each net. The halo is narrower
 # than the rows' keep-out, so that the core's M7 straps still reach the first rail beside a macro.
 define_pdn_grid -name deskew -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
 add_pdn_stripe -grid deskew -layer M5 -width 0.216 -spacing [expr {3.6 / 2 - 0.216}] -pitch 3.6 -offset 0.5 -starts_with POWER
 add_pdn_connect -grid deskew -layers {M4 M5} -cut_pitch {0.12 0.12}
-add_pdn_connect -grid deskew -layers {M5 M8} -cut_pitch {0.12 0.12} -max_columns 3
+add_pdn_connect -grid deskew -layers {M5 M8} -cut_pitch {0.12 0.12} -max_columns 3 -max_rows 4
 
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
 add_pdn_stripe -grid staging -layer M7 -width $rail_strap_width -spacing [expr {1.35 / 2 - $rail_strap_width}] \
