@@ -264,18 +264,23 @@ layout-checks: $(STAMPS)/route.done
 	  status=$$?; grep '^LAYOUT_CHECK' $(BUILD)/layout_checks.log; exit $$status
 
 # from a clean checkout to the hand-off views, then sign-off and the project's own checks
+# Every step runs, so that one failure does not hide the others, and the target fails if any did.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	$(MAKE) check-floorplan layout-checks equivalence
-	$(MAKE) xcheck
-	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def
+	failed=""; \
+	for target in check-floorplan layout-checks equivalence xcheck; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def || failed="$$failed vt_mix"; \
 	python3 scripts/scan_shift_check.py $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.tsv \
-	  --work $(BUILD)/scan_shift
+	  --work $(BUILD)/scan_shift || failed="$$failed scan_shift"; \
 	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(LAYOUT_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FUNC_SDC) \
-	CLOCK_REPORT_SPEF_SS=$(LAYOUT_RESULTS)/6_final.spef CLOCK_REPORT_SPEF_FF=$(LAYOUT_RESULTS)/6_final.spef \
-	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl
-	signoff run signoff/$(TOP).toml
+	CLOCK_REPORT_SPEF_SS=$(VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(VIEWS)/$(TOP)_ff.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk \
