@@ -440,10 +440,15 @@ layer                  use
 =====================  =========================================================
 M1, M2                 rails along every row boundary, joined by V1 along their
                        length
+M5                     over a deskew macro only, 0.216 um straps, north to
+                       south, one of each net every 3.6 um, joined to every M4
+                       supply stripe of the macro and climbing to M8 where they
+                       cross its straps
 M7                     0.288 um straps, north to south, one of each net every
                        3.6 um, with a three-column via stack to every rail of its
-                       net and to every M4 supply stripe of a deskew macro;
-                       over a staging macro one of each net every 1.35 um
+                       net; over a staging macro one of each net every 1.35 um,
+                       with a stack to every M4 supply stripe; none over a
+                       deskew macro
 M8                     1.6 um straps, east to west, one of each net every 5.4 um,
                        joined to each M7 strap of the net that they cross
 M9                     1.6 um straps, north to south, one of each net every 5.4 um,
@@ -468,8 +473,10 @@ macro. A staging macro draws that current through an outline of 8.36 x 33.6 um
 in an east corner, 35 um from the nearest VSS bump, which adds
 I R / pi x ln(35 / 8), about 6.5 mV, where its current meets the bump's own
 spreading. So the staging macros carry six M7 straps of each net across their
-width (1.35 um, 2.7 times the core's density), while the deskew macros keep
-the core's 3.6 um and leave M7 to the write path that crosses them. The
+width (1.35 um, 2.7 times the core's density). The deskew macros take their
+straps on M5 at the core's 3.6 um, which climb to M8 only at its straps, so
+that M6 over them keeps free tracks and M7 is left to the write path that
+crosses them. The
 written budget at a staging corner is then 3.2 + 6.5 + 0.1 = 9.8 mV of 15.75.
 The flow's estimate on the placed and clock-tree database, at a flat activity
 of 0.1 (77.4 mW), reads 7.2 mV on VDD and 10.6 mV on VSS, both at the staging

@@ -14,7 +14,8 @@ ROW_HALO_UM = 2.0
 REGION_DENSITY = {'west band': 52.0, 'matrix': 57.0, 'east': 67.0}
 DENSITY_TOLERANCE = 1.0
 TOP_SIGNAL_LAYER = 'M7'
-SUPPLY_STRAP_LAYERS = {'M1', 'M2', 'M7', 'M8', 'M9'}
+# M5 carries supply straps over the deskew macros only
+SUPPLY_STRAP_LAYERS = {'M1', 'M2', 'M5', 'M7', 'M8', 'M9'}
 SCAN_CHAIN_FLOPS = 700
 DESKEW = 'fakeram_256x64'
 STAGING = 'fakeregfile_128x64'
