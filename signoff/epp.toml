@@ -45,7 +45,7 @@ sdc = ["constraints/shift.sdc"]
 # clock-domain crossings
 [[crossing]]
 scheme = "other"
-from = ["u_config_ring.*", "u_ring_reset.*"]
+from = ["u_config_ring.*"]
 to = ["scan_out"]
 reason = "a ring_clk chain's last flop reaches its scan output, which carries data only in the shift mode, where both clocks run together at the shift rate"
 
