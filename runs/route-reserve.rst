@@ -30,6 +30,9 @@ Figures
   router markers                      0              0            0
   ==================================  =============  ===========  ===========
 
+The release layout (run release-1.0) also ended global routing with no overflow, its tightest gcell
+at 81%.
+
 Report lines::
 
   [INFO LPN-0155] Adjustments of layers: M2 25%, M3 25%, M4 10%, M5 10%, M6 10%, M7 10%.

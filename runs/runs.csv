@@ -18,3 +18,6 @@ j2-cross-end,detailed route,13.8,0.0,15.0,198.2,35.1,0,0,14027,86297
 j2-cross-sign,detailed route,13.2,0.0,10.0,,,,0,,
 clock-tree-stock,signoff (partial),20.0,0.0,9.2,186.4,26.8,7,0,14294,87993
 clock-tree,signoff (partial),20.8,0.0,12.4,184.5,31.2,9,0,14226,87706
+pdn-mesh,detailed route,,,,,,0,0,,
+outline-density,detailed route,7.2,0.0,11.0,,,0,0,,
+release-1.0,signoff,16.0,0.0,10.7,157.5,20.5,0,0,14210,88037
