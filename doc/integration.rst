@@ -8,45 +8,60 @@ north to south. Behavior is given in the Stonington-EPP specification and the
 ports in the Stonington-EPP interface document. This document gives what chip
 integration needs to place, connect, time, test and power the block.
 
-The block is not signed off. The figures below come from the development run
-views-trial (run record views-trial), a layout of the current flow built with
-``make final`` and ``make views``. They are provisional and will be refreshed
-from the final run. ``python3 scripts/integration_figures.py --signoff OUT``
-prints the rows of every table below from the hand-off views of ``make views``
-and from the folder ``OUT`` of a sign-off run that includes the ir check. The
-SRAMs have typical-only timing and power views, so every figure that rests on
-them is marked as an estimate.
+The figures below come from run release-1.0, in which ``make signoff
+SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout of commit
+df32b89 to GDS, wrote the hand-off views and ran sign-off on them.
+``python3 scripts/integration_figures.py --views VIEWS --signoff OUT`` prints
+the rows of most tables below from those views and from the sign-off output
+folder ``OUT``. The SRAMs have typical-only timing and power views, so every
+figure that rests on them is marked as an estimate.
+
+These are not signed-off figures. The run's last sign-off line is::
+
+  SIGNOFF FAIL epp (not signed off): 26 passed; failed: crossings; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The crossings check found no crossing without an entry in the sign-off
+configuration. The entry for the ring_clk chains' last flip-flops into
+``scan_out`` also names the ring reset synchronizer (``u_ring_reset.*``), and
+no chain of this layout ends on it, so that pattern matched nothing and failed
+the check. The project's floorplan check failed in the same run, because it
+did not yet accept the supply straps on M5 over the deskew macros that the
+grid calls for. Every other check of sign-off that applies to the block
+passed, as did the layout checks, equivalence of the routed netlist, the
+four-state simulations, the Vt mix and the scan shift simulation. Sign-off's
+DRC deck ran on 72 of the die's 360 windows.
 
 Outline and pins
 ----------------
 
-The die is 229.176 x 144.990 um (the abstract's SIZE, equal to the die area of
-the layout). The outline was fixed from the first synthesis at 58% starting
-utilization and an aspect of 1.6:1 (Stonington-EPP specification, section
-Floorplan). Every signal pin lies on an edge of the die. The spans below are
-the pin centres along the edge, counted from the south-west corner.
+The die is 230.688 x 144.180 um (the abstract's SIZE, equal to the die area of
+the layout). The outline was fixed at RTL freeze, at 58% starting utilization
+and an aspect of 1.6:1 (Stonington-EPP specification, section Floorplan).
+Every signal pin lies on an edge of the die. The spans below are the pin
+centres along the edge, counted from the south-west corner.
 
 ==============  =====  =====  =====  ==================
 pins            edge   layer  count  span (um)
 ==============  =====  =====  =====  ==================
-``det_t0_``     west   M6     53     111.2 to 143.6
-``det_t1_``     west   M6     53     2.2 to 36.2
-``det_valid``   west   M6     1      66.1
-``chclk``       west   M6     1      64.3
-``ch_rst_n``    west   M6     1      48.4
-``ring_``       west   M6     20     64.1 to 96.7
-``scan_``       west   M6     129    48.5 to 95.1
-``ldpc_t0_``    east   M6     28     72.6 to 106.8
-``ldpc_t1_``    east   M6     28     22.9 to 42.3
-``wpn_``        north  M5     264    4.5 to 107.1
-``wps_``        south  M5     264    6.9 to 107.1
+``det_t0_``     west   M6     53     97.4 to 140.8
+``det_t1_``     west   M6     53     1.6 to 10.9
+``det_valid``   west   M6     1      48.1
+``chclk``       west   M6     1      77.8
+``ch_rst_n``    west   M6     1      82.8
+``ring_``       west   M6     20     60.3 to 96.0
+``scan_``       west   M6     129    48.3 to 94.5
+``ldpc_t0_``    east   M6     28     72.2 to 106.0
+``ldpc_t1_``    east   M6     28     1.8 to 5.9
+``wpn_``        north  M5     264    7.7 to 107.1
+``wps_``        south  M5     264    17.8 to 107.1
 ==============  =====  =====  =====  ==================
 
-Signals inside the block are routed on M2 to M7. M8 holds the pads of the
-power grid's via stacks under every M9 strap, and M9 holds the supply straps,
-so the abstract obstructs every layer from M1 to M9 over the whole outline.
-Nothing of the SoC may be routed over the block. The SoC reaches the block
-only at its edge pins and through bumps on the M9 straps.
+Signals inside the block are routed on M2 to M7. The power grid has straps on
+M5 over the deskew macros, on M7 across the core and on M8 and M9 over the
+whole core, so the abstract obstructs every layer from M1 to M9 over the whole
+outline. Nothing of the SoC may be routed over the block. The SoC reaches the
+block only at its edge pins and through bumps on the M9 straps, which are the
+abstract's only supply pins.
 
 Clocks and resets
 -----------------
@@ -62,18 +77,18 @@ both           10 ns       in the shift mode (``scan_en`` = 1)
 Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks. The
 Liberty views carry the block's own clock tree as the latency from the clock
 pin to the registers. The SoC balances its clock tree to this latency. The
-figures are at a transition of 20 ps on the clock pin (run views-trial).
+figures are at a transition of 20 ps on the clock pin (run release-1.0).
 
 ==============  ==========  ==========  ==========  ==========
 clock           SS min      SS max      FF min      FF max
 ==============  ==========  ==========  ==========  ==========
-``chclk``       201.5 ps    244.7 ps    132.4 ps    168.2 ps
-``ring_clk``    150.9 ps    174.8 ps    103.5 ps    124.5 ps
+``chclk``       206.5 ps    239.1 ps    135.8 ps    167.0 ps
+``ring_clk``    158.1 ps    181.0 ps    105.7 ps    127.4 ps
 ==============  ==========  ==========  ==========  ==========
 
-The latest chclk arrival in the view sessions is at the clock pin of a deskew
-SRAM, whose load comes from the SRAM's typical-only view, so the chclk maxima
-are estimates.
+The latest chclk arrival in the view sessions is at a register of the
+syndrome bins at SS and at an input register at FF, so the latencies do not
+rest on the SRAMs' views.
 
 Clock tree
 ^^^^^^^^^^
@@ -86,8 +101,8 @@ launch and capture path, so its delay carries no on-chip variation into the
 skew between registers.
 
 The pin lies in the middle third of the west edge, so the trunk runs about
-112 um east and 8 um north. At single width on M5 (19.3 ohm and 0.17 fF per
-um) its 120 um of wire give 2.3 kohm and 21 fF, about 29 ps of wire delay
+112 um east and 6 um south. At single width on M5 (19.3 ohm and 0.17 fF per
+um) its 118 um of wire give 2.3 kohm and 20 fF, about 28 ps of wire delay
 into the tap. The trunk net is routed with a rule of double width and double
 spacing on M4 to M7, which halves its resistance and keeps neighbours from
 coupling onto it, so one segment needs no repeater. The routed trunk of run
@@ -97,28 +112,31 @@ of the tree's own levels get the tree builder's rule of double spacing.
 The tree uses SLVT buffers from ``BUFx4`` to ``BUFx16f``. Once built, the
 tree had an insertion delay of 223 to 234 ps at SS, against 257 to 272 ps
 for the same tree in LVT cells, and the repair after it took 1,735 hold
-buffers against 1,960 (run clock-tree). The tree's 1,130 buffers are 1.3% of
-the cells and count toward the SLVT share of the specification.
+buffers against 1,960 (run clock-tree). The two clock trees of run
+release-1.0 hold 904 buffers, root and tap included. They are 1.0% of the
+cells and count toward the SLVT share of the specification.
 
 A leaf buffer drives at most 30 sinks within a diameter of 20 um. A scan
 flip-flop's clock pin takes 0.45 fF and a leaf net has about 20 um of wire at
 0.17 fF per um, so a full leaf carries about 17 fF. A ``BUFx4`` drives that
 with a slew of 37 to 44 ps at SS, under the 60 ps that sign-off allows at the
-typical corner. The tree builder is bounded to a skew of 30 ps, its own
+typical corner. The worst clock pin slew at that corner is 30.6 ps in run
+release-1.0. The tree builder is bounded to a skew of 30 ps, its own
 reserve for routing included, which is the specification's budget for the
 port registers (Stonington-EPP specification, Clocking).
 
 Each SRAM clock pin is driven by its own clock gate and one buffer after it,
 which drives the macro's 25 fF pin. The gate is a sink of the register tree,
 and the tree builder balances the gate, the buffer and the macro pin against
-the registers, so that the macros are clocked within 7 ps of the registers'
-mean arrival at both corners. The gate itself is clocked about 70 ps ahead of
-that mean at SS. The 15 clock gates of the syndrome bins are balanced the
-same way and are clocked 95 to 115 ps ahead of the mean, so their enables are
-timed against that earlier edge. Note that the SRAM pins are not taken off
-their gates while the tree is built. A macro's inputs need 50 ps of hold,
-and a macro pin hung on the gate's output after the tree is clocked late by
-the gate and its buffer, which costs hold buffers on every SRAM input.
+the registers, so that the macros are clocked within 8 ps of the registers'
+mean arrival at both corners (run release-1.0). In run clock-tree the gate
+itself was clocked about 70 ps ahead of that mean at SS, and the 15 clock
+gates of the syndrome bins, which are balanced the same way, 95 to 115 ps
+ahead of it, so their enables are timed against that earlier edge. Note that
+the SRAM pins are not taken off their gates while the tree is built. A
+macro's inputs need 50 ps of hold, and a macro pin hung on the gate's output
+after the tree is clocked late by the gate and its buffer, which costs hold
+buffers on every SRAM input.
 
 ``ring_clk`` gets a tree of the same cells and clustering from its own pin,
 without a trunk or a routing rule, because its 10 ns period and 4 ns port
@@ -126,23 +144,31 @@ budgets leave room. It spans the whole core, since the shadow chain is
 placed beside the configuration registers that it loads.
 
 The insertion delay and skew of each sink group are written by
-``scripts/clock_report.tcl`` on the routed database with its parasitics, one
-corner a session (``make signoff`` runs it). The figures below are from run
-clock-tree.
+``scripts/clock_report.tcl`` on the routed database with the parasitics of
+the hand-off views, one corner a session (``make signoff`` runs it). The mean
+is that of the late arrivals at the group's clock pins, and the skew is their
+spread. The figures below are from run release-1.0.
 
-=================  =====  ===============  =============  ===============  =============
-group              sinks  SS mean (ps)     SS skew (ps)   FF mean (ps)     FF skew (ps)
-=================  =====  ===============  =============  ===============  =============
-all chclk sinks    18378  239.4            14.2           155.8            21.2
-deskew macros      8      236.3            3.1            149.7            12.4
-matched filters    1404   237.9            7.3            152.7            15.7
-matrix and bins    8499   239.9            13.7           155.9            15.0
-selector           157    239.2            6.0            160.1            8.4
-staging macros     4      234.1            1.3            154.4            1.4
-output registers   56     237.5            4.0            158.6            5.3
-write path         528    239.6            8.4            159.8            16.4
-``ring_clk``       1687   165.2            12.9           112.6            16.2
-=================  =====  ===============  =============  ===============  =============
+=======================  ==========  ============  ============  ============  ============
+group                    clock pins  SS mean (ps)  SS skew (ps)  FF mean (ps)  FF skew (ps)
+=======================  ==========  ============  ============  ============  ============
+chclk registers          18265       239.6         15.5          157.9         15.8
+chclk port registers     691         236.9         10.1          157.5         12.3
+SRAM clock pins          12          240.2         9.7           155.8         10.5
+deskew macros            8           240.2         7.8           155.2         10.5
+matched filters          1404        238.5         7.7           159.0         8.0
+matrix and bins          8472        241.3         15.5          156.7         13.6
+selector                 157         238.8         8.6           159.1         10.7
+staging macros           4           240.2         9.7           157.0         4.8
+output registers         56          238.1         4.0           161.4         4.2
+write path               528         236.6         8.0           157.0         10.5
+ring_clk registers       1623        181.0         9.8           120.4         9.5
+ring_clk port registers  1610        181.0         9.8           120.5         9.5
+=======================  ==========  ============  ============  ============  ============
+
+Each staging macro has two clock pins. Sign-off measures the skew at the port
+registers against their mean arrival, and its worst figure is 7.6 ps for
+chclk at FF, against the specification's 30 ps.
 
 Resets
 ^^^^^^
@@ -163,7 +189,7 @@ Port timing
 The port budgets are the specification's. They count from the mean clock
 arrival at the block's registers. The Liberty figures are the worst pin of
 each group at SS and FF, at a transition of 20 ps on the clock and the inputs
-and a load of 10 fF on every output (run views-trial). Setup and hold are
+and a load of 10 fF on every output (run release-1.0). Setup and hold are
 given against the edge at the block's clock pin and include the block's clock
 tree, so a negative setup allows the data to arrive after that edge. The
 clock-to-output is given as the earliest to the latest output change. The pin
@@ -172,16 +198,16 @@ capacitance includes the wire from the pin to the block's port buffer.
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
 ports             budget                      clock     pin fF  SS setup or out  SS hold  FF setup or out  FF hold
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
-``det_``          input 275 ps                chclk     5.7     -32.8            135.0    -54.5            110.5
-``ldpc_``         output 310 ps               chclk     12.8    314.6 to 339.4            193.8 to 210.4
-``wpn_``          input 345 ps                chclk     20.0    35.4             174.5    -17.6            122.6
-``wps_``          output 345 ps               chclk     9.0     312.3 to 374.5            191.6 to 223.8
-``ring_`` inputs  input 4 ns                  ring_clk  6.1     625.8            79.6     267.1            74.4
-``ring_dout``     output 4 ns                 ring_clk  29.0    297.2 to 366.8            167.3 to 200.6
-``ch_rst_n``      input 40% of the period     chclk     3.9     64.8             114.9    0.4              103.7
-``ring_rst_n``    input 4 ns                  ring_clk  0.8     -24.5            74.0     -35.4            68.9
-``scan_in``       input 40% of the period     both      6.8     -1.7             137.4    -30.4            111.7
-``scan_out``      output 40% of the period    both      2.3     302.0 to 485.1            177.9 to 272.0
+``det_``          input 275 ps                chclk     17.7    -19.2            158.2    -51.0            116.9
+``ldpc_``         output 310 ps               chclk     13.8    351.3 to 389.3            210.4 to 228.8
+``wpn_``          input 345 ps                chclk     18.1    28.8             161.2    -29.5            119.2
+``wps_``          output 345 ps               chclk     28.2    339.1 to 484.2            194.6 to 297.3
+``ring_`` inputs  input 4 ns                  ring_clk  11.8    774.1            101.3    337.0            76.0
+``ring_dout``     output 4 ns                 ring_clk  34.9    298.4 to 367.6            159.2 to 195.4
+``ch_rst_n``      input 40% of the period     chclk     4.0     -43.8            121.9    -56.7            102.0
+``ring_rst_n``    input 4 ns                  ring_clk  3.8     11.9             43.9     -20.7            56.4
+``scan_in``       input 40% of the period     both      7.1     -8.5             139.2    -32.9            110.9
+``scan_out``      output 40% of the period    both      6.9     302.2 to 481.8            175.1 to 267.0
 ``scan_en``       held by case analysis       none      0.8
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
 
@@ -193,9 +219,15 @@ figures above rests on the SRAMs' views.
 The Liberty views model the functional mode. They leave out the bounds between
 chclk and ring_clk, which the constraints set as maximum delays, so a port
 path that crosses between the clocks (a scan port of a ring_clk chain) is
-modelled tighter than the constraints time it. The ``ring_dout`` port buffers
-are placed 73 to 189 um east of their pins, so these pins carry up to 29 fF of
-wire inside the block.
+modelled tighter than the constraints time it.
+
+Many port buffers are placed far from their pins, so that the pins carry up to
+35 fF of wire inside the block. In the final layout of run release-1.0, 358 of
+the 842 signal pins have their port buffer more than 50 um away and 150 more
+than 100 um. Of the 264 ``wps_`` outputs, 139 have their buffer in the
+northern third of the block, although the pins lie on the south edge. The
+farthest is the buffer of ``ring_dout[6]``, 205 um east and 43 um north of its
+pin.
 
 Configuration ring and scan
 ---------------------------
@@ -218,19 +250,23 @@ length and order, from scan input to scan output.
 ========  ======  ===============  ==========
 clock     chains  flip-flops each  flip-flops
 ========  ======  ===============  ==========
-chclk     58      316 to 317       18,368
-ring_clk  6       279 to 283       1,687
+chclk     58      314 to 316       18,255
+ring_clk  6       269 to 271       1,623
 ========  ======  ===============  ==========
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.63 V at SS. Cells take M1
-rails. M9 carries alternating VDD and VSS straps, 1.6 um wide, one of each net
-every 5.4 um across the whole core. Each rail is joined to every M9 strap of
-its net by a stacked via from M1 to M9, and each M4 supply stripe of an SRAM
-has a stacked via to every M9 strap of its net above it. No supply metal is
-added on M2 to M8 beyond the via stacks.
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. The grid is
+given in the Stonington-EPP specification, section Power grid. Cells take
+rails on M1 and M2 along every row boundary. Straps on M7 run north to south
+across the core and reach every rail of their net through via stacks. Over
+the staging macros they lie closer together and also reach the macros' M4
+supply stripes. Over the deskew macros the straps run on M5 instead, joined to
+the macros' M4 supply stripes, and climb to M8. M8 (east to west) and M9
+(north to south) form a mesh of 1.6 um straps, one of each net every 5.4 um.
+The abstract gives the 42 M9 straps of each net as its supply pins, from 1.86
+to 142.03 um on the y axis.
 
 Bump plan
 ^^^^^^^^^
@@ -241,88 +277,97 @@ straps and 12.5 um along them, each bump's 16 um pad feeding every strap of
 its net under it at three points 6 um apart. Sign-off's ir check runs at SS on
 the workload's activity, with the specification's 1.5 mW added per 256x64
 macro and 2 mW per 128x64 macro. The currents below are what each bump feeds
-in that check (run views-trial). They rest partly on the SRAMs' typical-only
+in that check (run release-1.0). They rest partly on the SRAMs' typical-only
 power views and are estimates.
 
 =====  =====  ===========  ==========  ==========  ==========
 net    bumps  feed points  total       least bump  most bump
 =====  =====  ===========  ==========  ==========  ==========
-VDD    15     135          119.7 mA    4.4 mA      14.7 mA
-VSS    12     108          119.9 mA    4.1 mA      19.1 mA
+VDD    15     135          128.7 mA    5.8 mA      15.4 mA
+VSS    12     108          130.3 mA    6.4 mA      17.6 mA
 =====  =====  ===========  ==========  ==========  ==========
 
 =====  =======  =======  =======
 net    x (um)   y (um)   current
 =====  =======  =======  =======
-VDD    15.5     14.7     4.4 mA
-VDD    69.5     14.7     7.7 mA
-VDD    118.1    14.7     4.5 mA
-VDD    166.7    14.7     5.7 mA
-VDD    215.3    14.7     12.9 mA
-VDD    15.5     64.7     7.7 mA
-VDD    69.5     64.7     8.2 mA
-VDD    118.1    64.7     10.2 mA
-VDD    166.7    64.7     7.2 mA
-VDD    215.3    64.7     6.6 mA
-VDD    15.5     114.7    6.3 mA
-VDD    69.5     114.7    9.1 mA
-VDD    118.1    114.7    7.2 mA
-VDD    166.7    114.7    7.3 mA
-VDD    215.3    114.7    14.7 mA
-VSS    45.2     27.1     6.3 mA
-VSS    93.8     27.1     9.4 mA
-VSS    142.4    27.1     8.4 mA
-VSS    196.4    27.1     15.0 mA
-VSS    45.2     77.1     19.1 mA
-VSS    93.8     77.1     7.3 mA
-VSS    142.4    77.1     8.6 mA
-VSS    196.4    77.1     16.4 mA
-VSS    45.2     127.1    4.1 mA
-VSS    93.8     127.1    6.9 mA
-VSS    142.4    127.1    6.8 mA
-VSS    196.4    127.1    11.8 mA
+VDD    13.5     14.4     5.8 mA
+VDD    67.5     14.4     7.6 mA
+VDD    116.1    14.4     6.5 mA
+VDD    164.7    14.4     6.5 mA
+VDD    213.3    14.4     14.1 mA
+VDD    13.5     64.4     5.9 mA
+VDD    67.5     64.4     8.0 mA
+VDD    116.1    64.4     8.7 mA
+VDD    164.7    64.4     8.7 mA
+VDD    213.3    64.4     8.4 mA
+VDD    13.5     114.4    7.0 mA
+VDD    67.5     114.4    9.5 mA
+VDD    116.1    114.4    8.6 mA
+VDD    164.7    114.4    8.0 mA
+VDD    213.3    114.4    15.4 mA
+VSS    43.2     27.2     10.4 mA
+VSS    91.8     27.2     7.8 mA
+VSS    140.4    27.2     8.4 mA
+VSS    194.4    27.2     17.6 mA
+VSS    43.2     77.2     11.8 mA
+VSS    91.8     77.2     9.4 mA
+VSS    140.4    77.2     10.8 mA
+VSS    194.4    77.2     16.6 mA
+VSS    43.2     127.2    9.9 mA
+VSS    91.8     127.2    7.8 mA
+VSS    140.4    127.2    6.4 mA
+VSS    194.4    127.2    13.3 mA
 =====  =======  =======  =======
 
-The positions are pad centres in the block's coordinates. The grid does not
-meet the specification's 2.5% per rail with this plan. The same check gives
-10.3% (64.7 mV) on VDD at a deskew SRAM in the south-west and 39.7% (250 mV)
-on VSS at the staging SRAM in the south-east corner, as in run j2-pdn-stacks,
-and both stay open items of sign-off. The 2.5% is the block's own share, so
-drop in the SoC's package, bumps and any level above must be budgeted on top
-of it.
+The positions are pad centres in the block's coordinates. The grid meets the
+specification's 2.5% per rail with this plan. The same check gives 0.81%
+(5.09 mV) on VDD at the port buffer of ``wps_data[165]`` at (88.0, 120.7) um
+and 1.52% (9.59 mV) on VSS at the staging SRAM in the south-east corner.
+Both rest on the SRAMs' typical-only power views and are estimates. The 2.5% is
+the block's own share, so drop in the SoC's package, bumps and any level above
+must be budgeted on top of it.
 
 Power by mode
 ^^^^^^^^^^^^^
 
-=============================  =========  ===========================================
+=============================  =========  ==============================================
 mode                           power      source
-=============================  =========  ===========================================
-functional, workload, SS       75.4 mW    power of sign-off's ir check, run views-trial
+=============================  =========  ==============================================
+functional, workload, SS       76.3 mW    sign-off's power check, run release-1.0
 shift                          not run
-leakage, SS                    2.09 mW    view session at SS, run views-trial
-leakage, FF                    1.36 mW    view session at FF, run views-trial
-=============================  =========  ===========================================
+leakage, SS                    1.93 mW    view session at SS, run release-1.0
+leakage, FF                    1.35 mW    view session at FF, run release-1.0
+=============================  =========  ==============================================
 
 The functional figure is the bench's sustained workload at the specification's
-throughput. It holds 16.0 mW of the specification's per-macro figures and 9.9
+throughput. It holds 16.0 mW of the specification's per-macro figures and 10.1
 mW from the SRAMs' own views, so it is an estimate. Of the leakage, 1.29 mW at
-each corner is the SRAMs' typical-only figure, and the cells leak 0.80 mW at
-SS and 0.07 mW at FF. No power was computed for the shift mode.
+each corner is the SRAMs' typical-only figure, and the cells leak 0.64 mW at
+SS and 0.06 mW at FF. No power was computed for the shift mode.
 
 Threshold voltages
 ------------------
 
-The hand-off netlist contains 87,993 standard cells, SRAMs and physical cells
-aside (run views-trial). The specification allows at most 25% SLVT and asks
-for at least 35% RVT.
+The hand-off netlist contains 88,037 standard cells, SRAMs and physical cells
+aside (run release-1.0). The specification allows at most 25% SLVT and asks
+for at least 35% RVT. The flow's leakage recovery runs once timing is closed.
+It moved 12,871 LVT and SLVT cells to RVT, and kept 8 cells on a worst setup
+path and 12,074 cells whose swap alone lowered a slack floor. The 904 cells of
+the clock network were left out. No cell of the kit's SRAM flavour is used.
 
-=======  ======  ======
-flavour  cells   share
-=======  ======  ======
-RVT      63,301  71.94%
-LVT      14,261  16.21%
-SLVT     10,431  11.85%
-=======  ======  ======
+=======  ===============  ===============
+flavour  before recovery  hand-off
+=======  ===============  ===============
+RVT      62,180 (70.63%)  75,051 (85.25%)
+LVT      14,581 (16.56%)  5,211 (5.92%)
+SLVT     11,276 (12.81%)  7,775 (8.83%)
+=======  ===============  ===============
+
+The recovery's timer puts the leakage at SS, SRAMs included, at 2.150 mW
+before and 1.930 mW after. On extracted parasitics the setup slack at SS stayed
+at 15.80 ps and the hold slack at FF went from 12.61 to 12.67 ps. The hold
+slack at SS fell from 18.94 to 18.24 ps and the setup slack at FF from 167.14
+to 150.61 ps.
 
 Hand-off views
 --------------
@@ -350,11 +395,11 @@ Each corner's parasitics and timing view are written in a session that loads
 only that corner's libraries, so the FF view carries FF clock-to-output. The
 kit's extraction rules hold one RC model, so both corners are extracted from
 it and no minimum or maximum RC set exists. The extraction is the router's
-own, and over the whole layout it gives 12% more capacitance than sign-off's
-extraction with the same rules (102.2 against 91.4 pF, run views-trial), so
-the wire delays in the parasitics and the Liberty views are longer than
-those that sign-off timed. The SDC views are the mode
-constraints without their ``set_driving_cell`` lines, which the timing model
-would otherwise count into every arc. They read the sign-off command's SDC
+own, and over the whole layout it gives 11% more capacitance than sign-off's
+extraction with the same rules (104.9 against 94.8 pF summed over the nets of
+each SPEF, run release-1.0), so the wire delays in the parasitics and the
+Liberty views are longer than those that sign-off timed. The SDC views are the
+mode constraints without their ``set_driving_cell`` lines, which the timing
+model would otherwise count into every arc. They read the sign-off command's SDC
 helper for the mean clock arrival. The SRAMs' timing views are typical-only,
 so every figure on a path through a macro is an estimate with a 10% derate.
