@@ -8,28 +8,19 @@ north to south. Behavior is given in the Stonington-EPP specification and the
 ports in the Stonington-EPP interface document. This document gives what chip
 integration needs to place, connect, time, test and power the block.
 
-The figures below come from run release-1.0, in which ``make signoff
-SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout of commit
-df32b89 to GDS, wrote the hand-off views and ran sign-off on them.
+The figures below come from release 1.0 (run record release-1.0), in which
+``make signoff SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout
+of commit df32b89 to GDS, wrote the hand-off views and ran sign-off on them.
+Release 1.0 (commit 6c79aa8) changes only the sign-off configuration's
+crossing entry, the floorplan check and records, so the layout and views are
+the same, and the release run of sign-off on them (``signoff run
+signoff/epp.toml --release``) ended SIGNOFF PASS with 29 checks passing. These
+are the signed-off figures.
 ``python3 scripts/integration_figures.py --views VIEWS --signoff OUT`` prints
 the rows of most tables below from those views and from the sign-off output
 folder ``OUT``. The SRAMs have typical-only timing and power views, so every
-figure that rests on them is marked as an estimate.
-
-These are not signed-off figures. The run's last sign-off line is::
-
-  SIGNOFF FAIL epp (not signed off): 26 passed; failed: crossings; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The crossings check found no crossing without an entry in the sign-off
-configuration. The entry for the ring_clk chains' last flip-flops into
-``scan_out`` also names the ring reset synchronizer (``u_ring_reset.*``), and
-no chain of this layout ends on it, so that pattern matched nothing and failed
-the check. The project's floorplan check failed in the same run, because it
-did not yet accept the supply straps on M5 over the deskew macros that the
-grid calls for. Every other check of sign-off that applies to the block
-passed, as did the layout checks, equivalence of the routed netlist, the
-four-state simulations, the Vt mix and the scan shift simulation. Sign-off's
-DRC deck ran on 72 of the die's 360 windows.
+figure that rests on them is marked as an estimate. Sign-off's DRC deck runs
+on 72 of the die's 360 windows in a run.
 
 Outline and pins
 ----------------

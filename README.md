@@ -10,61 +10,73 @@ decisions with reliabilities per track to the LDPC decoder. A 264-bit
 write-path bus crosses the block from north to south through two register
 stages. The block is built with two joint event types per track.
 
-![layout](runs/j2-signoff-full.png)
+![layout](runs/release-1.0.png)
 
-The picture is the routed layout of run j2-signoff-full, without its supply
-straps: the deskew macros in two rows on the west, the staging register files
-at the east corners, and the write-path pins on the north and south edges above
-the deskew band.
+The picture is the routed layout of release 1.0 without its supply wires: the
+deskew macros in two rows on the west, the staging register files at the east
+corners, and the write-path pins on the north and south edges above the
+deskew band. `runs/release-1.0-large.png` shows it at about 1,200 pixels, and
+`runs/pdn-mesh.png` the supply mesh.
 
 ## Targets and results
 
-The block is **not signed off**. The figures below come from the whole
-sign-off run j2-signoff-full on commit 8c36c7d, and from run j2-pdn-stacks on
-commit 6660aaf, which changed only the power grid and the sign-off
-configuration after it (records in `runs/`).
+Release 1.0 is commit 6c79aa8. Its layout was built by `make signoff` from a
+clean checkout of commit df32b89 (the later commits change only the sign-off
+configuration's crossing entry, the floorplan check, records and documents,
+and `make views` rebuilt nothing at 633dfac), and the figures below come from
+the whole sign-off runs on that layout (record `runs/release-1.0.rst`; figures
+in `runs/signoff.csv`). The block is signed off: the release run gave SIGNOFF
+PASS, with 29 checks passing and frozen, antenna, rebuilt, levels and faults
+not applicable.
 
-| target (specification) | measured | run | state |
-|---|---|---|---|
-| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +6.9 ps over both modes and all corners | j2-signoff-full | met |
-| hold met at FF (and SS), uncertainty 8 ps | worst hold slack +11.6 ps | j2-signoff-full | met |
-| 5.8 Gb/s per track, no stalls | 5.8005 Gb/s per track | bench, workload | met |
-| latency at most 24 cycles | 21 cycles | bench, every run | met |
-| outline 1.6:1 at 58% starting utilization | core 224.9 x 140.7 um at 57.9%, die 229.2 x 145.0 um | j2-signoff-full | met |
-| about 85,000 placed cells, 2 to 5 joint types | 2 joint types; 78,138 cells synthesized, 87,322 placed | runs/sizing.rst | met |
-| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M9 | j2-signoff-full | met |
-| static IR drop within 2.5% per rail | 10.3% VDD, 39.7% VSS | j2-pdn-stacks | open |
-| DRC clean | 8,715 M5.W.3 and 152 V1.S.3 markers on the grid's via stacks | j2-pdn-stacks | open |
-| LVS clean | clean | j2-signoff-full | met |
-| SLVT at most 25%, RVT at least 35% of cells | SLVT 12.8%, RVT 71.1% | scripts/vt_mix.py on j2-signoff-full | met |
-| full scan, chains of at most 700 | 64 chains of 279 to 317 flip-flops, shift simulation passes | scripts/scan_shift_check.py | met |
-| mutants 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | j2-signoff-full | met |
-| coverage 90% of lines and branches | passes | j2-signoff-full | met |
-| final netlist against the RTL (rtl check) | passes, with the formatter's registers listed as retimed | j2-pdn-stacks | met |
+| target (specification) | measured | state |
+|---|---|---|
+| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +16.0 ps over both modes and all corners | met |
+| hold met at FF (and SS), uncertainty 8 ps | worst hold slack +10.7 ps at FF, +20.5 ps at SS | met |
+| 5.8 Gb/s per track, no stalls | 5.8005 Gb/s per track (bench, workload) | met |
+| latency at most 24 cycles | 21 cycles | met |
+| outline 1.6:1 at 58% starting utilization, fixed at RTL freeze | die 230.688 x 144.180 um (1.600:1, 33,261 um2), core at 57.9% for the frozen netlist, 57.7% for the released one | met |
+| about 85,000 placed cells, 2 to 5 joint types | 2 joint types; 77,848 cells synthesized, 88,037 placed | met |
+| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7; an M8 and M9 mesh, with rails and rail straps below | met |
+| static IR drop within 2.5% per rail | 0.81% VDD, 1.52% VSS | met |
+| DRC (no class beyond a stock block's), LVS | no marker beyond a stock block's; LVS clean | met |
+| SLVT at most 25%, RVT at least 35% of cells | SLVT 8.8%, RVT 85.3% after leakage recovery | met |
+| full scan, chains of at most 700 | 64 chains of 269 to 316 flip-flops, shift simulation passes | met |
+| mutants 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | met |
+| coverage 90% of lines and branches | 99.6% and 99.4% | met |
+| final netlist against the RTL | rtl and equiv pass, no retimed entry; routed netlist proved equal | met |
+| power at SS on the workload | 76.27 mW, 2.00 mW of it leakage | recorded |
 
-Run j2-pdn-stacks repeated the layout checks of sign-off on the grid fix:
-slack, clocks, routing, grid, placement, macros, power and rtl pass there, with
-a worst setup slack of +20.0 ps and a worst hold slack of +9.2 ps. The
-recorded figures in `runs/signoff.csv` are those of j2-signoff-full; the grid
-fix moved the wire length by 8%, so the next whole run must record again.
+Closed in this release: the fixed outline, the supply mesh (static drop from
+10.3% and 39.7% to 0.81% and 1.52%), DRC on the grid's via stacks, global
+routing with no overflow, the rtl check without a retimed entry, a designed
+clock tree with its report by sink group, the placement densities (the
+specification's caps corrected with their reason), the exact end
+cross-energy and the cross-energy's sign by the partners' decisions (design
+review S5, P6 and C1), the ECO and leakage recovery stages, and the hand-off
+views. `signoff/pending` is empty.
 
-What is closed: function (bench, gate-level simulation, coverage and
-mutants), equivalence of the routed netlist with the RTL, crossings,
-structure, setup and hold in both modes at every corner, clocks, electrical
-limits, placement, macros, routing, LVS, power and the goals. What is open,
-with its figure and reason, is listed in `signoff/pending`: the static drop at
-the SRAMs far from a bump of their net, DRC on the power grid's via stacks, and
-the plan's placement densities by region. The rtl check pairs the formatter's
-registers only through the `[[retimed]]` entry, whose proof is the project's
-equivalence run. A joint event's cross-energy is chosen by the earlier last
-flipped bit of its partners (design review, case S5). The RTL of that change
-has been taken through detailed routing, the bench and equivalence (run
-j2-cross-end), but not yet through a whole sign-off run, so the figures in the
-table above are those of the RTL before it.
+Open, and why:
+
+- The energies of event types 4, 6 and 7 hold for one polarity of the pair
+  of flipped bits that the polarity check leaves free (design review P6 and
+  C2). Splitting those types would add three event types per track.
+- Decisions before a codeword count as 0 in its first two residuals, and one
+  energy per type serves partnered and unpartnered codewords (design review
+  C3 and C7). Both are listed as known limits.
+- Six surviving mutants change no port under the specification (design
+  review, surviving mutants); their verdict rests on reasoning and bench runs
+  on hand-applied copies, not on a proof.
+- The ECO and leakage recovery stages time the layout on the router's own
+  extraction, 12% above sign-off's in wire capacitance (run views-trial), so
+  the recovery leaves some slack unused.
+- The drc check runs the deck on 72 of the die's 360 windows in a run.
+- Figures that rest on the SRAMs' typical-only timing and power views are
+  estimates, as the integration notes mark them.
 
 The limits give the planned size as 170,000 cells with a size ratio of 1.0,
 so synthesis may give at most 170,000 cells, twice the 85,000 that the
-specification plans. The block synthesizes to 75,987 cells (run j2-cross-end).
+specification plans.
 
 ## Using the repository
 
@@ -82,12 +94,14 @@ targets take the layout at full size through detailed routing, check the
 routed layout against its constraints and the router's rules, prove the
 routed netlist equal to the RTL, and hold the placed layout to the floorplan
 and scan targets. The last judges constraints and taps on the placed layout.
-On this machine the whole takes about 25 minutes.
+On this machine the whole takes about 17 minutes.
 
 | command | result |
 |---|---|
 | `make synth`, `make place`, `make route`, `make final` | layout stages under `build/flow/` |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make eco`, `make leakage` | the ECO and leakage recovery stages on the routed layout |
+| `make views` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode and the Vt count |
+| `make ir-estimate`, `make pictures`, `make mesh-picture` | the grid's drop estimate and the layout pictures |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
@@ -101,7 +115,7 @@ KLayout and Python 3 with pytest.
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | behavior, widths, arithmetic, configuration, resets, floorplan and clocking |
+| `doc/specification.rst` | behavior, widths, arithmetic, configuration, resets, floorplan, power grid and clocking |
 | `doc/interface.rst` | ports, configuration ring and register map |
 | `doc/microarchitecture.rst` | pipeline and signals between units |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
