@@ -16,6 +16,7 @@ crossing entry, the floorplan check and records, so the layout and views are
 the same, and the release run of sign-off on them (``signoff run
 signoff/epp.toml --release``) ended SIGNOFF PASS with 29 checks passing. These
 are the signed-off figures.
+
 ``python3 scripts/integration_figures.py --views VIEWS --signoff OUT`` prints
 the rows of most tables below from those views and from the sign-off output
 folder ``OUT``. The SRAMs have typical-only timing and power views, so every
