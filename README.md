@@ -94,7 +94,7 @@ targets take the layout at full size through detailed routing, check the
 routed layout against its constraints and the router's rules, prove the
 routed netlist equal to the RTL, and hold the placed layout to the floorplan
 and scan targets. The last judges constraints and taps on the placed layout.
-On this machine the whole takes about 17 minutes.
+On this machine the whole takes about 20 minutes.
 
 | command | result |
 |---|---|
