@@ -70,6 +70,9 @@ Open, and why:
 - The ECO and leakage recovery stages time the layout on the router's own
   extraction, 12% above sign-off's in wire capacitance (run views-trial), so
   the recovery leaves some slack unused.
+- `make equivalence` proves the routed netlist from before the ECO and
+  leakage recovery stages; the final netlist after them is compared with the
+  RTL by sign-off's equiv and rtl checks, which pass.
 - The drc check runs the deck on 72 of the die's 360 windows in a run.
 - Figures that rest on the SRAMs' typical-only timing and power views are
   estimates, as the integration notes mark them.
