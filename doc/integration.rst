@@ -392,6 +392,6 @@ extraction with the same rules (104.9 against 94.8 pF summed over the nets of
 each SPEF, run release-1.0), so the wire delays in the parasitics and the
 Liberty views are longer than those that sign-off timed. The SDC views are the
 mode constraints without their ``set_driving_cell`` lines, which the timing
-model would otherwise count into every arc. They read the sign-off command's SDC
-helper for the mean clock arrival. The SRAMs' timing views are typical-only,
+model would otherwise count into every arc. They source the sign-off command's SDC
+library (sdc.tcl) for the mean clock arrival. The SRAMs' timing views are typical-only,
 so every figure on a path through a macro is an estimate with a 10% derate.

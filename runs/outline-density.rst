@@ -53,3 +53,7 @@ Report lines::
   PASS density matrix: 55.4% of the free area, target 57.0%
   PASS density east: 64.7% of the free area, target 67.0%
   38 passed, 0 failed
+
+Picture
+  No picture was kept of this run's layout, whose build folder the next run reused. The release layout of
+  the same floorplan and routing settings is drawn in release-1.0.png and release-1.0-large.png.

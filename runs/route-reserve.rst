@@ -39,3 +39,7 @@ Report lines::
   Total          4162335       1048894           25.20%             0 /  0 /  0
   [INFO GRT-9011] Tightest area (185.8, 67.3) (188.1, 69.5) um: 76% of what detailed routing can fill; 0.0% of the die is above 100%.
   [INFO DRT-0199]   Number of violations = 0.
+
+Picture
+  No picture was kept of this run's layout, whose build folder the next run reused. The release layout of
+  the same floorplan and routing settings is drawn in release-1.0.png and release-1.0-large.png.
