@@ -13,6 +13,11 @@ LAYOUT_SETTINGS = CTS_TOOL_ARGS="-max_skew 30" \
 # the layout tool draws no picture, so pictures are made by OpenROAD from the DEF
 PICTURE_EXE = openroad
 
+# The router's own extraction gave 10.7% more wire capacitance than sign-off's on the same layout, and
+# its timer budgets an output against its reference register 25 ps tighter at SS (logs.rst), so the
+# stages after routing extract, and judge each mode and corner, in OpenROAD, as sign-off does.
+TIMER_EXE = openroad
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
 
 # equivalence of the routed netlist with the RTL, against the reference that gatesyn writes and with its
@@ -22,6 +27,11 @@ EQUIVALENCE_WORK = $(BUILD)/equivalence
 equivalence: eqcheck
 eqcheck: $(STAMPS)/route.done
 	tools/eqcheck.sh $(LAYOUT_RESULTS)/5_2_route.v $(SYNTH_DIR)/stages $(EQUIVALENCE_WORK) $(RTL_FILES)
+
+# the same proof for the final netlist, after the ECO and leakage recovery stages
+.PHONY: equivalence-final
+equivalence-final: $(STAMPS)/final.done
+	tools/eqcheck.sh $(LAYOUT_RESULTS)/6_final.v $(SYNTH_DIR)/stages $(BUILD)/equivalence_final $(RTL_FILES)
 
 # four-state reset run on the RTL and on the final netlist
 .PHONY: xcheck
