@@ -46,8 +46,9 @@ FLOORPLAN_FILES := flow/config.mk flow/start_utilization.py flow/staging_view.py
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
-ECO_FILES := flow/routed_scenes.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
-LEAKAGE_FILES := flow/routed_scenes.tcl flow/leakage_recovery.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ECO_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/eco.tcl flow/seq_timing_view.py $(FUNC_SDC) $(SHIFT_SDC)
+LEAKAGE_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/leakage_recovery.tcl flow/scene_timing.tcl flow/scene_table.py \
+  flow/seq_timing_view.py $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_FILES := flow/upper_metal_rc.tcl
 
 .PHONY: all macro-views synth floorplan place cts route eco leakage final gds views signoff layout-checks picture pictures \
@@ -163,13 +164,38 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) route
 	touch $@
 
+# sequential libraries for the timer
+# Clock gates keep their arcs whatever the enables, as sign-off times them (flow/seq_timing_view.py).
+SEQ_LIB_DIR := $(BUILD)/liberty
+SEQ_TIMING_LIBS := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(SEQ_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/seq_timing_view.py
+	@mkdir -p $(@D)
+	python3 flow/seq_timing_view.py $< $@
+
 # timing repair on the routed database, in both modes at both corners
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/$(TOP)/base
-ROUTED_VARS = PROJECT_DIR=$(CURDIR) ROUTED_THREADS=$(THREADS) MODE_FUNC_SDC=$(FUNC_SDC) MODE_SHIFT_SDC=$(SHIFT_SDC)
+ROUTED_VARS = PROJECT_DIR=$(CURDIR) ROUTED_THREADS=$(THREADS) MODE_FUNC_SDC=$(FUNC_SDC) MODE_SHIFT_SDC=$(SHIFT_SDC) \
+  SEQ_LIB_DIR=$(abspath $(SEQ_LIB_DIR)) TIMER_EXE=$(TIMER_EXE) STAGING_LEF=$(abspath $(STAGING_LEF))
+
+# parasitics and worst slack of each mode at each corner, each in a session of its own as sign-off
+# times them: $(call scene_timing,DEF,SPEF,FOLDER)
+define scene_timing
+	@mkdir -p $(3)
+	for mode in func shift; do for corner in SS FF; do \
+	  SCENE_CORNER=$$corner SCENE_SDC=constraints/$$mode.sdc SCENE_DEF=$(1) SCENE_SPEF=$(2) \
+	  SEQ_LIB_DIR=$(SEQ_LIB_DIR) STAGING_LEF=$(STAGING_LEF) SCENE_RESULT=$(3)/$${mode}_$$corner.tsv \
+	    $(TIMER_EXE) -no_splash -no_init -threads 1 -exit flow/scene_timing.tcl > $(3)/$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -5 $(3)/*.log; exit 1; fi
+endef
+EXTRACT = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) STAGING_LEF=$(STAGING_LEF) \
+  $(TIMER_EXE) -no_splash -no_init -exit flow/extract.tcl > $(basename $(2))_extract.log 2>&1 \
+  || { tail -5 $(basename $(2))_extract.log; exit 1; }
 
 eco: $(STAMPS)/eco.done
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(SEQ_TIMING_LIBS)
 	rm -f $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_RESULTS)/5_5_* $(LAYOUT_RESULTS)/6_*
 	$(ROUTED_VARS) ROUTED_DB=$(LAYOUT_RESULTS)/5_route.odb ECO_OUTPUT=$(LAYOUT_RESULTS)/5_4_eco.odb \
 	ECO_SPEF=$(LAYOUT_RESULTS)/5_4_eco.spef ECO_REPORT=$(LAYOUT_REPORTS)/5_4_eco.rpt \
@@ -179,15 +205,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	cat $(LAYOUT_REPORTS)/5_4_eco.rpt
 	touch $@
 
-# LVT and SLVT cells to RVT where the worst slacks hold
+# LVT and SLVT cells to RVT, or SLVT to LVT, where every mode's setup and hold at both corners hold
+# The stage is judged by the timer that sign-off uses, on sign-off's extraction, before and after.
+LEAKAGE_MARGIN ?= 0.5
 leakage: $(STAMPS)/leakage.done
-$(STAMPS)/leakage.done: $(STAMPS)/leakage.hash $(STAMPS)/eco.done
-	rm -f $(LAYOUT_RESULTS)/5_5_* $(LAYOUT_RESULTS)/6_*
+$(STAMPS)/leakage.done: $(STAMPS)/leakage.hash $(STAMPS)/eco.done $(SEQ_TIMING_LIBS)
+	rm -rf $(LAYOUT_RESULTS)/5_5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_REPORTS)/5_5_*
+	$(call scene_timing,$(LAYOUT_RESULTS)/5_4_eco.def,$(LAYOUT_RESULTS)/5_4_eco.spef,$(LAYOUT_REPORTS)/5_5_scenes_before)
 	$(ROUTED_VARS) ROUTED_DB=$(LAYOUT_RESULTS)/5_4_eco.odb LEAKAGE_OUTPUT=$(LAYOUT_RESULTS)/5_5_leakage.odb \
-	LEAKAGE_SPEF=$(LAYOUT_RESULTS)/5_5_leakage.spef LEAKAGE_REPORT=$(LAYOUT_REPORTS)/5_5_leakage.rpt \
+	LEAKAGE_SPEF=$(LAYOUT_RESULTS)/5_4_eco.spef LEAKAGE_REPORT=$(LAYOUT_REPORTS)/5_5_leakage.rpt LEAKAGE_MARGIN=$(LEAKAGE_MARGIN) \
 	  $(LAYOUT_EXE) -no_init -exit flow/leakage_recovery.tcl > $(LAYOUT_LOGS)/5_5_leakage.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/5_5_leakage.log; exit 1; }
+	$(call EXTRACT,$(LAYOUT_RESULTS)/5_5_leakage.def,$(LAYOUT_RESULTS)/5_5_leakage.spef)
+	$(call scene_timing,$(LAYOUT_RESULTS)/5_5_leakage.def,$(LAYOUT_RESULTS)/5_5_leakage.spef,$(LAYOUT_REPORTS)/5_5_scenes_after)
 	cat $(LAYOUT_REPORTS)/5_5_leakage.rpt
+	python3 flow/scene_table.py --before $(LAYOUT_REPORTS)/5_5_scenes_before --after $(LAYOUT_REPORTS)/5_5_scenes_after \
+	  --report $(LAYOUT_REPORTS)/5_5_scenes.rpt
 	touch $@
 
 # final database, netlist, parasitics and report
@@ -205,11 +238,9 @@ $(LAYOUT_RESULTS)/6_final.gds: $(STAMPS)/final.done
 	$(LAYOUT_MAKE) $(LAYOUT_VARS) $(LAYOUT_KEEP) gds
 
 # hand-off views
-# Each corner's parasitics and timing view are written in a session that loads that corner alone, since
-# with both loaded the fast view takes the slow clock-to-output. The views read the mode's constraints
-# without set_driving_cell, which the timing model would otherwise count into every arc. The kit ships
-# one set of extraction rules with a single model and no minimum or maximum RC, so both corners are
-# extracted from that model, as sign-off extracts them, and the SS and FF parasitics are the same.
+# Each corner's timing view is written in a session that loads that corner alone, since with both
+# loaded the fast view takes the slow clock-to-output. The timing views read the mode's constraints
+# without set_driving_cell, which the timing model would otherwise count into every arc.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
@@ -219,7 +250,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(
   $(VIEWS)/$(TOP)_scan_chains.tsv
 
 $(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
-	$(call content_stamp,$< flow/views.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
+	$(call content_stamp,$< flow/views.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
 
 $(VIEWS)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -239,9 +270,17 @@ $(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.hash $(STAMPS)/final.done
 	grep -q '^set_driving_cell' constraints/$*.sdc
 	grep -v '^set_driving_cell' constraints/$*.sdc > $@
 
+# parasitics as sign-off extracts them, from the kit's single model, so SS and FF are the same
+$(VIEWS)/$(TOP)_ss.spef: $(STAMPS)/views.hash $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	$(call EXTRACT,$(LAYOUT_RESULTS)/6_final.def,$@)
+
+$(VIEWS)/$(TOP)_ff.spef: $(VIEWS)/$(TOP)_ss.spef
+	cp $< $@
+
 VIEW_CORNER_ss := slow
 VIEW_CORNER_ff := fast
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_func.sdc $(STAMPS)/views.hash $(STAMPS)/final.done
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef $(STAMPS)/views.hash $(STAMPS)/final.done
 	@mkdir -p $(VIEWS)/reports
 	VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_SDC=$< VIEW_LIB=$(VIEWS)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef \
 	VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_REPORTS=$(VIEWS)/reports VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
@@ -270,7 +309,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	failed=""; \
-	for target in check-floorplan layout-checks equivalence xcheck; do \
+	for target in check-floorplan layout-checks equivalence equivalence-final xcheck; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def || failed="$$failed vt_mix"; \

@@ -2,6 +2,7 @@
 source $::env(PROJECT_DIR)/flow/routed_scenes.tcl
 
 set report [open $::env(ECO_REPORT) w]
+extract_routed $::env(ECO_SPEF)
 read_routed_parasitics $::env(ECO_SPEF)
 read_modes
 set slacks [scene_slacks]
@@ -102,6 +103,7 @@ while { [llength $misses] && $round < 3 } {
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 
+  extract_routed [file rootname $::env(ECO_SPEF)]_$round.spef
   read_routed_parasitics [file rootname $::env(ECO_SPEF)]_$round.spef
   set slacks [scene_slacks]
   set misses [timing_misses $slacks]
@@ -112,5 +114,6 @@ puts $report "misses left: [expr {[llength $misses] ? [join $misses {, }] : {non
 close $report
 
 file copy -force [file rootname $::env(ECO_SPEF)]_$round.spef $::env(ECO_SPEF)
+file copy -force [file rootname $::env(ECO_SPEF)]_$round.def [file rootname $::env(ECO_SPEF)].def
 file copy -force [file rootname $::env(ECO_DRC_REPORT)]_$round.rpt $::env(ECO_DRC_REPORT)
 write_db $::env(ECO_OUTPUT)

@@ -1,4 +1,5 @@
-# both sign-off modes at both corners on a routed database, with extracted parasitics
+# both sign-off modes at both corners on a routed database, with parasitics extracted as sign-off
+# extracts them
 
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(ROUTED_THREADS)
@@ -6,10 +7,11 @@ set_thread_count $::env(ROUTED_THREADS)
 foreach {corner tag} {slow SS fast FF} {
   set corner_libs($corner) {}
   foreach flavor {RVT LVT SLVT} {
-    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz} {
+    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz} {
       lassign [split $group _] name release
       lappend corner_libs($corner) $platform/lib/NLDM/asap7sc7p5t_${name}_${flavor}_${tag}_nldm_$release
     }
+    lappend corner_libs($corner) $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
   }
   lappend corner_libs($corner) $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
 }
@@ -28,10 +30,16 @@ dict for {mode sdc} $modes {
   }
 }
 
-# The kit has one set of extraction rules, so both corners read the same file.
+# The router's own extractor gives about 11% more wire capacitance than sign-off's, so the layout
+# goes to OpenROAD as DEF and is extracted there (flow/extract.tcl).
+proc extract_routed { spef } {
+  set def [file rootname $spef].def
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(TIMER_EXE) -no_splash -no_init -exit \
+    $::env(PROJECT_DIR)/flow/extract.tcl > [file rootname $spef]_extract.log 2>@1
+}
+
 proc read_routed_parasitics { spef } {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
   foreach scene $::scenes {
     read_spef -corner $scene $spef
   }

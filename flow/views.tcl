@@ -23,11 +23,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 read_db $::env(VIEW_DB)
 
-# parasitics
-# The kit's rules hold a single model, so both corners take model 0.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VIEW_SPEF)
+# parasitics as sign-off extracts them (flow/extract.tcl)
 read_spef $::env(VIEW_SPEF)
 
 # constraints
