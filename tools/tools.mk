@@ -17,6 +17,9 @@ PICTURE_EXE = openroad
 # its timer budgets an output against its reference register 25 ps tighter at SS (logs.rst), so the
 # stages after routing extract, and judge each mode and corner, in OpenROAD, as sign-off does.
 TIMER_EXE = openroad
+# laypnr's write_sdc pins set_driving_cell to the first corner's library, and its port references
+# differ from OpenROAD's, so the hand-off constraints are written and checked by OpenROAD from the DEF
+HANDOFF_SDC_EXE = openroad
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
 
