@@ -51,7 +51,8 @@ LEAKAGE_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/leakage_recovery.t
   flow/seq_timing_view.py $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_FILES := flow/upper_metal_rc.tcl
 
-.PHONY: all macro-views synth floorplan place cts route eco leakage final gds views signoff layout-checks picture pictures \
+.PHONY: all macro-views synth floorplan place cts route eco leakage final gds views check-handoff-sdc check-handoff-sdc-bad \
+  signoff layout-checks picture pictures \
   check-floorplan power-sources ir-estimate mesh-picture versions clean FORCE
 all: views
 
@@ -239,8 +240,8 @@ $(LAYOUT_RESULTS)/6_final.gds: $(STAMPS)/final.done
 
 # hand-off views
 # Each corner's timing view is written in a session that loads that corner alone, since with both
-# loaded the fast view takes the slow clock-to-output. The timing views read the mode's constraints
-# without set_driving_cell, which the timing model would otherwise count into every arc.
+# loaded the fast view takes the slow clock-to-output. The timing views read the functional
+# constraints without set_driving_cell, which the timing model would otherwise count into every arc.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
@@ -250,7 +251,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(
   $(VIEWS)/$(TOP)_scan_chains.tsv
 
 $(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
-	$(call content_stamp,$< flow/views.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
+	$(call content_stamp,$< flow/views.tcl flow/extract.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
 
 $(VIEWS)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -264,11 +265,24 @@ $(VIEWS)/$(TOP)_scan_chains.tsv: $(STAMPS)/views.hash $(STAMPS)/final.done
 	@mkdir -p $(@D)
 	cp $(LAYOUT_RESULTS)/scan_chains.tsv $@
 
-# constraints of each mode as the views take them
-$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.hash $(STAMPS)/final.done
+# constraints of each mode as plain SDC, with the port references resolved on the final layout and
+# the parasitics of the views
+HANDOFF_SPEF ?= $(VIEWS)/$(TOP)_ss.spef
+HANDOFF_THREADS ?= 2
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.hash $(STAMPS)/final.done $(VIEWS)/$(TOP)_ss.spef
 	@mkdir -p $(@D)
-	grep -q '^set_driving_cell' constraints/$*.sdc
-	grep -v '^set_driving_cell' constraints/$*.sdc > $@
+	STAGING_LEF=$(abspath $(STAGING_LEF)) HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$@.tmp HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_SDC_EXE) -no_init -exit flow/handoff_sdc.tcl > $(VIEWS)/$(TOP)_$*_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(TOP)_$*_sdc.log; exit 1; }
+	grep -q '^set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+# the functional constraints without set_driving_cell, for the timing views
+MODEL_SDC := $(BUILD)/view_constraints/$(TOP)_func.sdc
+$(MODEL_SDC): $(VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
 # parasitics as sign-off extracts them, from the kit's single model, so SS and FF are the same
 $(VIEWS)/$(TOP)_ss.spef: $(STAMPS)/views.hash $(STAMPS)/final.done
@@ -280,7 +294,7 @@ $(VIEWS)/$(TOP)_ff.spef: $(VIEWS)/$(TOP)_ss.spef
 
 VIEW_CORNER_ss := slow
 VIEW_CORNER_ff := fast
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_%.spef $(STAMPS)/views.hash $(STAMPS)/final.done
+$(VIEWS)/$(TOP)_%.lib: $(MODEL_SDC) $(VIEWS)/$(TOP)_%.spef $(STAMPS)/views.hash $(STAMPS)/final.done
 	@mkdir -p $(VIEWS)/reports
 	VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_SDC=$< VIEW_LIB=$(VIEWS)/$(TOP)_$*.lib VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef \
 	VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_REPORTS=$(VIEWS)/reports VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
@@ -294,6 +308,38 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_ss.lib
 # threshold voltage count of the hand-off netlist
 $(VIEWS)/$(TOP)_vt.txt: $(VIEWS)/$(TOP).v
 	python3 scripts/vt_mix.py $< > $@
+
+# each mode's hand-off constraints, read alone, against the mode's own constraints on the same layout
+HANDOFF_CHECK := $(BUILD)/check_handoff_sdc
+HANDOFF_CHECK_VARS = STAGING_LEF=$(abspath $(STAGING_LEF)) CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def \
+  CHECK_SPEF=$(HANDOFF_SPEF) CHECK_TIMER=$(HANDOFF_SDC_EXE)
+check-handoff-sdc: $(VIEW_SDCS)
+	@mkdir -p $(HANDOFF_CHECK)
+	failed=""; \
+	for mode in $(VIEW_MODES); do \
+	  $(HANDOFF_CHECK_VARS) CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_ORIGINAL_SDC=constraints/$$mode.sdc \
+	  CHECK_WORK=$(HANDOFF_CHECK)/$$mode $(HANDOFF_SDC_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	    > $(HANDOFF_CHECK)/$$mode.txt 2>&1 || failed="$$failed $$mode"; \
+	  grep '^CHECK_HANDOFF_SDC' $(HANDOFF_CHECK)/$$mode.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-handoff-sdc: failed:$$failed"; exit 1; fi
+
+# the same check on broken copies of the functional constraints, which it must fail: one output delay
+# taken out, the sign-off command's SDC library sourced, and a load on a port that does not exist
+check-handoff-sdc-bad: $(VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(HANDOFF_CHECK)/bad
+	awk '/^set_output_delay/ && !done { done = 1; next } { print }' $< > $(HANDOFF_CHECK)/bad/output_delay.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $<; } > $(HANDOFF_CHECK)/bad/source.sdc
+	awk '/^set_load/ && !done { sub(/get_ports \{/, "get_ports {missing_"); done = 1 } { print }' $< \
+	  > $(HANDOFF_CHECK)/bad/unmatched.sdc
+	passed=""; \
+	for copy in output_delay source unmatched; do \
+	  $(HANDOFF_CHECK_VARS) CHECK_SDC=$(HANDOFF_CHECK)/bad/$$copy.sdc CHECK_ORIGINAL_SDC=$(FUNC_SDC) \
+	  CHECK_WORK=$(HANDOFF_CHECK)/bad/$$copy $(HANDOFF_SDC_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	    > $(HANDOFF_CHECK)/bad/$$copy.txt 2>&1 && passed="$$passed $$copy"; \
+	  grep '^CHECK_HANDOFF_SDC' $(HANDOFF_CHECK)/bad/$$copy.txt; \
+	done; \
+	if [ -n "$$passed" ]; then echo "check-handoff-sdc-bad: passed on a bad copy:$$passed"; exit 1; fi
 
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
@@ -309,7 +355,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	failed=""; \
-	for target in check-floorplan layout-checks equivalence equivalence-final xcheck; do \
+	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def || failed="$$failed vt_mix"; \

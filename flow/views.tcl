@@ -27,9 +27,7 @@ read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
 # constraints
-# The port budgets find the mean clock arrival from the wires read above, and the SDC's loads are
-# only timed right once the parasitics are read again after it.
-set ::clock_tree_built 1
+# The SDC's loads are only timed right once the parasitics are read again after it.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
