@@ -4,8 +4,9 @@ Design review
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second reading of the
 plan raised further cases (S1 to S5), writing the specification raised more
-(P1 to P6), and the plan changed after RTL freeze was reviewed again (C1 to C8,
-in a table of its own below). Each row gives the failing case, its severity, the fix or the
+(P1 to P6), the plan changed after RTL freeze was reviewed again (C1 to C8,
+in a table of its own below), and release 1.0 was reviewed as handed over (H1
+to H5, in the last table). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Severity is high where
 the plan could not meet a requirement, medium where it failed in a stated
 case, and low otherwise. Bench runs are named by their case folder under
@@ -316,6 +317,68 @@ faults were shown.
      - The caps bind global placement only and are taken off before detailed
        placement (specification, Floorplan).
      - floorplan check, layout checks
+
+Review of release 1.0
+---------------------
+
+Release 1.0's leakage recovery and hand-off views were reviewed against the
+requirements and against what chip integration can read. These faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - The recovery held only the worst setup and the worst hold slack over
+       all scenes, so cells moved to RVT although setup at FF fell from
+       +167.14 to +150.61 ps and hold at SS from +18.94 to +18.24 ps. The
+       requirements ask for no loss of setup or hold at either corner.
+     - high
+     - The stage holds the worst setup and hold of each mode at SS and FF,
+       judged as sign-off times them before and after, and fails on any loss.
+       SLVT cells step to LVT where RVT would break a floor.
+     - run leakage-floors (the stage's scene table, sign-off's slack, corners
+       and power checks before and after)
+   * - H2
+     - The ECO and recovery stages timed on the router's extraction, 10.7%
+       heavier than sign-off's in wire capacitance, so their floors were not
+       sign-off's and cells that sign-off would allow stayed LVT or SLVT.
+     - medium
+     - The stages extract as sign-off extracts (OpenROAD's extractor on the
+       DEF, the platform's via resistances, model 0 of the kit's rules).
+     - run signoff-extraction (SPEF equal to sign-off's, per-scene slack
+       equal to sign-off's items)
+   * - H3
+     - The SDC views sourced the sign-off command's SDC library from its
+       install folder, which chip integration does not have, so they could
+       not be read outside this machine.
+     - high
+     - The views are plain SDC written by the timer from the final layout,
+       with every port reference resolved to a register clock pin.
+     - ``make check-handoff-sdc`` (each file read alone, every port
+       constrained, slacks equal to the mode's own constraints) and
+       ``make check-handoff-sdc-bad`` (three broken copies refused)
+   * - H4
+     - ``make equivalence`` proved the routed netlist from before the ECO and
+       recovery stages, so the handed-over netlist after the Vt swaps had no
+       proof by the project's own equivalence run.
+     - medium
+     - ``make signoff`` also runs ``make equivalence-final`` on the final
+       netlist. CI keeps proving the routed one, since it stops at routing.
+     - run release-1.1 (``make equivalence-final``)
+   * - H5
+     - The SPEF and Liberty views rested on the router's extraction and were
+       11% heavier than what sign-off timed.
+     - medium
+     - The views' SPEF is extracted as sign-off extracts (row H2), and the
+       Liberty views are written on it.
+     - run release-1.1 (views), run signoff-extraction
 
 Surviving mutants
 -----------------
