@@ -74,8 +74,8 @@ figures are at a transition of 20 ps on the clock pin (run release-1.0).
 ==============  ==========  ==========  ==========  ==========
 clock           SS min      SS max      FF min      FF max
 ==============  ==========  ==========  ==========  ==========
-``chclk``       206.5 ps    239.1 ps    135.8 ps    167.0 ps
-``ring_clk``    158.1 ps    181.0 ps    105.7 ps    127.4 ps
+``chclk``       209.8 ps    243.2 ps    138.8 ps    170.6 ps
+``ring_clk``    158.5 ps    181.9 ps    106.3 ps    128.7 ps
 ==============  ==========  ==========  ==========  ==========
 
 The latest chclk arrival in the view sessions is at a register of the
@@ -139,23 +139,23 @@ The insertion delay and skew of each sink group are written by
 ``scripts/clock_report.tcl`` on the routed database with the parasitics of
 the hand-off views, one corner a session (``make signoff`` runs it). The mean
 is that of the late arrivals at the group's clock pins, and the skew is their
-spread. The figures below are from run release-1.0.
+spread. The figures below are from run release-1.1.
 
 =======================  ==========  ============  ============  ============  ============
 group                    clock pins  SS mean (ps)  SS skew (ps)  FF mean (ps)  FF skew (ps)
 =======================  ==========  ============  ============  ============  ============
-chclk registers          18265       239.6         15.5          157.9         15.8
-chclk port registers     691         236.9         10.1          157.5         12.3
-SRAM clock pins          12          240.2         9.7           155.8         10.5
-deskew macros            8           240.2         7.8           155.2         10.5
-matched filters          1404        238.5         7.7           159.0         8.0
-matrix and bins          8472        241.3         15.5          156.7         13.6
-selector                 157         238.8         8.6           159.1         10.7
-staging macros           4           240.2         9.7           157.0         4.8
-output registers         56          238.1         4.0           161.4         4.2
-write path               528         236.6         8.0           157.0         10.5
-ring_clk registers       1623        181.0         9.8           120.4         9.5
-ring_clk port registers  1610        181.0         9.8           120.5         9.5
+chclk registers          18265       243.1         15.9          161.1         16.4
+chclk port registers     691         240.3         10.2          160.7         12.5
+SRAM clock pins          12          244.3         10.6          159.3         11.7
+deskew macros            8           244.0         9.0           158.5         11.7
+matched filters          1404        242.2         7.7           162.3         8.1
+matrix and bins          8472        244.7         15.9          159.8         15.3
+selector                 157         243.0         9.9           162.6         12.2
+staging macros           4           245.1         8.8           161.0         4.2
+output registers         56          243.7         4.5           166.0         5.9
+write path               528         239.8         8.7           160.0         10.9
+ring_clk registers       1623        181.6         10.3          121.1         10.4
+ring_clk port registers  1610        181.6         10.3          121.2         10.4
 =======================  ==========  ============  ============  ============  ============
 
 Each staging macro has two clock pins. Sign-off measures the skew at the port
@@ -190,16 +190,16 @@ capacitance includes the wire from the pin to the block's port buffer.
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
 ports             budget                      clock     pin fF  SS setup or out  SS hold  FF setup or out  FF hold
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
-``det_``          input 275 ps                chclk     17.7    -19.2            158.2    -51.0            116.9
-``ldpc_``         output 310 ps               chclk     13.8    351.3 to 389.3            210.4 to 228.8
-``wpn_``          input 345 ps                chclk     18.1    28.8             161.2    -29.5            119.2
-``wps_``          output 345 ps               chclk     28.2    339.1 to 484.2            194.6 to 297.3
-``ring_`` inputs  input 4 ns                  ring_clk  11.8    774.1            101.3    337.0            76.0
-``ring_dout``     output 4 ns                 ring_clk  34.9    298.4 to 367.6            159.2 to 195.4
-``ch_rst_n``      input 40% of the period     chclk     4.0     -43.8            121.9    -56.7            102.0
-``ring_rst_n``    input 4 ns                  ring_clk  3.8     11.9             43.9     -20.7            56.4
-``scan_in``       input 40% of the period     both      7.1     -8.5             139.2    -32.9            110.9
-``scan_out``      output 40% of the period    both      6.9     302.2 to 481.8            175.1 to 267.0
+``det_``          input 275 ps                chclk     17.2    -21.8            159.4    -51.9            118.3
+``ldpc_``         output 310 ps               chclk     13.6    315.5 to 348.0            200.3 to 218.7
+``wpn_``          input 345 ps                chclk     18.7    21.3             157.9    -33.9            121.7
+``wps_``          output 345 ps               chclk     28.8    301.0 to 464.9            183.1 to 293.4
+``ring_`` inputs  input 4 ns                  ring_clk  12.2    750.8            100.8    327.4            76.2
+``ring_dout``     output 4 ns                 ring_clk  34.6    296.3 to 365.8            158.6 to 196.6
+``ch_rst_n``      input 40% of the period     chclk     3.9     -51.2            128.4    -61.4            106.6
+``ring_rst_n``    input 4 ns                  ring_clk  3.8     6.5              48.9     -23.1            58.7
+``scan_in``       input 40% of the period     both      7.1     -18.1            141.3    -37.1            113.1
+``scan_out``      output 40% of the period    both      6.7     301.0 to 463.4            174.8 to 263.0
 ``scan_en``       held by case analysis       none      0.8
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
 
@@ -325,41 +325,47 @@ Power by mode
 =============================  =========  ==============================================
 mode                           power      source
 =============================  =========  ==============================================
-functional, workload, SS       76.3 mW    sign-off's power check, run release-1.0
+functional, workload, SS       76.3 mW    sign-off's power check, run release-1.1
 shift                          not run
-leakage, SS                    1.93 mW    view session at SS, run release-1.0
-leakage, FF                    1.35 mW    view session at FF, run release-1.0
+leakage, workload, SS          1.91 mW    sign-off's power check, run release-1.1
+leakage, SS                    1.87 mW    view session at SS, run release-1.1
+leakage, FF                    1.34 mW    view session at FF, run release-1.1
 =============================  =========  ==============================================
 
 The functional figure is the bench's sustained workload at the specification's
 throughput. It holds 16.0 mW of the specification's per-macro figures and 10.1
 mW from the SRAMs' own views, so it is an estimate. Of the leakage, 1.29 mW at
-each corner is the SRAMs' typical-only figure, and the cells leak 0.64 mW at
-SS and 0.06 mW at FF. No power was computed for the shift mode.
+each corner is the SRAMs' typical-only figure, and the cells leak 0.58 mW at
+SS and 0.05 mW at FF in the view sessions. The view sessions use the timer's
+default activity and sign-off's check the workload's, so their leakage
+figures differ slightly. No power was computed for the shift mode.
 
 Threshold voltages
 ------------------
 
 The hand-off netlist contains 88,037 standard cells, SRAMs and physical cells
-aside (run release-1.0). The specification allows at most 25% SLVT and asks
-for at least 35% RVT. The flow's leakage recovery runs once timing is closed.
-It moved 12,871 LVT and SLVT cells to RVT, and kept 8 cells on a worst setup
-path and 12,074 cells whose swap alone lowered a slack floor. The 904 cells of
-the clock network were left out. No cell of the kit's SRAM flavour is used.
+aside (run release-1.1). The specification allows at most 25% SLVT and asks
+for at least 35% RVT. The flow's leakage recovery runs once timing is closed
+and holds the worst setup and the worst hold slack of each mode at SS and at
+FF, as sign-off times them, at their values before the stage. SLVT cells first
+step to LVT, and LVT cells then move to RVT, wherever those eight figures and
+the electrical counts hold (run record leakage-floors). The clock network (904
+cells), the registers and clock gates, the output paths and the cells behind
+the 17 endpoints nearest a worst slack keep their flavour. No cell of the
+kit's SRAM flavour is used.
 
 =======  ===============  ===============
 flavour  before recovery  hand-off
 =======  ===============  ===============
-RVT      62,180 (70.63%)  75,051 (85.25%)
-LVT      14,581 (16.56%)  5,211 (5.92%)
-SLVT     11,276 (12.81%)  7,775 (8.83%)
+RVT      62,180 (70.63%)  71,573 (81.30%)
+LVT      14,581 (16.56%)  12,265 (13.93%)
+SLVT     11,276 (12.81%)  4,199 (4.77%)
 =======  ===============  ===============
 
-The recovery's timer puts the leakage at SS, SRAMs included, at 2.150 mW
-before and 1.930 mW after. On extracted parasitics the setup slack at SS stayed
-at 15.80 ps and the hold slack at FF went from 12.61 to 12.67 ps. The hold
-slack at SS fell from 18.94 to 18.24 ps and the setup slack at FF from 167.14
-to 150.61 ps.
+By sign-off's power check at SS on the workload, the leakage fell from 2.259
+to 1.910 mW and the total from 77.34 to 76.27 mW, with every mode's worst
+setup and hold at SS and FF unchanged (func at SS +19.29 and +21.16 ps, func
+at FF +173.92 and +11.38 ps). Release 1.0's recovery left 2.003 mW.
 
 Hand-off views
 --------------
@@ -383,15 +389,30 @@ file                      contents
 ``epp_scan_chains.tsv``   scan chains, each from scan input to scan output
 ========================  ==========================================================
 
-Each corner's parasitics and timing view are written in a session that loads
-only that corner's libraries, so the FF view carries FF clock-to-output. The
-kit's extraction rules hold one RC model, so both corners are extracted from
-it and no minimum or maximum RC set exists. The extraction is the router's
-own, and over the whole layout it gives 11% more capacitance than sign-off's
-extraction with the same rules (104.9 against 94.8 pF summed over the nets of
-each SPEF, run release-1.0), so the wire delays in the parasitics and the
-Liberty views are longer than those that sign-off timed. The SDC views are the
-mode constraints without their ``set_driving_cell`` lines, which the timing
-model would otherwise count into every arc. They source the sign-off command's SDC
-library (sdc.tcl) for the mean clock arrival. The SRAMs' timing views are typical-only,
-so every figure on a path through a macro is an estimate with a 10% derate.
+Each corner's timing view is written in a session that loads only that
+corner's libraries, so the FF view carries FF clock-to-output. The parasitics
+are extracted as sign-off extracts them: the final DEF is read into OpenROAD
+with the kit's LEFs, every cut layer takes the via resistance of the
+platform's RC settings (``setRC.tcl``), and OpenROAD's extractor runs on model
+0 of the kit's rules (``rcx_patterns.rules``). The extractor itself is the
+setting that matters. The router's own extraction of the same layout gave
+10.7% more wire capacitance (104.9 against 94.8 pF on release 1.0), and no
+option of it closed the gap. The kit's rules hold one RC model, so the SS and
+FF parasitics are the same file and no minimum or maximum RC set exists.
+
+The SDC views are plain SDC and need no other file. They are written by
+OpenROAD from the final DEF and parasitics with the SS and FF libraries
+loaded, so that each port delay's clock reference is resolved to the register
+clock pin nearest the mean clock arrival at both corners. The references name
+cells of the hand-off netlist, so a file must be read with that netlist or
+the final DEF. Times are in ps and loads in fF, as ``set_units`` on the first
+line states. ``make check-handoff-sdc`` reads each file alone in a new timer
+session, fails on any command that is not SDC, any warning while reading and
+any input or output without minimum and maximum delay, and compares the worst
+setup and hold slack at SS and FF with the mode's own constraints. Sign-off
+chooses the reference at each corner separately, so its port slacks can
+differ from those timed with these files by a fraction of a picosecond. The
+timing views are written from the functional file without its
+``set_driving_cell`` lines, which the timing model would otherwise count into
+every arc. The SRAMs' timing views are typical-only, so every figure on a path
+through a macro is an estimate with a 10% derate.

@@ -7,11 +7,11 @@ epp,die_area_um2,33260.6
 epp,die_aspect,1.6
 epp,excepted_endpoints,6503
 epp,exceptions,8
-epp,hold_slack_ns,0.010653
+epp,hold_slack_ns,0.011378
 epp,max_delays_ns,0.6896
 epp,period_ns,0.6896
-epp,power_mw,76.2651
-epp,setup_slack_ns,0.016048
+epp,power_mw,76.2707
+epp,setup_slack_ns,0.019293
 epp,synth_cells,77848
 epp,timed_endpoints,81496
 epp,wire_length_um,621381
