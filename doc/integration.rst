@@ -8,14 +8,13 @@ north to south. Behavior is given in the Stonington-EPP specification and the
 ports in the Stonington-EPP interface document. This document gives what chip
 integration needs to place, connect, time, test and power the block.
 
-The figures below come from release 1.0 (run record release-1.0), in which
+The figures below come from release 1.1 (run record release-1.1), in which
 ``make signoff SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout
-of commit df32b89 to GDS, wrote the hand-off views and ran sign-off on them.
-Release 1.0 (commit 6c79aa8) changes only the sign-off configuration's
-crossing entry, the floorplan check and records, so the layout and views are
-the same, and the release run of sign-off on them (``signoff run
-signoff/epp.toml --release``) ended SIGNOFF PASS with 29 checks passing. These
-are the signed-off figures.
+of commit 456786f to GDS, wrote the hand-off views, ran the project's checks
+and ran sign-off on them. The release run of sign-off on that layout
+(``signoff run signoff/epp.toml --release``) is the signed-off result.
+Release 1.1 keeps release 1.0's placement, wiring and clock tree, and moves
+cells between threshold voltages only.
 
 ``python3 scripts/integration_figures.py --views VIEWS --signoff OUT`` prints
 the rows of most tables below from those views and from the sign-off output
@@ -69,7 +68,7 @@ both           10 ns       in the shift mode (``scan_en`` = 1)
 Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks. The
 Liberty views carry the block's own clock tree as the latency from the clock
 pin to the registers. The SoC balances its clock tree to this latency. The
-figures are at a transition of 20 ps on the clock pin (run release-1.0).
+figures are at a transition of 20 ps on the clock pin (run release-1.1).
 
 ==============  ==========  ==========  ==========  ==========
 clock           SS min      SS max      FF min      FF max
@@ -105,7 +104,7 @@ The tree uses SLVT buffers from ``BUFx4`` to ``BUFx16f``. Once built, the
 tree had an insertion delay of 223 to 234 ps at SS, against 257 to 272 ps
 for the same tree in LVT cells, and the repair after it took 1,735 hold
 buffers against 1,960 (run clock-tree). The two clock trees of run
-release-1.0 hold 904 buffers, root and tap included. They are 1.0% of the
+release-1.1 hold 904 buffers, root and tap included. They are 1.0% of the
 cells and count toward the SLVT share of the specification.
 
 A leaf buffer drives at most 30 sinks within a diameter of 20 um. A scan
@@ -113,7 +112,7 @@ flip-flop's clock pin takes 0.45 fF and a leaf net has about 20 um of wire at
 0.17 fF per um, so a full leaf carries about 17 fF. A ``BUFx4`` drives that
 with a slew of 37 to 44 ps at SS, under the 60 ps that sign-off allows at the
 typical corner. The worst clock pin slew at that corner is 30.6 ps in run
-release-1.0. The tree builder is bounded to a skew of 30 ps, its own
+release-1.1. The tree builder is bounded to a skew of 30 ps, its own
 reserve for routing included, which is the specification's budget for the
 port registers (Stonington-EPP specification, Clocking).
 
@@ -121,7 +120,7 @@ Each SRAM clock pin is driven by its own clock gate and one buffer after it,
 which drives the macro's 25 fF pin. The gate is a sink of the register tree,
 and the tree builder balances the gate, the buffer and the macro pin against
 the registers, so that the macros are clocked within 8 ps of the registers'
-mean arrival at both corners (run release-1.0). In run clock-tree the gate
+mean arrival at both corners (run release-1.1). In run clock-tree the gate
 itself was clocked about 70 ps ahead of that mean at SS, and the 15 clock
 gates of the syndrome bins, which are balanced the same way, 95 to 115 ps
 ahead of it, so their enables are timed against that earlier edge. Note that
@@ -159,7 +158,7 @@ ring_clk port registers  1610        181.6         10.3          121.2         1
 =======================  ==========  ============  ============  ============  ============
 
 Each staging macro has two clock pins. Sign-off measures the skew at the port
-registers against their mean arrival, and its worst figure is 7.6 ps for
+registers against their mean arrival, and its worst figure is 7.5 ps for
 chclk at FF, against the specification's 30 ps.
 
 Resets
@@ -181,7 +180,7 @@ Port timing
 The port budgets are the specification's. They count from the mean clock
 arrival at the block's registers. The Liberty figures are the worst pin of
 each group at SS and FF, at a transition of 20 ps on the clock and the inputs
-and a load of 10 fF on every output (run release-1.0). Setup and hold are
+and a load of 10 fF on every output (run release-1.1). Setup and hold are
 given against the edge at the block's clock pin and include the block's clock
 tree, so a negative setup allows the data to arrive after that edge. The
 clock-to-output is given as the earliest to the latest output change. The pin
@@ -214,7 +213,7 @@ path that crosses between the clocks (a scan port of a ring_clk chain) is
 modelled tighter than the constraints time it.
 
 Many port buffers are placed far from their pins, so that the pins carry up to
-35 fF of wire inside the block. In the final layout of run release-1.0, 358 of
+35 fF of wire inside the block. In the final layout of run release-1.1, 358 of
 the 842 signal pins have their port buffer more than 50 um away and 150 more
 than 100 um. Of the 264 ``wps_`` outputs, 139 have their buffer in the
 northern third of the block, although the pins lie on the south edge. The
@@ -269,13 +268,13 @@ straps and 12.5 um along them, each bump's 16 um pad feeding every strap of
 its net under it at three points 6 um apart. Sign-off's ir check runs at SS on
 the workload's activity, with the specification's 1.5 mW added per 256x64
 macro and 2 mW per 128x64 macro. The currents below are what each bump feeds
-in that check (run release-1.0). They rest partly on the SRAMs' typical-only
+in that check (run release-1.1). They rest partly on the SRAMs' typical-only
 power views and are estimates.
 
 =====  =====  ===========  ==========  ==========  ==========
 net    bumps  feed points  total       least bump  most bump
 =====  =====  ===========  ==========  ==========  ==========
-VDD    15     135          128.7 mA    5.8 mA      15.4 mA
+VDD    15     135          128.7 mA    5.8 mA      15.3 mA
 VSS    12     108          130.3 mA    6.4 mA      17.6 mA
 =====  =====  ===========  ==========  ==========  ==========
 
@@ -287,34 +286,34 @@ VDD    67.5     14.4     7.6 mA
 VDD    116.1    14.4     6.5 mA
 VDD    164.7    14.4     6.5 mA
 VDD    213.3    14.4     14.1 mA
-VDD    13.5     64.4     5.9 mA
+VDD    13.5     64.4     5.8 mA
 VDD    67.5     64.4     8.0 mA
 VDD    116.1    64.4     8.7 mA
 VDD    164.7    64.4     8.7 mA
 VDD    213.3    64.4     8.4 mA
 VDD    13.5     114.4    7.0 mA
-VDD    67.5     114.4    9.5 mA
+VDD    67.5     114.4    9.6 mA
 VDD    116.1    114.4    8.6 mA
-VDD    164.7    114.4    8.0 mA
-VDD    213.3    114.4    15.4 mA
+VDD    164.7    114.4    7.9 mA
+VDD    213.3    114.4    15.3 mA
 VSS    43.2     27.2     10.4 mA
 VSS    91.8     27.2     7.8 mA
 VSS    140.4    27.2     8.4 mA
 VSS    194.4    27.2     17.6 mA
 VSS    43.2     77.2     11.8 mA
-VSS    91.8     77.2     9.4 mA
-VSS    140.4    77.2     10.8 mA
-VSS    194.4    77.2     16.6 mA
-VSS    43.2     127.2    9.9 mA
-VSS    91.8     127.2    7.8 mA
+VSS    91.8     77.2     9.5 mA
+VSS    140.4    77.2     10.7 mA
+VSS    194.4    77.2     16.5 mA
+VSS    43.2     127.2    10.0 mA
+VSS    91.8     127.2    7.9 mA
 VSS    140.4    127.2    6.4 mA
 VSS    194.4    127.2    13.3 mA
 =====  =======  =======  =======
 
 The positions are pad centres in the block's coordinates. The grid meets the
-specification's 2.5% per rail with this plan. The same check gives 0.81%
-(5.09 mV) on VDD at the port buffer of ``wps_data[165]`` at (88.0, 120.7) um
-and 1.52% (9.59 mV) on VSS at the staging SRAM in the south-east corner.
+specification's 2.5% per rail with this plan. The same check gives 0.82%
+(5.17 mV) on VDD at the port buffer of ``wps_data[165]`` at (88.0, 120.7) um
+and 1.52% (9.60 mV) on VSS at the staging SRAM in the south-east corner.
 Both rest on the SRAMs' typical-only power views and are estimates. The 2.5% is
 the block's own share, so drop in the SoC's package, bumps and any level above
 must be budgeted on top of it.
@@ -378,11 +377,11 @@ file                      contents
 ========================  ==========================================================
 ``epp.gds``               layout, with the two SRAM cells left empty for the SoC's own
 ``epp.lef``               abstract with the die as SIZE, pins, straps and obstructions
-``epp.v``                 final netlist, without physical cells
-``epp_ss.spef``           parasitics for the SS view
-``epp_ff.spef``           parasitics for the FF view
-``epp_func.sdc``          constraints of the functional mode
-``epp_shift.sdc``         constraints of the shift mode
+``epp.v``                 final netlist, without physical cells, proved equal to the RTL
+``epp_ss.spef``           parasitics, extracted as sign-off extracts them
+``epp_ff.spef``           the same parasitics for the FF view
+``epp_func.sdc``          constraints of the functional mode, plain SDC
+``epp_shift.sdc``         constraints of the shift mode, plain SDC
 ``epp_ss.lib``            timing view of the functional mode at SS
 ``epp_ff.lib``            timing view of the functional mode at FF
 ``epp_vt.txt``            standard cells by threshold voltage

@@ -21,3 +21,6 @@ clock-tree,signoff (partial),20.8,0.0,12.4,184.5,31.2,9,0,14226,87706
 pdn-mesh,detailed route,,,,,,0,0,,
 outline-density,detailed route,7.2,0.0,11.0,,,0,0,,
 release-1.0,signoff,16.0,0.0,10.7,157.5,20.5,0,0,14210,88037
+signoff-extraction,signoff timing,16.0,0.0,10.7,157.5,20.5,,,14210,88037
+leakage-floors,leakage recovery,19.3,0.0,11.4,173.9,21.2,,,14210,88037
+release-1.1,signoff,19.3,0.0,11.4,173.9,21.2,0,0,14210,88037

@@ -10,51 +10,52 @@ decisions with reliabilities per track to the LDPC decoder. A 264-bit
 write-path bus crosses the block from north to south through two register
 stages. The block is built with two joint event types per track.
 
-![layout](runs/release-1.0.png)
+![layout](runs/release-1.1.png)
 
-The picture is the routed layout of release 1.0 without its supply wires: the
+The picture is the routed layout of release 1.1 without its supply wires: the
 deskew macros in two rows on the west, the staging register files at the east
 corners, and the write-path pins on the north and south edges above the
-deskew band. `runs/release-1.0-large.png` shows it at about 1,200 pixels, and
-`runs/pdn-mesh.png` the supply mesh.
+deskew band. `runs/release-1.1-large.png` shows it at about 1,200 pixels, and
+`runs/pdn-mesh.png` the supply mesh. Release 1.1 has release 1.0's placement
+and wiring, and differs from it only in the threshold voltage of cells.
 
 ## Targets and results
 
-Release 1.0 is commit 6c79aa8. Its layout was built by `make signoff` from a
-clean checkout of commit df32b89 (the later commits change only the sign-off
-configuration's crossing entry, the floorplan check, records and documents,
-and `make views` rebuilt nothing at 633dfac), and the figures below come from
-the whole sign-off runs on that layout (record `runs/release-1.0.rst`; figures
-in `runs/signoff.csv`). The block is signed off: the release run gave SIGNOFF
-PASS, with 29 checks passing and frozen, antenna, rebuilt, levels and faults
-not applicable.
+Release 1.1 is commit 9fcc232 (tag `release-1.1`). Its layout was built by `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 456786f (the
+later commits add only the run records and documents), and the figures below
+come from the whole sign-off runs on that layout (record
+`runs/release-1.1.rst`; figures in `runs/signoff.csv`). The block is signed
+off: the release run gave SIGNOFF PASS, with 29 checks passing and frozen,
+antenna, rebuilt, levels and faults not applicable.
 
 | target (specification) | measured | state |
 |---|---|---|
-| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +16.0 ps over both modes and all corners | met |
-| hold met at FF (and SS), uncertainty 8 ps | worst hold slack +10.7 ps at FF, +20.5 ps at SS | met |
+| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +19.3 ps over both modes and all corners | met |
+| hold met at FF (and SS), uncertainty 8 ps | worst hold slack +11.4 ps at FF, +21.2 ps at SS | met |
 | 5.8 Gb/s per track, no stalls | 5.8005 Gb/s per track (bench, workload) | met |
 | latency at most 24 cycles | 21 cycles | met |
 | outline 1.6:1 at 58% starting utilization, fixed at RTL freeze | die 230.688 x 144.180 um (1.600:1, 33,261 um2), core at 57.9% for the frozen netlist, 57.7% for the released one | met |
 | about 85,000 placed cells, 2 to 5 joint types | 2 joint types; 77,848 cells synthesized, 88,037 placed | met |
 | signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7; an M8 and M9 mesh, with rails and rail straps below | met |
-| static IR drop within 2.5% per rail | 0.81% VDD, 1.52% VSS | met |
+| static IR drop within 2.5% per rail | 0.82% VDD, 1.52% VSS | met |
 | DRC (no class beyond a stock block's), LVS | no marker beyond a stock block's; LVS clean | met |
-| SLVT at most 25%, RVT at least 35% of cells | SLVT 8.8%, RVT 85.3% after leakage recovery | met |
+| SLVT at most 25%, RVT at least 35% of cells | SLVT 4.8%, RVT 81.3% after leakage recovery | met |
+| cells to RVT with no loss of setup or hold at either corner | each mode's worst setup and hold at SS and FF unchanged by the recovery, by sign-off | met |
 | full scan, chains of at most 700 | 64 chains of 269 to 316 flip-flops, shift simulation passes | met |
 | mutants 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | met |
 | coverage 90% of lines and branches | 99.6% and 99.4% | met |
-| final netlist against the RTL | rtl and equiv pass, no retimed entry; routed netlist proved equal | met |
-| power at SS on the workload | 76.27 mW, 2.00 mW of it leakage | recorded |
+| final netlist against the RTL | rtl and equiv pass, no retimed entry; the routed and the final netlist proved equal | met |
+| power at SS on the workload | 76.27 mW, 1.91 mW of it leakage (release 1.0: 2.00 mW) | recorded |
 
-Closed in this release: the fixed outline, the supply mesh (static drop from
-10.3% and 39.7% to 0.81% and 1.52%), DRC on the grid's via stacks, global
-routing with no overflow, the rtl check without a retimed entry, a designed
-clock tree with its report by sink group, the placement densities (the
-specification's caps corrected with their reason), the exact end
-cross-energy and the cross-energy's sign by the partners' decisions (design
-review S5, P6 and C1), the ECO and leakage recovery stages, and the hand-off
-views. `signoff/pending` is empty.
+Closed in this release: leakage recovery that holds the worst setup and hold
+of each mode at SS and FF as sign-off times them, with SLVT stepping to LVT
+where RVT would break a floor (leakage 2.26 mW before the stage, 1.91 mW
+after, against release 1.0's 2.00 mW); extraction of the stages after routing
+and of the views' parasitics as sign-off extracts, whose SPEF equals
+sign-off's (run signoff-extraction); hand-off constraints in plain SDC that
+read alone in a new timer session, checked by `make check-handoff-sdc`; and
+the proof of the final netlist in `make signoff`. `signoff/pending` is empty.
 
 Open, and why:
 
@@ -67,12 +68,13 @@ Open, and why:
 - Six surviving mutants change no port under the specification (design
   review, surviving mutants); their verdict rests on reasoning and bench runs
   on hand-applied copies, not on a proof.
-- The ECO and leakage recovery stages time the layout on the router's own
-  extraction, 12% above sign-off's in wire capacitance (run views-trial), so
-  the recovery leaves some slack unused.
-- `make equivalence` proves the routed netlist from before the ECO and
-  leakage recovery stages; the final netlist after them is compared with the
-  RTL by sign-off's equiv and rtl checks, which pass.
+- The recovery's batches are timed by the router's timer on sign-off's
+  parasitics. It budgets the outputs differently from sign-off's timer, so the
+  output paths keep their cells, and the stage is judged before and after by
+  per-scene sessions that match sign-off's slack items.
+- The clock network (904 SLVT cells) and the registers keep their flavour.
+  Moving the clock network to LVT broke setup at SS and cost 4.2 ps of hold at
+  FF (run leakage-floors); registers were not tried.
 - The drc check runs the deck on 72 of the die's 360 windows in a run.
 - Figures that rest on the SRAMs' typical-only timing and power views are
   estimates, as the integration notes mark them.
@@ -103,7 +105,9 @@ On this machine the whole takes about 20 minutes.
 |---|---|
 | `make synth`, `make place`, `make route`, `make final` | layout stages under `build/flow/` |
 | `make eco`, `make leakage` | the ECO and leakage recovery stages on the routed layout |
-| `make views` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of each mode and the Vt count |
+| `make views` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, plain SDC of each mode and the Vt count |
+| `make check-handoff-sdc`, `make check-handoff-sdc-bad` | each mode's hand-off SDC read alone against the mode's constraints, and the same check failing on three broken copies |
+| `make equivalence-final` | the final netlist, after the ECO and leakage stages, proved equal to the RTL |
 | `make ir-estimate`, `make pictures`, `make mesh-picture` | the grid's drop estimate and the layout pictures |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
@@ -111,8 +115,9 @@ On this machine the whole takes about 20 minutes.
 The sign-off command `signoff` (version 1.6d) is needed for the bench and for
 sign-off. Synthesis, the router, the simulator and the equivalence checker are
 described in `tools/README.rst`, with their versions and the step each runs.
-The open tools used are OpenROAD-flow-scripts with OpenROAD, Verilator,
-KLayout and Python 3 with pytest.
+The open tools used are OpenROAD-flow-scripts with OpenROAD (which also
+extracts and times the layout after routing as sign-off does, and writes the
+hand-off constraints), Verilator, KLayout and Python 3 with pytest.
 
 ## Documents
 
