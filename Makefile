@@ -52,6 +52,7 @@ LEAKAGE_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/leakage_recovery.t
 FINAL_FILES := flow/upper_metal_rc.tcl
 
 .PHONY: all macro-views synth floorplan place cts route eco leakage final gds views check-handoff-sdc check-handoff-sdc-bad \
+  check-timing-views check-timing-views-bad \
   signoff layout-checks picture pictures \
   check-floorplan power-sources ir-estimate mesh-picture versions clean FORCE
 all: views
@@ -341,6 +342,34 @@ check-handoff-sdc-bad: $(VIEWS)/$(TOP)_func.sdc
 	done; \
 	if [ -n "$$passed" ]; then echo "check-handoff-sdc-bad: passed on a bad copy:$$passed"; exit 1; fi
 
+# the timing views read back: each parses and reads alone in a fresh timer session, carries every port
+# of the hand-off netlist, times the same arcs at both corners, and is faster at FF on every delay arc
+TIMING_VIEW_CHECK := $(BUILD)/timing_view_check
+check-timing-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v
+	@mkdir -p $(TIMING_VIEW_CHECK)
+	python3 scripts/check_timing_views.py --ss $(VIEWS)/$(TOP)_ss.lib --ff $(VIEWS)/$(TOP)_ff.lib \
+	  --netlist $(VIEWS)/$(TOP).v --top $(TOP) --timer $(TIMER_EXE) --work $(TIMING_VIEW_CHECK) \
+	  > $(TIMING_VIEW_CHECK)/report.txt 2>&1; status=$$?; cat $(TIMING_VIEW_CHECK)/report.txt; exit $$status
+
+# the same check on broken copies, which it must fail: the SS view standing as the FF view under the
+# FF library's name (a view written with both corners loaded), one output bit under another name, and
+# a view cut short
+check-timing-views-bad: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v
+	@mkdir -p $(TIMING_VIEW_CHECK)/bad
+	sed 's/^library (epp_slow)/library (epp_fast)/' $(VIEWS)/$(TOP)_ss.lib > $(TIMING_VIEW_CHECK)/bad/slow_as_fast.lib
+	grep -q '^library (epp_fast)' $(TIMING_VIEW_CHECK)/bad/slow_as_fast.lib
+	sed 's/pin("ldpc_t0_bits\[3\]")/pin("ldpc_t0_bits_spare[3]")/' $(VIEWS)/$(TOP)_ff.lib > $(TIMING_VIEW_CHECK)/bad/pin_renamed.lib
+	grep -q 'ldpc_t0_bits_spare' $(TIMING_VIEW_CHECK)/bad/pin_renamed.lib
+	head -c $$(( $$(stat -c %s $(VIEWS)/$(TOP)_ff.lib) / 2 )) $(VIEWS)/$(TOP)_ff.lib > $(TIMING_VIEW_CHECK)/bad/cut_short.lib
+	passed=""; \
+	for copy in slow_as_fast pin_renamed cut_short; do \
+	  python3 scripts/check_timing_views.py --ss $(VIEWS)/$(TOP)_ss.lib --ff $(TIMING_VIEW_CHECK)/bad/$$copy.lib \
+	    --netlist $(VIEWS)/$(TOP).v --top $(TOP) --timer $(TIMER_EXE) --work $(TIMING_VIEW_CHECK)/bad/$$copy \
+    > $(TIMING_VIEW_CHECK)/bad/$$copy.txt 2>&1 && passed="$$passed $$copy"; \
+	  echo "$$copy:"; grep 'FAIL' $(TIMING_VIEW_CHECK)/bad/$$copy.txt; \
+	done; \
+	if [ -n "$$passed" ]; then echo "check-timing-views-bad: passed on a bad copy:$$passed"; exit 1; fi
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -355,7 +384,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	failed=""; \
-	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc; do \
+	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def || failed="$$failed vt_mix"; \

@@ -389,7 +389,12 @@ file                      contents
 ========================  ==========================================================
 
 Each corner's timing view is written in a session that loads only that
-corner's libraries, so the FF view carries FF clock-to-output. The parasitics
+corner's libraries, so the FF view carries FF clock-to-output.
+``make check-timing-views`` (run by ``make signoff``) reads both views back:
+each parses in full and reads alone in a fresh OpenROAD session without a
+warning, carries every port bit of the hand-off netlist with its direction,
+times the same arcs as the other, and is faster at FF than at SS on every
+delay table, from 0.50 to 0.81 times (run timing-views). The parasitics
 are extracted as sign-off extracts them: the final DEF is read into OpenROAD
 with the kit's LEFs, every cut layer takes the via resistance of the
 platform's RC settings (``setRC.tcl``), and OpenROAD's extractor runs on model

@@ -124,4 +124,5 @@ Pictures
 Not run
   The drc check runs its deck on 72 of the die's 360 windows, as it draws them. The views are not judged
   by sign-off at this level. The hand-off constraints are judged by the project's own check, the SPEF
-  view is read back by that check and by the clock report, and the Liberty views are not read back.
+  view is read back by that check and by the clock report, and the Liberty views are not read back
+  (they are since, on a rebuild of this layout: run timing-views).

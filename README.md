@@ -56,6 +56,11 @@ and of the views' parasitics as sign-off extracts, whose SPEF equals
 sign-off's (run signoff-extraction); hand-off constraints in plain SDC that
 read alone in a new timer session, checked by `make check-handoff-sdc`; and
 the proof of the final netlist in `make signoff`. `signoff/pending` is empty.
+Since the release commit, `make check-timing-views` reads the Liberty views
+back in a fresh timer session and holds them to the netlist's ports and to
+each other (FF faster than SS on every delay arc); it passed on a rebuild of
+the release layout at commit 5278876 and failed on three broken copies (run
+timing-views), and `make signoff` now runs it.
 
 Open, and why:
 
@@ -107,6 +112,7 @@ On this machine the whole takes about 20 minutes.
 | `make eco`, `make leakage` | the ECO and leakage recovery stages on the routed layout |
 | `make views` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, plain SDC of each mode and the Vt count |
 | `make check-handoff-sdc`, `make check-handoff-sdc-bad` | each mode's hand-off SDC read alone against the mode's constraints, and the same check failing on three broken copies |
+| `make check-timing-views`, `make check-timing-views-bad` | the SS and FF timing views read back, against the netlist's ports and each other, and the same check failing on three broken copies |
 | `make equivalence-final` | the final netlist, after the ECO and leakage stages, proved equal to the RTL |
 | `make ir-estimate`, `make pictures`, `make mesh-picture` | the grid's drop estimate and the layout pictures |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's own checks |
