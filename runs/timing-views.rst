@@ -60,6 +60,16 @@ Bad copies (``make check-timing-views-bad``), each of which the check failed::
 
   A timer that does not exist was also given once: both session checks failed ("the timer did not run").
 
+Whole flow with the check in it
+  ``make signoff`` from a clean checkout of commit d571518 at eight threads, in 57 minutes: every stage
+  rebuilt to GDS and the views, and every project check passed (floorplan check, layout checks,
+  equivalence of the routed and of the final netlist both EQUIVALENT, four-state reset run, hand-off
+  constraints check in both modes, timing views check with the figures above, Vt mix, scan shift, clock
+  report). Its sign-off run gave SIGNOFF PASS with 28 checks passing (lock not applicable, since that
+  checkout has no lock beside it) and record 18 of 18 against ``runs/signoff.csv``: setup +19.29 ps at SS
+  (func, into ``u_cross_matrix.joint_metric[427]``), hold +11.38 ps at FF and +21.17 ps at SS, func setup
+  at FF +173.92 ps, power 76.27 mW at SS, the figures of release 1.1.
+
 Not run
   The views' figures are not compared with a timing session of the block itself at each corner; the
   check holds the two views against each other and against the netlist. The setup and hold tables are

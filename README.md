@@ -59,8 +59,10 @@ the proof of the final netlist in `make signoff`. `signoff/pending` is empty.
 Since the release commit, `make check-timing-views` reads the Liberty views
 back in a fresh timer session and holds them to the netlist's ports and to
 each other (FF faster than SS on every delay arc); it passed on a rebuild of
-the release layout at commit 5278876 and failed on three broken copies (run
-timing-views), and `make signoff` now runs it.
+the release layout at commit 5278876 and failed on three broken copies, and
+`make signoff` from a clean checkout of commit d571518, which runs it, passed
+every project check and gave SIGNOFF PASS with release 1.1's figures (record
+18 of 18; run timing-views).
 
 Open, and why:
 
