@@ -70,6 +70,48 @@ Whole flow with the check in it
   (func, into ``u_cross_matrix.joint_metric[427]``), hold +11.38 ps at FF and +21.17 ps at SS, func setup
   at FF +173.92 ps, power 76.27 mW at SS, the figures of release 1.1.
 
+  The verdict of that sign-off run (its lock line, not applicable, left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  macros       11 of 11 items passed, 94 s
+    PASS  bench        16 of 16 items passed, 116 s
+    PASS  crossings    7 of 7 items passed, 195 s
+    PASS  coverage     3 of 3 items passed, 250 s
+    PASS  equiv        6 of 6 items passed, 267 s
+    PASS  parasitics   3 of 3 items passed, 312 s
+    PASS  electrical   13 of 13 items passed, 313 s
+    PASS  slack        42 of 42 items passed, 326 s
+    PASS  corners      11 of 11 items passed, 330 s
+    PASS  lvs          7 of 7 items passed, 401 s
+    PASS  routing      6 of 6 items passed, 725 s
+    PASS  gatesim      24 of 24 items passed, 744 s
+    PASS  drc          3 of 3 items passed, 763 s
+    PASS  rtl          7 of 7 items passed, 786 s
+    PASS  power        4 of 4 items passed, 792 s
+    PASS  mutants      2 of 2 items passed, 838 s
+    PASS  ir           2 of 2 items passed, 884 s
+    PASS  exceptions   3 of 3 items passed, 1228 s
+    PASS  clocks       16 of 16 items passed, 1228 s
+    PASS  constrained  19 of 19 items passed, 1229 s
+    PASS  sdc          23 of 23 items passed, 1229 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS epp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Picture
+  ``timing-views.png``: the routed layout of that make signoff run without its supply, at 0.5 um a
+  pixel, reduced to 48 colours with ImageMagick's convert. ImageMagick's compare counts 0 pixels that
+  differ from ``release-1.1.png``.
+
 Not run
   The views' figures are not compared with a timing session of the block itself at each corner; the
   check holds the two views against each other and against the netlist. The setup and hold tables are
