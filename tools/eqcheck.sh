@@ -1,7 +1,6 @@
 #!/bin/bash
 # equivalence of a synthesized or routed netlist with the RTL, by eqcheck against gatesyn's reference
 #   tools/eqcheck.sh NETLIST STAGES WORK RTL_FILES...
-# The reference reads x where the RTL can index past an array, so an x of the reference may match any value.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in WORK's real
 # folder with its inputs in WORK/in.
 set -euo pipefail
@@ -55,7 +54,7 @@ cp -r "$stages" in/stages
   echo "verilog_design2_top: epp"
   printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
   echo "mode: replace"
-  echo "golden_x: dont_care"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [chclk, ring_clk]"
   echo "control_rule: off"
