@@ -4,15 +4,16 @@ Design review
 The architecture plan was reviewed before design work against the
 requirements, by working concrete cases through it. A second reading of the
 plan raised further cases (S1 to S5), writing the specification raised more
-(P1 to P6), the plan changed after RTL freeze was reviewed again (C1 to C8,
-in a table of its own below), and release 1.0 was reviewed as handed over (H1
-to H5, in the last table). Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Severity is high where
-the plan could not meet a requirement, medium where it failed in a stated
-case, and low otherwise. Bench runs are named by their case folder under
-``tests/cases``. The sign-off bench takes at most twelve runs, so
-``joint_ends`` runs after ``joint_rows`` and ``bank_ends`` after ``bins`` in
-the same simulation.
+(P1 to P6), the plan changed after RTL freeze was reviewed again (C1 to C8),
+release 1.0 was reviewed as handed over (H1 to H5), release 1.1's equivalence
+run was reviewed (G1), and the plan of ECO 1 was reviewed before its design
+(E1 and E2). The last four have tables of their own below. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Severity is high where the plan could not meet a
+requirement, medium where it failed in a stated case, and low otherwise. Bench
+runs are named by their case folder under ``tests/cases``. The sign-off bench
+takes at most twelve runs, so ``joint_ends`` runs after ``joint_rows`` and
+``bank_ends`` after ``bins`` in the same simulation.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +274,19 @@ faults were shown.
        codewords follow each other. With no error, type 0 at bit 0 scores +6 or
        -79 where a mid-codeword bit scores -37.
      - medium
-     - None. The block keeps no decisions across codewords. The effect is
-       limited to candidates that start at bits 0 and 1, and is listed as a
-       known limit.
-     - none
+     - Closed by ECO 1 (release 1.2) for codewords that follow each other
+       without a gap. A codeword takes the last two decisions of its lane's
+       previous codeword, and a partnered codeword the partner lane's, when
+       that codeword's beat 63 left the formatter in the cycle just before
+       beat 0 (specification, Residual). A codeword after any gap, dropped
+       beat, reset or delay change keeps the zero rule, since the block
+       cannot tell it from the start of a read, and a read that follows the
+       previous one with no ``det_valid`` gap takes that read's decisions.
+       Both stay as known limits. Release 1.1 keeps the zero rule throughout.
+     - ``back_to_back``: back-to-back codewords with no error and with
+       single errors at bits 0 and 1 after ones in the previous codeword's
+       last bits, meant to fail on release 1.1's RTL and pass on ECO 1's.
+       ``read_gaps`` and ``start_rules`` for the zero rule that stays
    * - C4
      - The M7 straps stood every 1.35 um over all ten SRAMs, 43% of M7 over the
        deskew rows that the write path crosses, justified by the staging
@@ -379,6 +389,101 @@ shown.
      - The views' SPEF is extracted as sign-off extracts (row H2), and the
        Liberty views are written on it.
      - run release-1.1 (views), run signoff-extraction
+
+Review of release 1.1
+---------------------
+
+Release 1.1's equivalence run was reviewed against the RTL it proves. This
+fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The equivalence run let any unknown of the reference match any value,
+       on the grounds that the RTL reads past the end of the deskew prefetch
+       buffer (three words, read at a 2-bit head) and of the formatter's
+       alignment history (four slots, read at a 3-bit tap), which would hide
+       a real difference behind an unknown. Release 1.1 decodes both reads by
+       ``case`` with the last entry as default, and from the first reset on,
+       under any inputs, the head stays below 3 and the tap at or below 4, so
+       no operating case reaches an index out of range.
+     - low
+     - None in the RTL. The equivalence runs take the reference's unknowns as
+       they are, and release 1.1's routed and final netlists and ECO 1's
+       netlists are proved equal so.
+     - ``make formal-array-index`` (both indexes by induction) and
+       ``make formal-array-index-bad`` (a head that wraps after a fourth word
+       and a window that locks one slot late, each failing with a trace)
+
+Review of ECO 1
+---------------
+
+ECO 1 changes the residuals of a codeword's first two bits (row C3) and ships
+as release 1.2. Its plan was reviewed before its design against the
+requirements, the specification and the frozen RTL, in ordinary operation, at
+limits, on errors and at mode changes, and against the budgets. Back-to-back
+codewords change only the level mask of the residual, since the decisions of
+the previous beat already sit at positions 0 and 1. Across a bank switch the
+new codeword's bank supplies the targets, and the matched filter, metrics and
+energies look only forward. No stage is added, so the latency holds. Scan
+chains of 269 to 316 flip-flops leave room for an added flop, the ECO's locked
+limits equal the block's, and the abstract, written with every layer
+obstructed over the outline, does not change when nets are rerouted. The
+residual unit's cells sit at LVT and SLVT for their slack, so the added gate
+lies near a critical path. These faults were shown.
+
+The ECO's cases are generated from its patched model in the ECO's own copy of
+the sources and join existing runs of the bench, which takes at most twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The plan took bits -1 and -2 from the previous accepted slot, framed or
+       dropped, so the first codeword of a read took them from the previous
+       read. With track 0 leading by 8 beats, read A's last 8 beats stay in
+       the delay line and are dropped in the slots before read B's first
+       partnered codeword. At D = 0 on both tracks read B's beat 0 follows
+       read A's beat 63 in the next accepted slot. Opposite borrowed bits
+       double release 1.1's error, and a no-error type 0 candidate at bit 0
+       scores about +49 where release 1.1 gives +6.
+     - medium
+     - Bits before bit 0 come only from the same lane's framed beat 63 in the
+       chclk cycle just before beat 0, and the partner lane's only when its
+       beat 63 left the formatter in that cycle. Any gap or dropped beat keeps
+       the zero rule. Reads that follow each other with no ``det_valid`` gap
+       cannot be told apart, since the block has no read-start marker (row C3).
+     - ``read_gaps``: two reads at a leading delay of 8 beats separated by a
+       ``det_valid`` gap, a one-cycle gap between codewords inside a read,
+       and a codeword after dropped beats, against the patched model
+   * - E2
+     - An empty lane in the previous slot supplied bits. With D0 = 12 loaded
+       while track 0 leads by 4, the formatter locks with lane 0 empty in
+       slots 8 to 11, where the lane's hard decisions show the prefetch head
+       (the codeword's own beat 0), so the codeword's own bits 3 and 2
+       became its bits -1 and -2. The partner lane's history register loaded
+       with the own lane's valid, so it could hold a stale partner beat.
+     - medium
+     - Covered by E1's rule, which needs a framed beat 63 on each lane used,
+       in the previous cycle. The partner lane's history register loads when
+       the partner lane has a framed beat.
+     - ``start_rules``: the over-long delay case (D0 = 12 loaded while track
+       0 leads by 4), a partnered codeword whose partner lane did not end a
+       codeword in the previous cycle, an unpartnered codeword, and the first
+       codeword after a reset and after a change of delay
 
 Surviving mutants
 -----------------

@@ -420,3 +420,36 @@ timing views are written from the functional file without its
 ``set_driving_cell`` lines, which the timing model would otherwise count into
 every arc. The SRAMs' timing views are typical-only, so every figure on a path
 through a macro is an estimate with a 10% derate.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with ECO 1, which changes the residuals of a
+codeword's first two bits (Stonington-EPP specification, section Residual). A
+codeword whose beat 0 leaves the formatter in the cycle after its lane's
+previous beat 63 takes that codeword's last two hard decisions into them, and
+a partnered codeword takes the partner lane's on the same condition.
+Release 1.1 counted them as 0. In back-to-back traffic a candidate at bit 0 or
+1 is now scored as it would be in mid-codeword, rather than raised or lowered
+by decisions counted as 0 (design review, row C3).
+
+Only the ``ldpc_`` outputs of such codewords can differ from release 1.1: the
+corrected decisions and reliabilities at any bit that either release flips,
+and the status on all 64 beats (Stonington-EPP interface document, section
+LDPC port). A codeword leaves exactly as in release 1.1 when neither its own
+lane nor, in a partnered codeword, the partner lane ended a codeword in the
+cycle before its beat 0 left the formatter. That includes the first codeword
+after a ``det_valid`` gap, after ``ch_rst_n`` and after a change of delay.
+ECO 1 adds no pipeline stage, so the latency, the throughput and the cycles in
+which beats leave are those of release 1.1, and so are the output format, the
+register map and the effect of each reset.
+
+The block cannot tell a new read from the next codeword of the same read. A
+read that starts with ``det_valid`` high straight after the previous one can
+take that read's last decisions into its first codeword, so the detector
+should leave ``det_valid`` low for at least one cycle between reads.
+
+ECO 1 adds no port. Its sign-off configuration holds the ports, pins, pin
+order, outline, placement and clock tree to release 1.1's final layout, so the
+abstract (``epp.lef``) and the pins of the timing views and netlist are those
+of release 1.1, and the SoC connects the block as before.

@@ -63,6 +63,27 @@ tracks in the same cycles. A codeword without a partner leaves on its own
 track only. Codewords leave in the order in which they were framed. The
 decoder must accept a beat in every cycle.
 
+A codeword is decided from its own beats and bank, and from the lane's
+previous codeword only when that codeword ended in the cycle just before it.
+Each lane's beats leave the formatter one per accepted cycle, ``D_t`` plus the
+lane's alignment tap (Stonington-EPP specification, section Formatter)
+accepted beats after they were delivered. When a lane's beat 63 and the next
+codeword's beat 0 leave in two consecutive chclk cycles, the previous
+codeword's last two hard decisions enter the residuals of bits 0 and 1
+(specification, section Residual). On a lane with no delay and no tap this is
+a beat 0 delivered in the cycle after beat 63. In a partnered codeword the
+partner lane's last two decisions enter in the same way, only when that lane's
+beat 63 left in the same cycle.
+
+Those decisions change the metrics of candidates that flip bit 0 or 1 on
+either track, and through the bins the choice for the whole codeword. The
+choice can then differ from the one that the same beats give after a gap, so
+``ldpc_tK_bits`` and ``ldpc_tK_rel`` can differ at any bit that either choice
+flips, and ``ldpc_tK_status`` on all 64 beats. A lane's first codeword after a
+gap in ``det_valid`` between the cycles in which beat 63 and beat 0 leave,
+after dropped beats, after ``ch_rst_n`` or after a change of delay takes no
+decision from that lane's previous codeword.
+
 Configuration ring
 ------------------
 
@@ -155,6 +176,9 @@ as a codeword's beat 0 leaves the formatter tags the next eligible cycle.
 Ring shifting during an update. See the ring section: the copy takes the
 chain as it is two cycles after the request at the latest. Shifting after that
 changes nothing inside the block.
+
+Two codewords back to back on one lane. The LDPC port section gives when
+the second takes the first's last two decisions.
 
 A change of deskew delay in flight. The new delay waits for a gap of four or
 more cycles with no codeword in progress at the formatter, then clears the

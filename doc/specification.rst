@@ -137,9 +137,34 @@ For codeword bit ``i`` of track ``t`` with other track ``o``::
     r_t[i] = sat_8( y_t[i] - sum_{k=0..2} ( h_t[k] * d_t[i-k] + g_t[k] * d_o[i-k] ) )
 
 ``y`` is the 7-bit signed sample, ``h_t`` and ``g_t`` the programmed 6-bit
-signed on-track and intertrack targets. Decisions with index below 0 (before
-the codeword's first bit) count as 0, and so does every ``d_o`` when the
+signed on-track and intertrack targets. Every ``d_o`` counts as 0 when the
 codeword has no partner.
+
+Bits 0 and 1 reach back to decisions with index -1 and -2, which belong to
+the previous codeword on the lane. For ``i - k`` below 0, ``d_t[i-k]`` is the
+hard decision of bit ``256 + i - k`` of the previous codeword on lane ``t``
+(bits 3 and 2 of its beat 63) when that beat left the formatter in the chclk
+cycle just before this codeword's beat 0, and counts as 0 otherwise. In a
+partnered codeword ``d_o[i-k]`` is taken in the same way from lane ``o``, and
+only when lane ``o``'s beat 63 left the formatter in that same cycle. The two
+lanes are judged separately, so a partnered codeword can take the previous
+bits of one lane and count those of the other as 0. These are the detector's
+hard decisions, not the previous codeword's corrected ones, and the targets
+are those of this codeword's bank even when the previous codeword used the
+other bank.
+
+The block has no marker for the start of a read, and the deskew delay line can
+still hold beats of the previous read when the next one starts, so no decision
+is taken across a cycle without a framed beat. A lane's decisions before bit 0
+count as 0 in the first codeword after a ``det_valid`` gap, after dropped
+beats on that lane, after ``ch_rst_n`` and after a change of delay. A gap
+inside a read does the same at the one codeword start behind it. A read that
+follows the previous one with ``det_valid`` high throughout cannot be told
+from the next codeword of the same read, so its first codeword takes the
+previous read's last decisions wherever the rule above allows them.
+
+This is the rule of release 1.2 (ECO 1). Release 1.1 counted every decision
+with index below 0 as 0, whatever preceded the codeword.
 
 Matched filter
 --------------

@@ -1,0 +1,81 @@
+include = ["signoff/epp_eco1.limits.toml", "signoff/epp.power.toml"]
+name = "epp_eco1"
+design = "build/eco1/src/design.json"
+
+# ECO 1 on release 1.1's final layout; make eco1 builds it from the patched copy of the sources
+[vars]
+build = "build/eco1"
+base = "build/flow/orfs/results/asap7/epp/base"
+
+[files]
+synth = "$build/synth/epp.v"
+def = "$build/orfs/results/asap7/epp/base/6_final.def"
+gds = "$build/orfs/results/asap7/epp/base/6_final.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# SRAMs: the kit's views, the project's own models
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["build/eco1/src/tb/models/fakeram_256x64.sv"]
+
+# The staging macro's abstract has its M4 obstruction widened to the outline (flow/staging_view.py).
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/flow/macros/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["build/eco1/src/tb/models/fakeregfile_128x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.*"]
+to = ["scan_out"]
+reason = "a ring_clk chain's last flop reaches its scan output, which carries data only in the shift mode, where both clocks run together at the shift rate"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each reaches only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.busy", "u_config_ring.cfg_pending", "u_config_ring.framing", "u_config_ring.rejected"]
+reason = "status bits, each a level that holds for at least 64 chclk cycles, into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request_toggle", "u_ring_reset.reset_n"]
+reason = "the update request toggle and the synchronized ring reset into two-flop synchronizers on chclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow"]
+to = ["u_config_ring.cfg_bank_a", "u_config_ring.cfg_bank_b", "u_config_ring.cfg_delay0", "u_config_ring.cfg_delay1"]
+reason = "the shadow chain holds still while the copy enables, which follow from the synchronized request toggle, load the banks and delays"
+
+# release 1.1's final layout is the start
+# The two flops that ECO 1 adds, one a track, join the clock tree as sinks of existing leaf buffers of
+# their residual unit's sink group; no tree cell is added, moved or resized.
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_track[0].u_residual.zero_start_q$_DFF_P_", "g_track[1].u_residual.zero_start_q$_DFF_P_"]
+reason = "ECO 1 adds one flop a track (the lane's end of codeword in the previous cycle), which joins the clock tree as a new sink of a leaf buffer of its unit; ports, pins, outline, every placed cell and every tree cell stay as released"
