@@ -370,6 +370,232 @@ check-timing-views-bad: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$
 	done; \
 	if [ -n "$$passed" ]; then echo "check-timing-views-bad: passed on a bad copy:$$passed"; exit 1; fi
 
+# read indexes of the deskew prefetch buffer and of the formatter's alignment history, proved in range
+# from the first reset on, under any inputs
+FORMAL ?= build/formal
+.PHONY: formal-array-index formal-array-index-bad
+formal-array-index:
+	@mkdir -p $(FORMAL)
+	for task in deskew formatter; do \
+	  (cd formal && sby -f -d $(abspath $(FORMAL))/array_index_$$task array_index.sby $$task) \
+	    > $(FORMAL)/array_index_$$task.log 2>&1 || { tail -8 $(FORMAL)/array_index_$$task.log; exit 1; }; \
+	  grep 'DONE' $(FORMAL)/array_index_$$task.log; \
+	done
+
+# the same proof on broken copies, which it must fail with a trace: the prefetch head wrapping after
+# a fourth entry, and the alignment window locking one slot late
+formal-array-index-bad:
+	rm -rf $(FORMAL)/bad
+	mkdir -p $(FORMAL)/bad/rtl
+	cp -r formal $(FORMAL)/bad/
+	cp rtl/epp_pkg.sv rtl/epp_deskew.sv rtl/epp_formatter.sv $(FORMAL)/bad/rtl/
+	sed -i "s/buffer_head <= (buffer_head == 2'd2)/buffer_head <= (buffer_head == 2'd3)/" $(FORMAL)/bad/rtl/epp_deskew.sv
+	grep -q "buffer_head == 2'd3" $(FORMAL)/bad/rtl/epp_deskew.sv
+	sed -i "s/(window_next == 3'(ALIGN_WINDOW))/(window_next == 3'(ALIGN_WINDOW + 1))/" $(FORMAL)/bad/rtl/epp_formatter.sv
+	grep -q "ALIGN_WINDOW + 1" $(FORMAL)/bad/rtl/epp_formatter.sv
+	failed=""; \
+	for pair in deskew:head_in_range formatter:tap_in_range; do \
+	  task=$${pair%%:*}; check=$${pair##*:}; \
+	  (cd $(FORMAL)/bad/formal && sby -f -d ../run_$$task array_index.sby $$task) > $(FORMAL)/bad/$$task.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'failed assertion|DONE' $(FORMAL)/bad/$$task.log; \
+	  if [ $$status -ne 2 ] || ! grep -q "failed assertion .*$$check" $(FORMAL)/bad/$$task.log; then failed="$$failed $$task"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "formal-array-index-bad: passed or undecided on a bad copy:$$failed"; exit 1; fi
+
+# ECO 1: the sources with the patches of eco/eco1 applied, in a copy under build/
+# The frozen sources stay as they are, so that every target above still builds release 1.1. The
+# copy's cases are generated again from its patched model.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_INPUTS = $(RTL_FILES) $(sort $(wildcard model/*.py)) tb/epp_tb.sv tb/epp_xcheck_tb.sv $(sort $(wildcard tb/models/*.sv)) \
+  tests/model/test_model.py design.json $(ECO1_PATCHES)
+.PHONY: eco1-source
+eco1-source: $(ECO1_SRC)/design.json
+
+$(ECO1)/stamps/source.hash: FORCE
+	$(call content_stamp,$(ECO1_INPUTS),eco1)
+
+$(ECO1_SRC)/design.json: $(ECO1)/stamps/source.hash
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl model tb design.json $(ECO1_SRC)/
+	cp -r tests/model $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO1_SRC)/model/gen_cases.py --quiet
+
+# the patched RTL synthesized as release 1.1's RTL is; the ECO takes its difference to the frozen netlist
+ECO1_SYNTH := $(ECO1)/synth
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_STAMPS := $(ECO1)/stamps
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+
+$(ECO1_STAMPS)/synth.hash: $(ECO1_SRC)/design.json FORCE
+	$(call content_stamp,$(ECO1_RTL) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+
+$(ECO1_SYNTH)/$(TOP).v: $(ECO1_STAMPS)/synth.hash | $(STAGING_LEF)
+	@mkdir -p $(ECO1_SYNTH)
+	SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL_FILES="$(ECO1_RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORT_DIR=$(ECO1_SYNTH)/reports SYNTH_STAGES=$(ECO1_SYNTH)/stages \
+	$(SYNTHESIZE) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO1_SYNTH)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+# the ECO on release 1.1's final database: netlist edits, placement of the new cells, routing of the
+# touched nets, then the timing repair stage of the base flow and its finish on the result
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_WORK := $(CURDIR)/$(ECO1)/orfs
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/$(TOP)/base
+# the first-beat paths aim this far, in ps, above release 1.1's worst setup at SS
+ECO1_SETUP_MARGIN ?= 1.0
+ECO1_LAYOUT_VARS = $(subst WORK_HOME=$(LAYOUT_WORK),WORK_HOME=$(ECO1_WORK),$(LAYOUT_VARS))
+.PHONY: eco1
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_STAMPS)/layout.hash: $(ECO1_SYNTH)/$(TOP).v $(STAMPS)/final.hash FORCE
+	$(call content_stamp,$< $(STAMPS)/final.hash eco/eco1/plan.py eco/eco1/layout.tcl flow/routed_scenes.tcl flow/extract.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC),$(THREADS) $(ECO1_SETUP_MARGIN))
+
+$(ECO1_STAMPS)/repair.hash: $(ECO1_STAMPS)/layout.hash FORCE
+	$(call content_stamp,$< $(ECO_FILES),$(THREADS))
+
+$(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/repair.hash FORCE
+	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
+
+$(ECO1_LAYOUT)/edits.tcl: $(ECO1_STAMPS)/layout.hash $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	python3 eco/eco1/plan.py --final $(LAYOUT_RESULTS)/6_final.v --def $(LAYOUT_RESULTS)/6_final.def \
+	  --synth $(ECO1_SYNTH)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --edits $@.tmp --report $(ECO1_LAYOUT)/plan.txt
+	mv $@.tmp $@
+	rm -f $(ECO1_LAYOUT)/patched.odb $(ECO1_LAYOUT)/repaired.odb
+
+$(ECO1_LAYOUT)/patched.odb: $(ECO1_LAYOUT)/edits.tcl $(SEQ_TIMING_LIBS)
+	$(ROUTED_VARS) ROUTED_DB=$(LAYOUT_RESULTS)/6_final.odb ECO1_EDITS=$< ECO1_REPORT=$(ECO1_LAYOUT)/patched.rpt \
+	ECO1_CHAINS_IN=$(LAYOUT_RESULTS)/scan_chains.tsv ECO1_CHAINS_OUT=$(ECO1_LAYOUT)/scan_chains.tsv \
+	ECO1_DRC_REPORT=$(ECO1_LAYOUT)/patched_drc.rpt ECO1_SPEF=$(ECO1_LAYOUT)/patched.spef ECO1_OUTPUT=$@.tmp \
+	ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+	  $(LAYOUT_EXE) -no_init -exit eco/eco1/layout.tcl > $(ECO1_LAYOUT)/patched.log 2>&1 \
+	  || { tail -20 $(ECO1_LAYOUT)/patched.log; exit 1; }
+	mv $@.tmp $@
+	cat $(ECO1_LAYOUT)/patched.rpt
+
+$(ECO1_LAYOUT)/repaired.odb: $(ECO1_STAMPS)/repair.hash $(ECO1_LAYOUT)/patched.odb $(SEQ_TIMING_LIBS)
+	$(ROUTED_VARS) ROUTED_DB=$(ECO1_LAYOUT)/patched.odb ECO_OUTPUT=$@.tmp ECO_SPEF=$(ECO1_LAYOUT)/repaired.spef \
+	ECO_REPORT=$(ECO1_LAYOUT)/repaired.rpt ECO_DRC_REPORT=$(ECO1_LAYOUT)/repaired_drc.rpt \
+	  $(LAYOUT_EXE) -no_init -exit flow/eco.tcl > $(ECO1_LAYOUT)/repaired.log 2>&1 \
+	  || { tail -20 $(ECO1_LAYOUT)/repaired.log; exit 1; }
+	mv $@.tmp $@
+	cat $(ECO1_LAYOUT)/repaired.rpt
+
+# the open flow's finish and GDS merge, in a work folder of the ECO's own
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/final.hash $(ECO1_LAYOUT)/repaired.odb
+	rm -rf $(ECO1_WORK)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1_LAYOUT)/repaired.odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(ECO1_LAYOUT)/scan_chains.tsv $(ECO1_RESULTS)/scan_chains.tsv
+	$(LAYOUT_MAKE) $(ECO1_LAYOUT_VARS) do-6_report do-6_final.sdc
+	$(LAYOUT_MAKE) $(ECO1_LAYOUT_VARS) do-gds
+	test -s $@
+
+# ECO 1's hand-off views, written as release 1.1's are, from the ECO's final database
+ECO1_VIEWS := $(ECO1)/views
+ECO1_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/$(TOP)_$(mode).sdc)
+ECO1_VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/$(TOP)_$(corner).lib $(ECO1_VIEWS)/$(TOP)_$(corner).spef)
+ECO1_MODEL_SDC := $(ECO1)/view_constraints/$(TOP)_func.sdc
+.PHONY: eco1-views
+eco1-views: $(ECO1_VIEWS)/$(TOP).gds $(ECO1_VIEWS)/$(TOP).lef $(ECO1_VIEWS)/$(TOP).v $(ECO1_VIEW_SDCS) $(ECO1_VIEW_TIMING) \
+  $(ECO1_VIEWS)/$(TOP)_vt.txt $(ECO1_VIEWS)/$(TOP)_scan_chains.tsv
+
+$(ECO1_STAMPS)/views.hash: $(ECO1_STAMPS)/final.hash FORCE
+	$(call content_stamp,$< flow/views.tcl flow/extract.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
+
+$(ECO1_VIEWS)/$(TOP).gds: $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_VIEWS)/$(TOP).v: $(ECO1_STAMPS)/views.hash $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO1_RESULTS)/6_final.v $@
+
+$(ECO1_VIEWS)/$(TOP)_scan_chains.tsv: $(ECO1_STAMPS)/views.hash $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO1_RESULTS)/scan_chains.tsv $@
+
+$(ECO1_VIEWS)/$(TOP)_%.sdc: $(ECO1_STAMPS)/views.hash $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/$(TOP)_ss.spef
+	@mkdir -p $(@D)
+	STAGING_LEF=$(abspath $(STAGING_LEF)) HANDOFF_DEF=$(ECO1_RESULTS)/6_final.def HANDOFF_SPEF=$(ECO1_VIEWS)/$(TOP)_ss.spef \
+	HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$@.tmp HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_SDC_EXE) -no_init -exit flow/handoff_sdc.tcl > $(ECO1_VIEWS)/$(TOP)_$*_sdc.log 2>&1 \
+	  || { tail -20 $(ECO1_VIEWS)/$(TOP)_$*_sdc.log; exit 1; }
+	grep -q '^set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+$(ECO1_MODEL_SDC): $(ECO1_VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1_VIEWS)/$(TOP)_ss.spef: $(ECO1_STAMPS)/views.hash $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(call EXTRACT,$(ECO1_RESULTS)/6_final.def,$@)
+
+$(ECO1_VIEWS)/$(TOP)_ff.spef: $(ECO1_VIEWS)/$(TOP)_ss.spef
+	cp $< $@
+
+$(ECO1_VIEWS)/$(TOP)_%.lib: $(ECO1_MODEL_SDC) $(ECO1_VIEWS)/$(TOP)_%.spef $(ECO1_STAMPS)/views.hash $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(ECO1_VIEWS)/reports
+	VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_SDC=$< VIEW_LIB=$(ECO1_VIEWS)/$(TOP)_$*.lib VIEW_SPEF=$(ECO1_VIEWS)/$(TOP)_$*.spef \
+	VIEW_LEF=$(ECO1_VIEWS)/$(TOP).lef VIEW_REPORTS=$(ECO1_VIEWS)/reports VIEW_DB=$(ECO1_RESULTS)/6_final.odb \
+	STAGING_LEF=$(abspath $(STAGING_LEF)) \
+	  $(LAYOUT_EXE) -no_init -exit flow/views.tcl > $(ECO1_VIEWS)/$(TOP)_$*.log 2>&1 || { tail -20 $(ECO1_VIEWS)/$(TOP)_$*.log; exit 1; }
+
+$(ECO1_VIEWS)/$(TOP).lef: $(ECO1_VIEWS)/$(TOP)_ss.lib
+	test -s $@
+
+$(ECO1_VIEWS)/$(TOP)_vt.txt: $(ECO1_VIEWS)/$(TOP).v
+	python3 scripts/vt_mix.py $< > $@
+
+# every mode's worst setup and hold at both corners on ECO 1's layout against release 1.1's, each scene
+# in a session of its own as sign-off times it
+.PHONY: eco1-scenes
+eco1-scenes: $(ECO1_VIEWS)/$(TOP)_ss.spef $(STAMPS)/leakage.done
+	$(call scene_timing,$(ECO1_RESULTS)/6_final.def,$(ECO1_VIEWS)/$(TOP)_ss.spef,$(ECO1)/scenes)
+	python3 flow/scene_table.py --before $(LAYOUT_REPORTS)/5_5_scenes_after --after $(ECO1)/scenes \
+	  --report $(ECO1)/scenes.rpt
+
+eco1-equivalence: $(ECO1_RESULTS)/6_final.gds $(STAMPS)/synth.hash
+eco1-xcheck: $(ECO1_RESULTS)/6_final.gds
+
+# the abstract is release 1.1's, since ECO 1 keeps pins and outline
+.PHONY: eco1-check-lef
+eco1-check-lef: $(ECO1_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef
+	cmp $(VIEWS)/$(TOP).lef $(ECO1_VIEWS)/$(TOP).lef && echo "eco1-check-lef: the LEF equals release 1.1's"
+
+# the view checks on ECO 1's views
+.PHONY: eco1-check-handoff-sdc eco1-check-timing-views
+eco1-check-handoff-sdc: $(ECO1_VIEW_SDCS)
+	@mkdir -p $(ECO1)/check_handoff_sdc
+	failed=""; \
+	for mode in $(VIEW_MODES); do \
+	  STAGING_LEF=$(abspath $(STAGING_LEF)) CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SPEF=$(ECO1_VIEWS)/$(TOP)_ss.spef \
+	  CHECK_TIMER=$(HANDOFF_SDC_EXE) CHECK_SDC=$(ECO1_VIEWS)/$(TOP)_$$mode.sdc CHECK_ORIGINAL_SDC=constraints/$$mode.sdc \
+	  CHECK_WORK=$(ECO1)/check_handoff_sdc/$$mode $(HANDOFF_SDC_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	    > $(ECO1)/check_handoff_sdc/$$mode.txt 2>&1 || failed="$$failed $$mode"; \
+	  grep '^CHECK_HANDOFF_SDC' $(ECO1)/check_handoff_sdc/$$mode.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1-check-handoff-sdc: failed:$$failed"; exit 1; fi
+
+eco1-check-timing-views: $(ECO1_VIEWS)/$(TOP)_ss.lib $(ECO1_VIEWS)/$(TOP)_ff.lib $(ECO1_VIEWS)/$(TOP).v
+	@mkdir -p $(ECO1)/timing_view_check
+	python3 scripts/check_timing_views.py --ss $(ECO1_VIEWS)/$(TOP)_ss.lib --ff $(ECO1_VIEWS)/$(TOP)_ff.lib \
+	  --netlist $(ECO1_VIEWS)/$(TOP).v --top $(TOP) --timer $(TIMER_EXE) --work $(ECO1)/timing_view_check \
+	  > $(ECO1)/timing_view_check/report.txt 2>&1; status=$$?; cat $(ECO1)/timing_view_check/report.txt; exit $$status
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -383,8 +609,10 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
+	$(MAKE) eco1-views
 	failed=""; \
-	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views; do \
+	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views \
+	    formal-array-index; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	python3 scripts/vt_mix.py $(LAYOUT_RESULTS)/6_final.def || failed="$$failed vt_mix"; \
@@ -394,6 +622,16 @@ signoff:
 	CLOCK_REPORT_SPEF_SS=$(VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(VIEWS)/$(TOP)_ff.spef \
 	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for target in eco1-scenes eco1-check-lef eco1-equivalence eco1-xcheck eco1-check-handoff-sdc eco1-check-timing-views; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	python3 scripts/vt_mix.py $(ECO1_RESULTS)/6_final.def || failed="$$failed eco1-vt_mix"; \
+	python3 scripts/scan_shift_check.py $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/scan_chains.tsv \
+	  --work $(ECO1)/scan_shift || failed="$$failed eco1-scan_shift"; \
+	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(ECO1_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FUNC_SDC) \
+	CLOCK_REPORT_SPEF_SS=$(ECO1_VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(ECO1_VIEWS)/$(TOP)_ff.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed eco1-clock_report"; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: place
@@ -436,6 +674,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1) $(FORMAL)
 
 FORCE:
