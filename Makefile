@@ -565,10 +565,10 @@ $(ECO1_VIEWS)/$(TOP)_vt.txt: $(ECO1_VIEWS)/$(TOP).v
 .PHONY: eco1-scenes
 eco1-scenes: $(ECO1_VIEWS)/$(TOP)_ss.spef $(STAMPS)/leakage.done
 	$(call scene_timing,$(ECO1_RESULTS)/6_final.def,$(ECO1_VIEWS)/$(TOP)_ss.spef,$(ECO1)/scenes)
-	python3 flow/scene_table.py --before $(LAYOUT_REPORTS)/5_5_scenes_after --after $(ECO1)/scenes \
+	python3 eco/eco1/scene_floors.py --before $(LAYOUT_REPORTS)/5_5_scenes_after --after $(ECO1)/scenes \
 	  --report $(ECO1)/scenes.rpt
 
-eco1-equivalence: $(ECO1_RESULTS)/6_final.gds $(STAMPS)/synth.hash
+eco1-equivalence: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH)/$(TOP).v
 eco1-xcheck: $(ECO1_RESULTS)/6_final.gds
 
 # the abstract is release 1.1's, since ECO 1 keeps pins and outline

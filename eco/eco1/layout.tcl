@@ -303,16 +303,21 @@ write_slack_table $report "after new cells step back to RVT where the floors all
 # rerouted nets, gets its worst path's slowest cells a faster flavour, one at a time, until it holds.
 proc path_cells { scene } {
   with_output_to_variable text { report_checks -path_delay max -scenes $scene -format full -group_path_count 1 }
-  set cells {}
-  set in_data 0
-  foreach line [split $text "\n"] {
-    if { [regexp {(input external delay|/CLK \()} $line] } { set in_data 1; set cells {}; continue }
-    if { [regexp {data arrival time} $line] } break
-    if { $in_data && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)} $line -> delay name master] } {
-      lappend cells [list $delay $name $master]
+  set worst {}
+  foreach block [lrange [split [string map {"Startpoint: " "\x01"} $text] "\x01"] 1 end] {
+    if { ![regexp {(-?[0-9.]+)\s+slack} $block -> slack] } { error "eco1: a path of $scene has no slack" }
+    set cells {}
+    set in_data 0
+    foreach line [split $block "\n"] {
+      if { [regexp {(input external delay|/CLK \()} $line] } { set in_data 1; set cells {}; continue }
+      if { [regexp {data arrival time} $line] } break
+      if { $in_data && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)} $line -> delay name master] } {
+        lappend cells [list $delay $name $master]
+      }
     }
+    if { $worst eq {} || $slack < [lindex $worst 0] } { set worst [list $slack $cells] }
   }
-  lsort -real -decreasing -index 0 $cells
+  lsort -real -decreasing -index 0 [lindex $worst 1]
 }
 
 set faster [dict create R L L SL]
