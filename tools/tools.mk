@@ -42,11 +42,12 @@ xcheck: $(STAMPS)/final.done
 	XCHECK_WORK=$(BUILD)/xcheck_rtl tools/xcheck.sh
 	XCHECK_WORK=$(BUILD)/xcheck_netlist tools/xcheck.sh $(LAYOUT_RESULTS)/6_final.v
 
-# ECO 1: equivalence of its final netlist with the patched RTL, with release 1.1's synthesis stages as
-# hints since the ECO edits release 1.1's netlist, and the four-state run on the patched copy
+# ECO 1: equivalence of its final netlist with the patched RTL, with the patched RTL's synthesis stages
+# as hints (with release 1.1's, eqcheck had no answer after 11 minutes), and the four-state run on the
+# patched copy
 .PHONY: eco1-equivalence eco1-xcheck
 eco1-equivalence:
-	tools/eqcheck.sh $(ECO1_RESULTS)/6_final.v $(SYNTH_DIR)/stages $(ECO1)/equivalence $(ECO1_RTL)
+	tools/eqcheck.sh $(ECO1_RESULTS)/6_final.v $(ECO1_SYNTH)/stages $(ECO1)/equivalence $(ECO1_RTL)
 
 eco1-xcheck:
 	XCHECK_WORK=$(ECO1)/xcheck_rtl XCHECK_SOURCE=$(ECO1_SRC) tools/xcheck.sh
