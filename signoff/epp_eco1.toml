@@ -1,11 +1,12 @@
 include = ["signoff/epp_eco1.limits.toml", "signoff/epp.power.toml"]
 name = "epp_eco1"
-design = "build/eco1/src/design.json"
+design = "$build/src/design.json"
 
-# ECO 1 on release 1.1's final layout; make eco1 builds it from the patched copy of the sources
+# ECO 1 on release 1.1's final layout; make eco1 builds it from the patched copy of the sources, and
+# -D build=... -D flow=... point at another build
 [vars]
 build = "build/eco1"
-base = "build/flow/orfs/results/asap7/epp/base"
+flow = "build/flow"
 
 [files]
 synth = "$build/synth/epp.v"
@@ -24,14 +25,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["build/eco1/src/tb/models/fakeram_256x64.sv"]
+model = ["$build/src/tb/models/fakeram_256x64.sv"]
 
 # The staging macro's abstract has its M4 obstruction widened to the outline (flow/staging_view.py).
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/flow/macros/fakeregfile_128x64.lef"
+lef = "$flow/macros/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["build/eco1/src/tb/models/fakeregfile_128x64.sv"]
+model = ["$build/src/tb/models/fakeregfile_128x64.sv"]
 
 # modes
 [[mode]]
@@ -75,7 +76,7 @@ reason = "the shadow chain holds still while the copy enables, which follow from
 # The two flops that ECO 1 adds, one a track, join the clock tree as sinks of existing leaf buffers of
 # their residual unit's sink group; no tree cell is added, moved or resized.
 [frozen]
-start = "$base/6_final.def"
+start = "$flow/orfs/results/asap7/epp/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["g_track[0].u_residual.zero_start_q$_DFF_P_", "g_track[1].u_residual.zero_start_q$_DFF_P_"]
 reason = "ECO 1 adds one flop a track (the lane's end of codeword in the previous cycle), which joins the clock tree as a new sink of a leaf buffer of its unit; ports, pins, outline, every placed cell and every tree cell stay as released"
