@@ -15,3 +15,19 @@ epp,setup_slack_ns,0.019293
 epp,synth_cells,77848
 epp,timed_endpoints,81496
 epp,wire_length_um,621381
+epp_eco1,bench_gbps_per_track,5.8005
+epp_eco1,bench_latency_cycles,21
+epp_eco1,cell_area_um2,14212
+epp_eco1,core_area_um2,31659.8
+epp_eco1,die_area_um2,33260.6
+epp_eco1,die_aspect,1.6
+epp_eco1,excepted_endpoints,6503
+epp_eco1,exceptions,8
+epp_eco1,hold_slack_ns,0.011601
+epp_eco1,max_delays_ns,0.6896
+epp_eco1,period_ns,0.6896
+epp_eco1,power_mw,76.2423
+epp_eco1,setup_slack_ns,0.019293
+epp_eco1,synth_cells,77330
+epp_eco1,timed_endpoints,81504
+epp_eco1,wire_length_um,621749
