@@ -8,13 +8,14 @@ north to south. Behavior is given in the Stonington-EPP specification and the
 ports in the Stonington-EPP interface document. This document gives what chip
 integration needs to place, connect, time, test and power the block.
 
-The figures below come from release 1.1 (run record release-1.1), in which
-``make signoff SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout
-of commit 456786f to GDS, wrote the hand-off views, ran the project's checks
-and ran sign-off on them. The release run of sign-off on that layout
-(``signoff run signoff/epp.toml --release``) is the signed-off result.
-Release 1.1 keeps release 1.0's placement, wiring and clock tree, and moves
-cells between threshold voltages only.
+The figures below come from release 1.2 (run record release-1.2), in which
+``make signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1 from a clean
+checkout of commit 8e4d9a4 to GDS, applied ECO 1 to its final database, wrote
+the hand-off views of both, ran the project's checks and ran sign-off on each.
+The release run of sign-off on the ECO layout (``signoff run
+signoff/epp_eco1.toml --release``) is the signed-off result. Release 1.2 keeps
+release 1.1's pins, outline, placement and clock tree, adds 15 cells and
+changes the flavour of 42 (section Changes in release 1.2).
 
 ``python3 scripts/integration_figures.py --views VIEWS --signoff OUT`` prints
 the rows of most tables below from those views and from the sign-off output
@@ -180,7 +181,7 @@ Port timing
 The port budgets are the specification's. They count from the mean clock
 arrival at the block's registers. The Liberty figures are the worst pin of
 each group at SS and FF, at a transition of 20 ps on the clock and the inputs
-and a load of 10 fF on every output (run release-1.1). Setup and hold are
+and a load of 10 fF on every output (run release-1.2). Setup and hold are
 given against the edge at the block's clock pin and include the block's clock
 tree, so a negative setup allows the data to arrive after that edge. The
 clock-to-output is given as the earliest to the latest output change. The pin
@@ -189,13 +190,13 @@ capacitance includes the wire from the pin to the block's port buffer.
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
 ports             budget                      clock     pin fF  SS setup or out  SS hold  FF setup or out  FF hold
 ================  ==========================  ========  ======  ===============  =======  ===============  =======
-``det_``          input 275 ps                chclk     17.2    -21.8            159.4    -51.9            118.3
+``det_``          input 275 ps                chclk     17.2    -21.8            159.4    -51.9            118.2
 ``ldpc_``         output 310 ps               chclk     13.6    315.5 to 348.0            200.3 to 218.7
-``wpn_``          input 345 ps                chclk     18.7    21.3             157.9    -33.9            121.7
-``wps_``          output 345 ps               chclk     28.8    301.0 to 464.9            183.1 to 293.4
-``ring_`` inputs  input 4 ns                  ring_clk  12.2    750.8            100.8    327.4            76.2
+``wpn_``          input 345 ps                chclk     18.7    21.3             157.8    -33.9            121.6
+``wps_``          output 345 ps               chclk     28.8    301.0 to 464.9            183.1 to 293.3
+``ring_`` inputs  input 4 ns                  ring_clk  12.2    723.8            100.7    318.7            76.2
 ``ring_dout``     output 4 ns                 ring_clk  34.6    296.3 to 365.8            158.6 to 196.6
-``ch_rst_n``      input 40% of the period     chclk     3.9     -51.2            128.4    -61.4            106.6
+``ch_rst_n``      input 40% of the period     chclk     3.9     -51.1            128.4    -61.4            106.5
 ``ring_rst_n``    input 4 ns                  ring_clk  3.8     6.5              48.9     -23.1            58.7
 ``scan_in``       input 40% of the period     both      7.1     -18.1            141.3    -37.1            113.1
 ``scan_out``      output 40% of the period    both      6.7     301.0 to 463.4            174.8 to 263.0
@@ -241,7 +242,7 @@ length and order, from scan input to scan output.
 ========  ======  ===============  ==========
 clock     chains  flip-flops each  flip-flops
 ========  ======  ===============  ==========
-chclk     58      314 to 316       18,255
+chclk     58      314 to 317       18,257
 ring_clk  6       269 to 271       1,623
 ========  ======  ===============  ==========
 
@@ -324,11 +325,11 @@ Power by mode
 =============================  =========  ==============================================
 mode                           power      source
 =============================  =========  ==============================================
-functional, workload, SS       76.3 mW    sign-off's power check, run release-1.1
+functional, workload, SS       76.2 mW    sign-off's power check, run release-1.2
 shift                          not run
-leakage, workload, SS          1.91 mW    sign-off's power check, run release-1.1
-leakage, SS                    1.87 mW    view session at SS, run release-1.1
-leakage, FF                    1.34 mW    view session at FF, run release-1.1
+leakage, workload, SS          1.91 mW    sign-off's power check, run release-1.2
+leakage, SS                    1.87 mW    view session at SS, run release-1.2
+leakage, FF                    1.34 mW    view session at FF, run release-1.2
 =============================  =========  ==============================================
 
 The functional figure is the bench's sustained workload at the specification's
@@ -342,8 +343,8 @@ figures differ slightly. No power was computed for the shift mode.
 Threshold voltages
 ------------------
 
-The hand-off netlist contains 88,037 standard cells, SRAMs and physical cells
-aside (run release-1.1). The specification allows at most 25% SLVT and asks
+The hand-off netlist contains 88,052 standard cells, SRAMs and physical cells
+aside (run release-1.2). The specification allows at most 25% SLVT and asks
 for at least 35% RVT. The flow's leakage recovery runs once timing is closed
 and holds the worst setup and the worst hold slack of each mode at SS and at
 FF, as sign-off times them, at their values before the stage. SLVT cells first
@@ -353,13 +354,18 @@ cells), the registers and clock gates, the output paths and the cells behind
 the 17 endpoints nearest a worst slack keep their flavour. No cell of the
 kit's SRAM flavour is used.
 
-=======  ===============  ===============
-flavour  before recovery  hand-off
-=======  ===============  ===============
-RVT      62,180 (70.63%)  71,573 (81.30%)
-LVT      14,581 (16.56%)  12,265 (13.93%)
-SLVT     11,276 (12.81%)  4,199 (4.77%)
-=======  ===============  ===============
+=======  ===============  ===============  ===============
+flavour  before recovery  release 1.1      hand-off (1.2)
+=======  ===============  ===============  ===============
+RVT      62,180 (70.63%)  71,573 (81.30%)  71,561 (81.27%)
+LVT      14,581 (16.56%)  12,265 (13.93%)  12,265 (13.93%)
+SLVT     11,276 (12.81%)  4,199 (4.77%)    4,226 (4.80%)
+=======  ===============  ===============  ===============
+
+ECO 1 adds 15 cells (6 RVT, 2 LVT, 7 SLVT) and moves 42 to other flavours
+(21 LVT to SLVT, 19 RVT to LVT, one SLVT to LVT, one LVT to RVT) to hold
+release 1.1's slack on the first-beat paths of the residual units, which
+raises the leakage by 0.002 mW (run release-1.2).
 
 By sign-off's power check at SS on the workload, the leakage fell from 2.259
 to 1.910 mW and the total from 77.34 to 76.27 mW, with every mode's worst

@@ -88,6 +88,13 @@ Per lane: ``res_valid``, ``res_last``, ``res_beat`` (beat 0 marks the start),
 ``res_hard[3:0]``. The residual forms its target sums from the selected bank in
 its first stage, so the bank multiplexers stay off the subtraction.
 
+In release 1.2 (ECO 1) each residual unit also takes the partner lane's
+``fmt_valid``, which loads its partner history, and registers
+``zero_start`` (no beat 63 of its own lane in the previous cycle), which it
+sends to the other track's unit. A codeword's first beat counts the previous
+decisions as 0 in the on-track sums when its own unit's ``zero_start`` is
+set, and in the intertrack sums when the partner unit's is.
+
 Window to matched filter
 ------------------------
 

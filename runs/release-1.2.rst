@@ -107,3 +107,118 @@ The array reads (design review G1)
   that wraps after a fourth word (step 16) and a window that locks a slot late (step 6). The equivalence
   runs now take the reference's unknowns as they are (``golden_x: free``); release 1.1's routed and final
   netlists and ECO 1's netlist are proved so, and ECO 1 needs no other setting.
+
+Release 1.1 against ECO 1, by sign-off
+  Both columns are whole sign-off runs of the make signoff run above (``epp`` on release 1.1's layout,
+  ``epp_eco1`` on the ECO layout); the scene table of ``make eco1-scenes`` gives the same figures.
+
+  ================================  ====================  ====================
+  item                              release 1.1           ECO 1 (release 1.2)
+  ================================  ====================  ====================
+  setup, func, SS                   +19.29 ps             +19.29 ps
+  hold, func, SS                    +21.17 ps             +21.17 ps
+  setup, func, FF                   +173.92 ps            +173.81 ps
+  hold, func, FF                    +11.38 ps             +11.60 ps
+  setup, shift, SS                  +5046.51 ps           +5073.51 ps
+  hold, shift, SS                   +21.17 ps             +21.17 ps
+  setup, shift, FF                  +5533.15 ps           +5541.81 ps
+  hold, shift, FF                   +11.38 ps             +11.60 ps
+  power on the workload, SS         76.27 mW              76.24 mW
+  leakage, SS                       1.910 mW              1.912 mW
+  static drop, worst rail           1.52%                 1.52%
+  placed cells                      88,037                88,052
+  synthesized cells                 77,848                77,330 (patched RTL)
+  Vt mix (RVT, LVT, SLVT)           81.30, 13.93, 4.77%   81.27, 13.93, 4.80%
+  scan chains                       64 of 269 to 316      64 of 269 to 317
+  ================================  ====================  ====================
+
+  One figure fell: setup at FF in the functional mode, by 0.10 ps, at the write-path output
+  ``wps_data[20]``. The path is the same cell for cell. Its output budget counts from the register
+  clock pin nearest the mean clock arrival, and once the ECO's two flops joined the tree another
+  register was nearest, 0.11 ps earlier (``make eco1-scenes``: reference -0.11 ps, no loss beyond it).
+  It could be held only by moving the clock tree, which the frozen configuration keeps. The functional
+  setup at SS is the same path into ``u_cross_matrix.joint_metric[427]`` as in release 1.1, 0.0006 ps
+  apart. The shift mode's setup rose by 27 ps at SS, through the LVT buffer on the ring_shift tree.
+
+  The frozen check (``frozen``, 7 of 7): cells added 15, removed 0, resized 42, moved 0, nets rerouted
+  42; ports, pins, pin order, outline and placement unchanged, and the clock tree unchanged but for the
+  two new flops, which its ``except`` names. The 42 resized cells change flavour only (21 LVT to SLVT,
+  19 RVT to LVT, one SLVT to LVT and one LVT to RVT), among them ``u_formatter.fmt_first[0]`` (RVT to
+  LVT) and ``rebuffer8498``; 26 of them are full adders and inverters of the residual units' sums.
+
+Views
+  ``make eco1-views`` writes the hand-off views from the ECO's final database as release 1.1's are
+  written. ``make eco1-check-lef``::
+
+    cmp build/flow/views/epp.lef build/eco1/views/epp.lef && echo "eco1-check-lef: the LEF equals release 1.1's"
+    eco1-check-lef: the LEF equals release 1.1's
+
+  ``make eco1-check-handoff-sdc`` passed in both modes (slacks equal to the modes' own constraints, every
+  port constrained), and ``make eco1-check-timing-views`` passed (842 port bits in each view, 4,936
+  tables at both corners, FF faster than SS on all 1,576 delay tables, 0.50 to 0.81 times).
+
+Project checks on the ECO layout (make signoff)
+  Scene table: no loss beyond the port reference's move. LEF equal to release 1.1's. Equivalence of the
+  ECO netlist with the patched RTL: EQUIVALENT (eqcheck, patched synthesis stages as hints). Four-state
+  reset run: XCHECK PASS on the patched RTL and on the ECO netlist. Vt mix: PASS. Scan shift through 64
+  chains of 269 to 317 flip-flops (19,880): SCAN SHIFT PASS. Clock report by sink group at SS and FF.
+  Hand-off SDC and timing views checks: PASS.
+
+Verdict of the release run
+  ``signoff run signoff/epp_eco1.toml -D build=... -D flow=... --release`` on the layout of the make
+  signoff run, from the project's own checkout at commit fe8cc1d (so that the lock is compared), took 22
+  minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    6 of 6 items passed, 103 s
+    PASS  macros       11 of 11 items passed, 119 s
+    PASS  design       14 of 14 items passed, 136 s
+    PASS  bench        16 of 16 items passed, 151 s
+    PASS  crossings    7 of 7 items passed, 271 s
+    PASS  parasitics   3 of 3 items passed, 329 s
+    PASS  electrical   13 of 13 items passed, 330 s
+    PASS  slack        42 of 42 items passed, 349 s
+    PASS  corners      11 of 11 items passed, 351 s
+    PASS  equiv        6 of 6 items passed, 372 s
+    PASS  frozen       7 of 7 items passed, 408 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  coverage     3 of 3 items passed, 414 s
+    PASS  lvs          7 of 7 items passed, 575 s
+    PASS  mutants      2 of 2 items passed, 632 s
+    PASS  routing      6 of 6 items passed, 777 s
+    PASS  gatesim      24 of 24 items passed, 790 s
+    PASS  drc          3 of 3 items passed, 862 s
+    PASS  power        4 of 4 items passed, 881 s
+    PASS  rtl          7 of 7 items passed, 953 s
+    PASS  ir           2 of 2 items passed, 996 s
+    PASS  exceptions   3 of 3 items passed, 1309 s
+    PASS  clocks       16 of 16 items passed, 1311 s
+    PASS  constrained  19 of 19 items passed, 1311 s
+    PASS  sdc          23 of 23 items passed, 1312 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS epp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  Every check that applies passed under the release bars, the frozen check included, and the figures
+  equal the record that the make signoff run wrote (record, 18 of 18).
+
+Pictures
+  ``release-1.2.png`` (0.5 um a pixel) and ``release-1.2-large.png`` (0.19 um a pixel), the routed ECO
+  layout without its supply, reduced to 48 colours with ImageMagick's convert (``make eco1-pictures``).
+  26,040 pixels of the small picture differ from release 1.1's.
+
+Not run, and weak points
+  The drc check runs its deck on 72 of the die's 360 windows, as it draws them. The draw of mutants takes
+  none from ECO 1's lines; the hand-applied mutants stand in, and three of them are caught by one pair of
+  codewords only. The ECO's scene table allows a port path's figure to fall by the move of its budgets'
+  reference register; it fell by 0.10 ps at one output and by nothing beyond that. Figures that rest on
+  the SRAMs' typical-only views are estimates. ``signoff run --release`` refuses ``--record`` ("CI and
+  releases compare figures with the record; write it in a run of your own"), so the record is the make
+  signoff run's and the release run compares its figures with it.
