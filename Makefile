@@ -571,6 +571,14 @@ eco1-scenes: $(ECO1_VIEWS)/$(TOP)_ss.spef $(STAMPS)/leakage.done
 eco1-equivalence: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH)/$(TOP).v
 eco1-xcheck: $(ECO1_RESULTS)/6_final.gds
 
+# ECO 1's routed layout pictures, as release 1.1's
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_RESULTS)/6_final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO1)/layout.png \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(ECO1)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO1)/layout_large.png PICTURE_RESOLUTION=0.19 \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl >> $(ECO1)/picture.log 2>&1
+
 # the abstract is release 1.1's, since ECO 1 keeps pins and outline
 .PHONY: eco1-check-lef
 eco1-check-lef: $(ECO1_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef
