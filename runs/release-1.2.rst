@@ -222,3 +222,10 @@ Not run, and weak points
   the SRAMs' typical-only views are estimates. ``signoff run --release`` refuses ``--record`` ("CI and
   releases compare figures with the record; write it in a run of your own"), so the record is the make
   signoff run's and the release run compares its figures with it.
+
+CI
+  ``.ci/run`` passed on a clean clone of commit a74e2f6 with an empty HOME in 18 minutes: release 1.1's
+  lock, design, bench, coverage and mutants, the model's tests (161), ECO 1's copy with its model tests
+  (177) and its lock, design, bench, coverage and mutants, the array index proof and its bad copies, the
+  layout through detailed routing with its checks, the equivalence of the routed netlist and the early
+  sign-off run.

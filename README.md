@@ -29,20 +29,21 @@ Release 1.2 is commit fe8cc1d (tag `release-1.2`), and ECO 1 is the released
 block; release 1.1 (commit 9fcc232, tag `release-1.1`) is its frozen base,
 which `make` still rebuilds. The layout was built by `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 8e4d9a4 (the later
-commits add only run records and documents), which rebuilt release 1.1 to GDS,
-applied ECO 1, wrote both sets of views and ran sign-off on `epp` and on
-`epp_eco1`. The figures below come from the release run of sign-off on the
-ECO layout (record `runs/release-1.2.rst`; figures in `runs/signoff.csv`).
-The block is signed off: the release run gave SIGNOFF PASS on `epp_eco1`, with
-30 checks passing (lock, frozen and record among them) and antenna, rebuilt,
-levels and faults not applicable, and `make signoff` gave SIGNOFF PASS on `epp`
-(27 checks) as well, with every project check passing on both layouts.
+commits add only run records, documents and a make target for pictures), which
+rebuilt release 1.1 to GDS, applied ECO 1, wrote both sets of views and ran
+sign-off on `epp` and on `epp_eco1`. The figures below come from the release
+run of sign-off on the ECO layout (record `runs/release-1.2.rst`; figures in
+`runs/signoff.csv`). The block is signed off: the release run gave SIGNOFF
+PASS on `epp_eco1`, with 30 checks passing (lock, frozen and record among
+them) and antenna, rebuilt, levels and faults not applicable, and `make
+signoff` gave SIGNOFF PASS on `epp` (27 checks) as well, with every project
+check passing on both layouts.
 
 | target (specification) | measured on release 1.2 | release 1.1 | state |
 |---|---|---|---|
 | chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +19.3 ps over both modes and all corners | +19.3 ps | met |
 | hold met at FF (and SS), uncertainty 8 ps | worst hold slack +11.6 ps at FF, +21.2 ps at SS | +11.4 ps, +21.2 ps | met |
-| each mode's setup and hold at SS and FF at or above release 1.1's | seven of eight equal or higher; setup at FF in the functional mode 173.81 ps against 173.92 ps, at an output whose budget's reference register moved (runs/release-1.2.rst) | | one figure 0.11 ps lower |
+| each mode's setup and hold at SS and FF at or above release 1.1's | seven of eight equal or higher; setup at FF in the functional mode 173.81 ps against 173.92 ps, at an output whose budget's reference register moved (runs/release-1.2.rst) | | one figure 0.10 ps lower |
 | 5.8 Gb/s per track, no stalls | 5.8005 Gb/s per track (bench, workload) | 5.8005 | met |
 | latency at most 24 cycles | 21 cycles | 21 | met |
 | outline 1.6:1 at 58% starting utilization, fixed at RTL freeze | die 230.688 x 144.180 um (1.600:1, 33,261 um2), kept by ECO 1 | same | met |
@@ -96,7 +97,7 @@ Open, and why:
   and the flavour repair moved 42 cells of the residual units' logic.
 - The port budgets count from the register nearest the mean clock arrival,
   which another register took once the ECO's two flops joined the tree. The
-  write-path output `wps_data[20]` at FF therefore reads 0.11 ps less setup
+  write-path output `wps_data[20]` at FF therefore reads 0.10 ps less setup
   slack (173.81 against 173.92 ps); the path itself is unchanged.
 - The recovery's batches are timed by the router's timer on sign-off's
   parasitics. It budgets the outputs differently from sign-off's timer, so the
@@ -137,7 +138,8 @@ layout at full size through detailed routing, check the routed layout against
 its constraints and the router's rules, prove the routed netlist equal to the
 RTL, and hold the placed layout to the floorplan and scan targets. The last
 judges constraints and taps on the placed layout. On this machine the whole
-takes about @@CIMIN minutes.
+takes about 18 minutes (CI on a clean clone of commit a74e2f6 with an
+empty HOME).
 
 | command | result |
 |---|---|
