@@ -73,6 +73,8 @@ Timing of the ECO
   back. Of the 15 new cells 6 are RVT, 2 LVT and 7 SLVT (the two new flops, the four NOR gates and one
   inverter clone): those lie on the first-beat path, which had 20 ps of slack before the ECO. The base
   flow's ECO stage then found nothing to repair.
+  The two first structures are rows eco1-and-mask and eco1-nor-mask of ``runs/runs.csv`` (the stage's
+  own table after the edits, before any repair, in the router's session).
 
 Verification of ECO 1
   The copy's cases are generated from the patched model; its bench (release 1.1's, reading the copy's
