@@ -25,6 +25,6 @@ signoff-extraction,signoff timing,16.0,0.0,10.7,157.5,20.5,,,14210,88037
 leakage-floors,leakage recovery,19.3,0.0,11.4,173.9,21.2,,,14210,88037
 release-1.1,signoff,19.3,0.0,11.4,173.9,21.2,0,0,14210,88037
 timing-views,signoff,19.3,0.0,11.4,173.9,21.2,0,0,14210,88037
-eco1-and-mask,eco,-36.8,,11.3,,21.1,,0,,88052
+eco1-and-mask,eco,-36.8,,11.3,,21.1,,0,,88054
 eco1-nor-mask,eco,-4.1,,11.3,,21.1,,0,,88052
 release-1.2,signoff,19.3,0.0,11.6,173.8,21.2,0,0,14212,88052
