@@ -12,6 +12,8 @@ PYTHON_EXE ?= python3
 THREADS ?= 8
 
 BUILD ?= build/flow
+# the layout's settings; the compact derivative names its own
+FLOW_CONFIG ?= flow/config.mk
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -42,8 +44,9 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_SDC := $(BUILD)/flow.sdc
 FLOORPLAN_FILES := flow/config.mk flow/start_utilization.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
-  flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl
-PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl
+  flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl $(FLOW_EXTRA_FILES)
+PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl \
+  $(PLACE_EXTRA_FILES)
 CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
 ECO_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/eco.tcl flow/seq_timing_view.py $(FUNC_SDC) $(SHIFT_SDC)
@@ -128,7 +131,7 @@ $(FLOW_SDC): $(FUNC_SDC) Makefile
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout
-LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
+LAYOUT_VARS = DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_WORK) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
   PROJECT_DIR=$(CURDIR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" STAGING_LEF=$(abspath $(STAGING_LEF)) $(LAYOUT_SETTINGS)
 LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -138,7 +141,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(SYNTH_DIR)/$(TOP).v $(STAGI
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS) $(FLOORPLAN_DIR)
 	python3 flow/start_utilization.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) --top $(TOP) \
-	  --config flow/config.mk --report $(FLOORPLAN_DIR)/size.txt
+	  --config $(FLOW_CONFIG) --report $(FLOORPLAN_DIR)/size.txt
 	cat $(FLOORPLAN_DIR)/size.txt
 	cp $(SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -604,6 +607,25 @@ eco1-check-timing-views: $(ECO1_VIEWS)/$(TOP)_ss.lib $(ECO1_VIEWS)/$(TOP)_ff.lib
 	  --netlist $(ECO1_VIEWS)/$(TOP).v --top $(TOP) --timer $(TIMER_EXE) --work $(ECO1)/timing_view_check \
 	  > $(ECO1)/timing_view_check/report.txt 2>&1; status=$$?; cat $(ECO1)/timing_view_check/report.txt; exit $$status
 
+# compact derivative: the patched copy laid out again in an outline of its own, by the same scripts
+# with the settings of flow/compact.mk, in a build folder of its own
+COMPACT := build/compact
+COMPACT_BUILD := $(COMPACT)/flow
+COMPACT_THREADS ?= 6
+COMPACT_FILES := flow/compact.mk flow/pin_plan.tcl flow/site_map.tcl flow/pin_order.tsv
+COMPACT_PLACE_FILES := flow/spare_cells.tcl flow/spare_stitch.tcl flow/boundary_release.tcl
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact.mk THREADS=$(COMPACT_THREADS) \
+  RTL_FILES="$(ECO1_RTL)" FLOW_EXTRA_FILES="$(COMPACT_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)"
+COMPACT_RESULTS := $(CURDIR)/$(COMPACT_BUILD)/orfs/results/asap7/$(TOP)/base
+COMPACT_VIEWS := $(COMPACT_BUILD)/views
+.PHONY: compact
+compact: eco1-source
+	$(COMPACT_MAKE) views
+
+# any stage or check of the base flow on the compact build, such as compact-place or compact-pictures
+compact-%: eco1-source
+	$(COMPACT_MAKE) $*
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -643,7 +665,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
 	  --size $(FLOORPLAN_DIR)/size.txt --report $(BUILD)/check_floorplan.txt
 
 picture: $(BUILD)/place.png
@@ -682,6 +704,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) $(ECO1) $(FORMAL)
+	rm -rf $(BUILD) $(ECO1) $(FORMAL) $(COMPACT)
 
 FORCE:

@@ -31,11 +31,17 @@ if {$band_right <= $core_left} { error "density.tcl: no deskew macro is placed" 
 # The matrix and bins take the middle between the west band and the selector, about 60% of the rest.
 # A density blockage that reaches the east edge leaves port buffering no room for the output buffers
 # (RSZ-0022), so the east one stops a micron short of it.
-set matrix_right [expr {$band_right + 0.6 * ($core_right - $band_right)}]
+# A layout of other proportions sets its own caps and share (EPP_DENSITY_CAPS, EPP_MATRIX_SHARE).
+set caps {52 57 67}
+if {[info exists ::env(EPP_DENSITY_CAPS)]} { set caps $::env(EPP_DENSITY_CAPS) }
+set matrix_share 0.6
+if {[info exists ::env(EPP_MATRIX_SHARE)]} { set matrix_share $::env(EPP_MATRIX_SHARE) }
+lassign $caps band_cap matrix_cap east_cap
+set matrix_right [expr {$band_right + $matrix_share * ($core_right - $band_right)}]
 set regions [list \
-  [list $core_left $core_bottom $band_right $core_top 52] \
-  [list $band_right $core_bottom $matrix_right $core_top 57] \
-  [list $matrix_right $core_bottom [expr {$core_right - 1.0}] $core_top 67]]
+  [list $core_left $core_bottom $band_right $core_top $band_cap] \
+  [list $band_right $core_bottom $matrix_right $core_top $matrix_cap] \
+  [list $matrix_right $core_bottom [expr {$core_right - 1.0}] $core_top $east_cap]]
 
 proc free_area {region macro_boxes} {
   lassign $region x0 y0 x1 y1

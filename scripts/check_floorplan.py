@@ -52,8 +52,13 @@ def read_pending(path):
 
 
 def read_make_settings(path):
+    """Variables of a make include, with those of the files that it includes first."""
     settings = {}
     for line in open(path):
+        included = re.match(r'\s*include\s+\$\(PROJECT_DIR\)/(\S+)\s*$', line)
+        if included:
+            settings.update(read_make_settings(included.group(1)))
+            continue
         match = re.match(r'\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$', line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -142,6 +147,12 @@ def main():
 
     report = Report(read_pending(args.pending))
     settings = read_make_settings(args.config)
+    # a layout of its own outline names its targets in its settings
+    utilization_target = float(settings.get('EPP_START_UTILIZATION', UTILIZATION))
+    die_area_range = [float(v) for v in settings.get('EPP_DIE_AREA_RANGE', ' '.join(map(str, DIE_AREA_UM2))).split()]
+    caps = [float(v) for v in settings.get('EPP_DENSITY_CAPS', ' '.join(map(str, REGION_DENSITY.values()))).split()]
+    region_density = dict(zip(REGION_DENSITY, caps))
+    matrix_share = float(settings.get('EPP_MATRIX_SHARE', 0.6))
     lefs = [os.path.join(args.platform, 'lef', name) for name in os.listdir(os.path.join(args.platform, 'lef'))
             if name.endswith('.lef') and ('_1x_' in name or name.startswith(('fakeram_256x64', 'fakeregfile_128x64')))]
     sizes = lef_sizes(lefs)
@@ -160,8 +171,8 @@ def main():
     report.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1], 'die aspect',
                  f'{aspect:.4f} wide to 1 tall, between {DIE_ASPECT[0]} and {DIE_ASPECT[1]}')
     die_area = die_width * die_height
-    report.check(DIE_AREA_UM2[0] <= die_area <= DIE_AREA_UM2[1], 'die area',
-                 f'{die_area:.1f} um2, between {DIE_AREA_UM2[0]:.0f} and {DIE_AREA_UM2[1]:.0f}')
+    report.check(die_area_range[0] <= die_area <= die_area_range[1], 'die area',
+                 f'{die_area:.1f} um2, between {die_area_range[0]:.0f} and {die_area_range[1]:.0f}')
     unknown = sorted({c['master'] for c in design['components'] if c['master'] not in sizes})
     report.check(not unknown, 'views', 'every cell has a LEF size' if not unknown else f'no LEF for {unknown[:5]}')
     if unknown:
@@ -173,15 +184,15 @@ def main():
     cell_area = sum(sizes[c['master']][0] * sizes[c['master']][1] for c in cells)
     macro_area = sum(sizes[c['master']][0] * sizes[c['master']][1] for c in macros)
     placed_utilization = 100 * (cell_area + macro_area) / core_area
-    report.check(placed_utilization >= UTILIZATION - UTILIZATION_TOLERANCE, 'utilization',
-                 f'{placed_utilization:.1f}% placed (cells, taps and macros over the core), starting target {UTILIZATION}%')
+    report.check(placed_utilization >= utilization_target - UTILIZATION_TOLERANCE, 'utilization',
+                 f'{placed_utilization:.1f}% placed (cells, taps and macros over the core), starting target {utilization_target}%')
     size_report = args.size
     if os.path.exists(size_report):
         start = float(re.search(r'utilization_pct (\S+)', open(size_report).read()).group(1))
         # The outline was sized at 58% for the netlist frozen with the RTL. Later RTL changes may lower the
         # figure in the fixed outline, but not raise it past the target.
-        report.check(start <= UTILIZATION + UTILIZATION_TOLERANCE, 'starting utilization',
-                     f'{start:.1f}% from the synthesized netlist in the fixed outline, at most {UTILIZATION}%'
+        report.check(start <= utilization_target + UTILIZATION_TOLERANCE, 'starting utilization',
+                     f'{start:.1f}% from the synthesized netlist in the fixed outline, at most {utilization_target}%'
                      f' and {UTILIZATION_TOLERANCE} point')
     else:
         report.check(False, 'starting utilization', f'{size_report} is missing')
@@ -233,7 +244,7 @@ def main():
 
     # density by region
     band_right = max((boxes[c['name']][2] for c in deskew), default=core[0])
-    matrix_right = band_right + 0.6 * (core[2] - band_right)
+    matrix_right = band_right + matrix_share * (core[2] - band_right)
     regions = {'west band': (core[0], core[1], band_right, core[3]),
                'matrix': (band_right, core[1], matrix_right, core[3]),
                'east': (matrix_right, core[1], core[2], core[3])}
@@ -241,8 +252,8 @@ def main():
         free = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(region, b) for b in boxes.values())
         used = sum(overlap(region, box(c, sizes)) for c in cells if c['x'] is not None)
         density = 100 * used / free if free > 0 else 0.0
-        report.check(density <= REGION_DENSITY[label] + DENSITY_TOLERANCE, f'density {label}',
-                     f'{density:.1f}% of the free area, target {REGION_DENSITY[label]}%')
+        report.check(density <= region_density[label] + DENSITY_TOLERANCE, f'density {label}',
+                     f'{density:.1f}% of the free area, target {region_density[label]}%')
 
     # pins
     def side(pin):
