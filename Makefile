@@ -615,7 +615,8 @@ COMPACT_THREADS ?= 6
 COMPACT_FILES := flow/compact.mk flow/pin_plan.tcl flow/site_map.tcl flow/pin_order.tsv
 COMPACT_PLACE_FILES := flow/spare_cells.tcl flow/spare_stitch.tcl flow/boundary_release.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact.mk THREADS=$(COMPACT_THREADS) \
-  RTL_FILES="$(ECO1_RTL)" FLOW_EXTRA_FILES="$(COMPACT_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)"
+  RTL_FILES="$(ECO1_RTL)" FLOW_EXTRA_FILES="$(COMPACT_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)" \
+  POWER_SOURCES=signoff/epp_compact.power.toml
 COMPACT_RESULTS := $(CURDIR)/$(COMPACT_BUILD)/orfs/results/asap7/$(TOP)/base
 COMPACT_VIEWS := $(COMPACT_BUILD)/views
 .PHONY: compact
@@ -625,6 +626,50 @@ compact: eco1-source
 # any stage or check of the base flow on the compact build, such as compact-place or compact-pictures
 compact-%: eco1-source
 	$(COMPACT_MAKE) $*
+
+# the compact layout's pins against release 1.2's: the same edges, layers and order along each edge
+.PHONY: compact-check-pins compact-check-pins-bad compact-pin-report
+compact-check-pins: $(ECO1_VIEWS)/$(TOP).lef
+	$(COMPACT_MAKE) views
+	python3 scripts/check_pin_order.py --reference $(ECO1_VIEWS)/$(TOP).lef --candidate $(COMPACT_VIEWS)/$(TOP).lef \
+	  --report $(COMPACT)/check_pins.txt
+
+# the same check on a copy of the compact LEF in which two neighbouring west pins trade places, which it
+# must fail
+compact-check-pins-bad: $(ECO1_VIEWS)/$(TOP).lef
+	@mkdir -p $(COMPACT)/check_pins_bad
+	awk -v first='det_t1_sample[7]' -v second='det_t1_sample[3]' \
+	  '$$1 == "PIN" { pin = $$2 } { line[NR] = $$0; owner[NR] = ($$1 == "RECT") ? pin : "" } \
+	   owner[NR] == first || owner[NR] == second { rect[pin] = $$0 } \
+	   END { for (i = 1; i <= NR; i++) print (owner[i] == first ? rect[second] : owner[i] == second ? rect[first] : line[i]) }' \
+	  $(COMPACT_VIEWS)/$(TOP).lef > $(COMPACT)/check_pins_bad/swapped.lef
+	! cmp -s $(COMPACT_VIEWS)/$(TOP).lef $(COMPACT)/check_pins_bad/swapped.lef
+	if python3 scripts/check_pin_order.py --reference $(ECO1_VIEWS)/$(TOP).lef \
+	    --candidate $(COMPACT)/check_pins_bad/swapped.lef; then \
+	  echo "compact-check-pins-bad: passed on a swapped copy"; exit 1; fi
+
+# pin spans, pitches and distances to the first cell, for the compact and for release 1.2
+compact-pin-report:
+	python3 scripts/pin_report.py --def $(COMPACT_RESULTS)/6_final.def --tsv $(COMPACT)/pin_report.tsv \
+	  > $(COMPACT)/pin_report.txt; status=$$?; cat $(COMPACT)/pin_report.txt; exit $$status
+	python3 scripts/pin_report.py --def $(ECO1_RESULTS)/6_final.def --tsv $(ECO1)/pin_report.tsv > $(ECO1)/pin_report.txt
+
+# the project's own checks on the compact layout, each step run whatever the others give
+COMPACT_CHECKS := check-floorplan layout-checks equivalence-final check-handoff-sdc check-timing-views
+.PHONY: compact-checks
+compact-checks:
+	failed=""; \
+	for target in $(COMPACT_CHECKS); do $(COMPACT_MAKE) $$target || failed="$$failed compact-$$target"; done; \
+	XCHECK_SOURCE=$(ECO1_SRC) $(COMPACT_MAKE) xcheck || failed="$$failed compact-xcheck"; \
+	$(MAKE) compact-check-pins || failed="$$failed compact-check-pins"; \
+	$(MAKE) compact-check-pins-bad || failed="$$failed compact-check-pins-bad"; \
+	python3 scripts/vt_mix.py $(COMPACT_RESULTS)/6_final.def || failed="$$failed compact-vt_mix"; \
+	python3 scripts/scan_shift_check.py $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.tsv \
+	  --work $(COMPACT)/scan_shift || failed="$$failed compact-scan_shift"; \
+	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(COMPACT_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FUNC_SDC) \
+	CLOCK_REPORT_SPEF_SS=$(COMPACT_VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(COMPACT_VIEWS)/$(TOP)_ff.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed compact-clock_report"; \
+	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi
 
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
@@ -636,10 +681,14 @@ layout-checks: $(STAMPS)/route.done
 # from a clean checkout to the hand-off views, then sign-off and the project's own checks
 # Every step runs, so that one failure does not hide the others, and the target fails if any did.
 SIGNOFF_ARGS ?=
+# The compact layout builds beside release 1.1 and ECO 1, and sign-off runs one layout at a time.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
-	$(MAKE) eco1-views
+	$(MAKE) eco1-source
+	$(MAKE) views eco1-views > build/standard.log 2>&1 & standard=$$!; \
+	$(COMPACT_MAKE) views > build/compact.log 2>&1; compact=$$?; \
+	wait $$standard; status=$$?; tail -5 build/standard.log build/compact.log; \
+	[ $$status = 0 ] && [ $$compact = 0 ]
 	failed=""; \
 	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views \
 	    formal-array-index; do \
@@ -662,6 +711,8 @@ signoff:
 	CLOCK_REPORT_SPEF_SS=$(ECO1_VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(ECO1_VIEWS)/$(TOP)_ff.spef \
 	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed eco1-clock_report"; \
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco1"; \
+	$(MAKE) compact-checks || failed="$$failed compact-checks"; \
+	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-compact"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: place
@@ -697,8 +748,9 @@ ir-estimate: $(STAMPS)/cts.done
 	python3 flow/ir_worst.py $(BUILD)/ir_estimate
 
 # feed points for the sign-off IR drop check, at bump sites over the placed grid
+POWER_SOURCES ?= signoff/epp.power.toml
 power-sources: $(STAMPS)/place.done
-	python3 flow/bump_sources.py --def $(LAYOUT_RESULTS)/3_place.def --output signoff/epp.power.toml
+	python3 flow/bump_sources.py --def $(LAYOUT_RESULTS)/3_place.def --output $(POWER_SOURCES)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -111,8 +111,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # boundary registers
-# Each det_ input register, each ldpc_ output register, and the write path's two stages take the free
-# sites nearest their pins, and stay there through global placement.
+# Each det_ input register and each ldpc_ output register takes the free site nearest its pin, and
+# stays there through global placement, as do the write path's two stages.
 proc plain_buffer {inst} {
   regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]
 }
@@ -155,6 +155,20 @@ proc register_before {net} {
 
 site_map_build
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The write path's stages take the first rows inside the deskew rows, under their pins, so that each bit
+# runs straight over a macro on its pin's layer and the channels keep their sites for the macros' pins.
+set north_inside [$core yMax]
+set south_inside [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] == [$core yMax] || [$core yMax] - [$box yMax] < $row_height} {
+    set north_inside [expr {min($north_inside, [$box yMin] - $row_height)}]
+  } elseif {[$box yMin] - [$core yMin] < $row_height} {
+    set south_inside [expr {max($south_inside, [$box yMax])}]
+  }
+}
 set boundary_groups [list det_t1 det_t0 west_middle ldpc_t1 ldpc_t0 wpn wps]
 set moved [dict create]
 foreach name $boundary_groups {
@@ -190,8 +204,8 @@ foreach name $boundary_groups {
       switch $edge {
         west { set target [list [$core xMin] [expr {$track - $row_height / 2}]] }
         east { set target [list [expr {[$core xMax] - $width}] [expr {$track - $row_height / 2}]] }
-        north { set target [list [expr {$track - $width / 2}] [expr {[$core yMax] - $row_height}]] }
-        south { set target [list [expr {$track - $width / 2}] [$core yMin]] }
+        north { set target [list [expr {$track - $width / 2}] $north_inside] }
+        south { set target [list [expr {$track - $width / 2}] $south_inside] }
       }
       set distance [site_map_take $register {*}$target FIRM]
       set farthest [expr {max($farthest, $distance)}]
