@@ -47,7 +47,7 @@ FLOORPLAN_FILES := flow/config.mk flow/start_utilization.py flow/staging_view.py
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl $(FLOW_EXTRA_FILES)
 PLACE_FILES := flow/scan_stitch.tcl flow/port_buffers.tcl flow/release_density.tcl flow/placed.tcl flow/timing_summary.tcl \
   $(PLACE_EXTRA_FILES)
-CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl
+CTS_FILES := flow/clock_tree.tcl flow/clock_repair.tcl $(CTS_EXTRA_FILES)
 ROUTE_FILES := flow/global_route.tcl flow/routed_timing.tcl flow/routed.tcl flow/filled.tcl
 ECO_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/eco.tcl flow/seq_timing_view.py $(FUNC_SDC) $(SHIFT_SDC)
 LEAKAGE_FILES := flow/routed_scenes.tcl flow/extract.tcl flow/leakage_recovery.tcl flow/scene_timing.tcl flow/scene_table.py \
@@ -613,10 +613,10 @@ COMPACT := build/compact
 COMPACT_BUILD := $(COMPACT)/flow
 COMPACT_THREADS ?= 6
 COMPACT_FILES := flow/compact.mk flow/pin_plan.tcl flow/site_map.tcl flow/pin_order.tsv
-COMPACT_PLACE_FILES := flow/spare_cells.tcl flow/spare_stitch.tcl flow/boundary_release.tcl
+COMPACT_PLACE_FILES := flow/spare_cells.tcl flow/spare_stitch.tcl flow/boundary_release.tcl flow/spare_keep.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact.mk THREADS=$(COMPACT_THREADS) \
   RTL_FILES="$(ECO1_RTL)" FLOW_EXTRA_FILES="$(COMPACT_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)" \
-  POWER_SOURCES=signoff/epp_compact.power.toml
+  CTS_EXTRA_FILES=flow/spare_clock.tcl POWER_SOURCES=signoff/epp_compact.power.toml
 COMPACT_RESULTS := $(CURDIR)/$(COMPACT_BUILD)/orfs/results/asap7/$(TOP)/base
 COMPACT_VIEWS := $(COMPACT_BUILD)/views
 .PHONY: compact
@@ -654,6 +654,25 @@ compact-pin-report:
 	  > $(COMPACT)/pin_report.txt; status=$$?; cat $(COMPACT)/pin_report.txt; exit $$status
 	python3 scripts/pin_report.py --def $(ECO1_RESULTS)/6_final.def --tsv $(ECO1)/pin_report.tsv > $(ECO1)/pin_report.txt
 
+# the spare islands of the compact layout, and the same listing failing on a chain record without the
+# spare flops and on one spare flop moved to another leaf
+.PHONY: compact-spare-list compact-spare-list-bad
+compact-spare-list:
+	python3 scripts/spare_list.py --def $(COMPACT_RESULTS)/6_final.def --chains $(COMPACT_RESULTS)/scan_chains.tsv
+
+compact-spare-list-bad:
+	@mkdir -p $(COMPACT)/spare_list_bad
+	grep -v 'spare_' $(COMPACT_RESULTS)/scan_chains.tsv > $(COMPACT)/spare_list_bad/unchained.tsv
+	awk '/^- chclk_tree/ || done { print; next } /\( spare_0_SDFHx1_0 CLK \)/ { sub(/\( spare_0_SDFHx1_0 CLK \)/, ""); done = 1 } { print }' \
+	  $(COMPACT_RESULTS)/6_final.def > $(COMPACT)/spare_list_bad/unclocked.def
+	! cmp -s $(COMPACT_RESULTS)/6_final.def $(COMPACT)/spare_list_bad/unclocked.def
+	passed=""; \
+	python3 scripts/spare_list.py --def $(COMPACT_RESULTS)/6_final.def --chains $(COMPACT)/spare_list_bad/unchained.tsv \
+	  && passed="$$passed unchained"; \
+	python3 scripts/spare_list.py --def $(COMPACT)/spare_list_bad/unclocked.def --chains $(COMPACT_RESULTS)/scan_chains.tsv \
+	  && passed="$$passed unclocked"; \
+	if [ -n "$$passed" ]; then echo "compact-spare-list-bad: passed on a bad copy:$$passed"; exit 1; fi
+
 # the project's own checks on the compact layout, each step run whatever the others give
 COMPACT_CHECKS := check-floorplan layout-checks equivalence-final check-handoff-sdc check-timing-views
 .PHONY: compact-checks
@@ -663,6 +682,8 @@ compact-checks:
 	XCHECK_SOURCE=$(ECO1_SRC) $(COMPACT_MAKE) xcheck || failed="$$failed compact-xcheck"; \
 	$(MAKE) compact-check-pins || failed="$$failed compact-check-pins"; \
 	$(MAKE) compact-check-pins-bad || failed="$$failed compact-check-pins-bad"; \
+	$(MAKE) compact-spare-list || failed="$$failed compact-spare-list"; \
+	$(MAKE) compact-spare-list-bad || failed="$$failed compact-spare-list-bad"; \
 	python3 scripts/vt_mix.py $(COMPACT_RESULTS)/6_final.def || failed="$$failed compact-vt_mix"; \
 	python3 scripts/scan_shift_check.py $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.tsv \
 	  --work $(COMPACT)/scan_shift || failed="$$failed compact-scan_shift"; \

@@ -23,6 +23,10 @@ export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/boundary_release.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/spare_keep.tcl
+
+# clock tree: the spare flops move to their nearest leaf before the repair behind the tree
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/spare_clock.tcl
 
 # spare islands: grid pitch in um, and the RVT mix of one island besides its tie cell
 export EPP_SPARE_PITCH = 20

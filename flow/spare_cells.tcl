@@ -2,7 +2,7 @@
 # Islands of a fixed mix lie on a square grid over the standard-cell area, in free sites next to each
 # grid point. Spare flops are chclk sinks with only D tied, so that the tree builder hangs them on the
 # nearest leaf and the stitching step puts them in the nearest chain. Every other input is tied low and
-# every output left open. The islands are fixed, and kept from repair once the chains are stitched.
+# every output left open. The islands are fixed, and kept from repair once placement repair is done.
 
 source $::env(PROJECT_DIR)/flow/site_map.tcl
 

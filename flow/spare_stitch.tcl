@@ -2,6 +2,5 @@
 source $::env(PROJECT_DIR)/flow/spare_cells.tcl
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# spares kept from repair, with their tie nets
-set_dont_touch [get_cells $::spare_cells]
+# the tie nets are kept from buffering; the cells themselves are kept after repair (spare_keep.tcl)
 foreach net $::spare_tie_nets { $net setDoNotTouch 1 }
