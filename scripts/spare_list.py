@@ -45,10 +45,21 @@ def main():
             chained[fields[3].replace('\\', '')] = fields[0]
     place = {name: (int(x) / units, int(y) / units) for name, x, y in re.findall(
         r'^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', components.group(1), re.M)}
+    master = dict(re.findall(r'^\s*- (\S+) (\S+) ', components.group(1), re.M))
     clock_driver = {}
     leaves = set()
+    driven_by = {}
+    input_net = {}
     for statement in nets.group(1).split(';'):
+        head = re.match(r'\s*- (\S+)', statement)
+        if not head:
+            continue
         pins = re.findall(r'\( (\S+) (\S+) \)', statement)
+        for inst, pin in pins:
+            if pin in ('Y', 'GCLK'):
+                driven_by[head.group(1)] = inst
+            elif pin == 'A' and master.get(inst, '').startswith('BUF'):
+                input_net[inst] = head.group(1)
         clocked = [inst for inst, pin in pins if pin == 'CLK']
         drivers = [inst for inst, pin in pins if pin == 'Y']
         if clocked and drivers:
@@ -56,9 +67,24 @@ def main():
         for flop in clocked:
             if flop.startswith('spare_'):
                 clock_driver[flop] = drivers[0] if drivers else None
+
+    def free_running(buffer):
+        """A clock buffer reached from the chclk port through buffers alone, with no clock gate."""
+        for _ in range(64):
+            net = input_net.get(buffer)
+            if net is None:
+                return False
+            if net == 'chclk':
+                return True
+            buffer = driven_by.get(net)
+            if buffer is None or not master.get(buffer, '').startswith('BUF'):
+                return False
+        return False
+
+    leaves = {leaf for leaf in leaves if master.get(leaf, '').startswith('BUF') and free_running(leaf)}
     flops = [c[0] for cells in islands.values() for c in cells if c[1].startswith('SDF')]
     unchained = [f for f in flops if f not in chained]
-    unclocked = [f for f in flops if not clock_driver.get(f)]
+    unclocked = [f for f in flops if clock_driver.get(f) not in leaves]
     not_rvt = sorted(m for m in masters if not m.endswith('_R'))
 
     print(f'islands {len(islands)}, cells {sum(masters.values())}, flops {len(flops)}')
@@ -66,7 +92,7 @@ def main():
         print(f'mix of {count} islands: ' + ', '.join(f'{n} {m}' for m, n in mix))
     print(f'neighbouring islands {min(nearest):.1f} to {max(nearest):.1f} um apart')
     print(f'spare flops in chains {len(flops) - len(unchained)} of {len(flops)}, '
-          f'on a clock buffer {len(flops) - len(unclocked)} of {len(flops)}')
+          f'on a free-running chclk leaf {len(flops) - len(unclocked)} of {len(flops)}')
     def apart(a, b):
         return abs(place[a][0] - place[b][0]) + abs(place[a][1] - place[b][1])
 
@@ -83,7 +109,7 @@ def main():
     if unchained:
         failed.append(f'{len(unchained)} spare flops on no chain, such as {unchained[0]}')
     if unclocked:
-        failed.append(f'{len(unclocked)} spare flops with no clock driver, such as {unclocked[0]}')
+        failed.append(f'{len(unclocked)} spare flops not on a leaf of the free-running chclk tree, such as {unclocked[0]}')
     farther = [e for e in extra if e > 1e-6]
     if farther or len(extra) != len(flops):
         failed.append(f'{len(farther) + len(flops) - len(extra)} spare flops not on their nearest leaf')
