@@ -90,7 +90,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call content_stamp,$< $(ECO_FILES),$(THREADS))
 
 $(STAMPS)/leakage.hash: $(STAMPS)/eco.hash FORCE
-	$(call content_stamp,$< $(LEAKAGE_FILES),$(THREADS))
+	$(call content_stamp,$< $(LEAKAGE_FILES),$(THREADS) $(LEAKAGE_MARGIN))
 
 $(STAMPS)/final.hash: $(STAMPS)/leakage.hash FORCE
 	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
@@ -612,11 +612,16 @@ eco1-check-timing-views: $(ECO1_VIEWS)/$(TOP)_ss.lib $(ECO1_VIEWS)/$(TOP)_ff.lib
 COMPACT := build/compact
 COMPACT_BUILD := $(COMPACT)/flow
 COMPACT_THREADS ?= 6
+# The recovery times its batches in the router's timer, which read a path of the compact layout 0.04 ps
+# slower in OpenROAD than in itself, so that the worst setup at SS fell from 23.89 to 23.85 ps with a
+# margin of 0.5 ps. At 1 ps the cells behind every endpoint within 1 ps of a scene's worst keep their
+# flavour.
+COMPACT_LEAKAGE_MARGIN ?= 1.0
 COMPACT_FILES := flow/compact.mk flow/pin_plan.tcl flow/site_map.tcl flow/pin_order.tsv
 COMPACT_PLACE_FILES := flow/spare_cells.tcl flow/spare_stitch.tcl flow/boundary_release.tcl flow/spare_keep.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact.mk THREADS=$(COMPACT_THREADS) \
   RTL_FILES="$(ECO1_RTL)" FLOW_EXTRA_FILES="$(COMPACT_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)" \
-  CTS_EXTRA_FILES=flow/spare_clock.tcl POWER_SOURCES=signoff/epp_compact.power.toml
+  CTS_EXTRA_FILES=flow/spare_clock.tcl POWER_SOURCES=signoff/epp_compact.power.toml LEAKAGE_MARGIN=$(COMPACT_LEAKAGE_MARGIN)
 COMPACT_RESULTS := $(CURDIR)/$(COMPACT_BUILD)/orfs/results/asap7/$(TOP)/base
 COMPACT_VIEWS := $(COMPACT_BUILD)/views
 .PHONY: compact
