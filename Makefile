@@ -713,7 +713,7 @@ signoff:
 	$(MAKE) eco1-source
 	$(MAKE) views eco1-views > build/standard.log 2>&1 & standard=$$!; \
 	$(COMPACT_MAKE) views > build/compact.log 2>&1; compact=$$?; \
-	wait $$standard; status=$$?; tail -5 build/standard.log build/compact.log; \
+	wait $$standard; status=$$?; tail -n 5 build/standard.log build/compact.log; \
 	[ $$status = 0 ] && [ $$compact = 0 ]
 	failed=""; \
 	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views \

@@ -13,6 +13,10 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--chains', required=True, help='scan chain record of the layout')
     parser.add_argument('--pitch', type=float, default=30.0, help='largest grid pitch allowed, um')
+    # The spares move to their nearest leaf once the tree stands, and the repair behind the tree then
+    # legalizes the leaf buffers again, which shifts them by up to a few microns.
+    parser.add_argument('--leaf-slack', type=float, default=5.0,
+                        help='how much farther than the nearest leaf the own leaf of a spare flop may lie, um')
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -110,9 +114,10 @@ def main():
         failed.append(f'{len(unchained)} spare flops on no chain, such as {unchained[0]}')
     if unclocked:
         failed.append(f'{len(unclocked)} spare flops not on a leaf of the free-running chclk tree, such as {unclocked[0]}')
-    farther = [e for e in extra if e > 1e-6]
+    farther = [e for e in extra if e > args.leaf_slack]
     if farther or len(extra) != len(flops):
-        failed.append(f'{len(farther) + len(flops) - len(extra)} spare flops not on their nearest leaf')
+        failed.append(f'{len(farther) + len(flops) - len(extra)} spare flops more than {args.leaf_slack:g} um '
+                      'farther from their leaf than from the nearest')
     if not_rvt:
         failed.append(f'spare cells not RVT: {not_rvt}')
     for reason in failed:
