@@ -6,8 +6,9 @@ requirements, by working concrete cases through it. A second reading of the
 plan raised further cases (S1 to S5), writing the specification raised more
 (P1 to P6), the plan changed after RTL freeze was reviewed again (C1 to C8),
 release 1.0 was reviewed as handed over (H1 to H5), release 1.1's equivalence
-run was reviewed (G1), and the plan of ECO 1 was reviewed before its design
-(E1 and E2). The last four have tables of their own below. Each row gives the
+run was reviewed (G1), the plan of ECO 1 was reviewed before its design
+(E1 and E2), and the plan of the compact derivative before its layout (D1 to
+D3). The last five have tables of their own below. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Severity is high where the plan could not meet a
 requirement, medium where it failed in a stated case, and low otherwise. Bench
@@ -484,6 +485,64 @@ the sources and join existing runs of the bench, which takes at most twelve.
        0 leads by 4), a partnered codeword whose partner lane did not end a
        codeword in the previous cycle, an unpartnered codeword, and the first
        codeword after a reset and after a change of delay
+
+Review of the compact derivative
+--------------------------------
+
+The compact derivative lays release 1.2's block out again in an outline about
+11% smaller (release 1.3, specification section Compact derivative). Its plan
+was reviewed before the layout against the requirements, the specification,
+the integration notes and release 1.2's run records, for faults against the
+area, routing, timing and static-drop budgets. The die of 488 rows of 3,952
+sites with a 2.16 um margin is 217.728 x 136.080 um (29,628 um2, 1.600:1),
+inside the locked ranges, and about 18,300 um2 of cells, macros and taps fill
+65% of its core. Boundary registers beside their pins shorten every port path.
+Two budgets were found tight but not shown to fail: the static drop at a
+staging corner, and the density of the matrix and the east if the deskew band
+kept release 1.2's 46%. The layout answers both (specification, sections Bump
+plan and Densities and route reserve). These faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Spare flip-flops with every input tied, clock and scan pins included,
+       would be 60 to 80 flip-flops on no chain and with no clock, against
+       full scan and the rule that every flip-flop lies on a chain.
+     - high
+     - Spares are inserted after the first global placement and before
+       stitching. Each spare flop is a chclk sink, moved after the tree to
+       the nearest leaf of the free-running chclk tree, and lies in the
+       nearest chclk chain, with only its data input tied.
+     - the scan shift simulation through every chain of the compact layout
+       (64 chains, 270 to 318 flip-flops, 106 spare flops among them);
+       sign-off's equiv, structure and crossings on its final netlist;
+       ``make compact-spare-list`` (every spare flop chained and on its
+       nearest free-running leaf) and ``make compact-spare-list-bad``, run
+       record release-1.3
+   * - D2
+     - The spare mix named a multiplexer, which the kit's RVT library does
+       not have, so the query that builds the islands finds no such cell.
+     - low
+     - AOI22 and AO22 gates, which with an inverter make a two-input
+       multiplexer.
+     - the integration notes' spare list, read from the final layout by
+       ``scripts/spare_list.py``
+   * - D3
+     - The compact outline (65% starting utilization) would stand in for the
+       requirements' 58% outline with no statement of what changed.
+     - low
+     - The standard outline stays the block's required outline, with its
+       goals and release 1.2 unchanged. The compact outline is the
+       derivative's own target, stated in the specification, with locked
+       goals of its own.
+     - the README's table of targets, with a column for each outline
 
 Surviving mutants
 -----------------

@@ -459,3 +459,281 @@ ECO 1 adds no port. Its sign-off configuration holds the ports, pins, pin
 order, outline, placement and clock tree to release 1.1's final layout, so the
 abstract (``epp.lef``) and the pins of the timing views and netlist are those
 of release 1.1, and the SoC connects the block as before.
+
+Compact derivative (release 1.3)
+--------------------------------
+
+The compact derivative is release 1.2's block in a die about 11% smaller, for
+an SoC slot that does not take the standard outline (Stonington-EPP
+specification, section Compact derivative). Its function, ports, register map,
+clocks, resets, port budgets and effect of each reset are release 1.2's, and
+everything above applies to it except the figures of this section, which
+replace those above for the compact layout. It is synthesized afresh from the
+same patched RTL and laid out anew, so its netlist, placement, clock tree and
+timing views are its own and must not be mixed with release 1.2's.
+
+The figures come from the run of record release-1.3, in which ``make signoff
+SIGNOFF_ARGS=--record`` rebuilt all three layouts from a clean checkout of
+commit a7291fd and signed off the compact layout (``epp_compact``, SIGNOFF
+PASS). Release 1.3 itself is recorded once that run passes on the release
+commit with every project check (run record release-1.3).
+``python3 scripts/integration_figures.py --views build/compact/flow/views
+--power signoff/epp_compact.power.toml --signoff OUT`` prints the rows of the
+tables below.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The die is 217.728 x 136.080 um (29,628 um2, 1.600:1), against 230.688 x
+144.180 um (33,261 um2) for release 1.2. Every port keeps release 1.2's edge,
+layer and order along the edge, so the SoC's connection keeps its topology,
+but the pins move: each group is spread evenly over its span. ``make
+compact-check-pins`` holds the compact abstract's pin edges, layers and order
+to release 1.2's, and fails on a copy with two neighbouring pins swapped
+(``make compact-check-pins-bad``).
+
+The table gives each group's span along its edge, the smallest pitch between
+neighbouring pins and the largest distance from a pin to its first cell (the
+port buffer), Manhattan from the pin to the cell's centre, with release 1.2's
+beside it (``scripts/pin_report.py``). The middle group of the west edge holds
+``det_valid``, the clock and reset pins, the ring and the scan ports.
+
+==============  =====  =====  ================  =========  ========  ================  =========  ========
+group           edge   pins   span (um)        pitch      farthest  release 1.2 span  pitch      farthest
+==============  =====  =====  ================  =========  ========  ================  =========  ========
+``det_t0_``     west   53     91.1 to 135.6     0.832 um   24.7 um   97.4 to 140.8     0.128 um   89.8 um
+``det_t1_``     west   53     0.4 to 44.9       0.832 um   23.4 um   1.6 to 10.9       0.128 um   82.7 um
+west middle     west   152    45.5 to 90.5      0.256 um   118.2 um  48.1 to 96.0      0.128 um   247.9 um
+``ldpc_t0_``    east   28     69.2 to 134.9     2.432 um   16.0 um   72.2 to 106.0     0.128 um   109.3 um
+``ldpc_t1_``    east   28     1.2 to 66.8       2.368 um   14.4 um   1.8 to 5.9        0.128 um   51.3 um
+``wpn_``        north  264    2.3 to 106.9      0.384 um   48.2 um   7.7 to 107.1      0.096 um   108.2 um
+``wps_``        south  264    2.3 to 106.9      0.384 um   52.7 um   17.8 to 107.1     0.096 um   140.1 um
+==============  =====  =====  ================  =========  ========  ================  =========  ========
+
+Of the 842 signal pins, 28 have their first cell more than 50 um away, against
+358 in release 1.2.
+
+* ``ring_din[7]``, ``ring_update`` and the eight ``ring_dout`` outputs, 100 to
+  111 um. The shadow chain lies beside the configuration registers that it
+  loads, across the core, and its first and last stages and the update
+  synchronizer's first stage are about 100 um east of the pins. The ring ports
+  have budgets of 4 ns.
+* ``scan_in[0]``, ``[11]``, ``[12]``, ``[38]``, ``[44]`` to ``[47]`` and
+  ``[49]``, 55 to 64 um, and ``scan_out[10]`` and ``[48]``, 73 and 118 um. A
+  chain runs east along a band of the core and back, so its ends lie where its
+  flip-flops are. The scan ports have 40% of the 10 ns shift period.
+* ``wps_data[0]``, ``[82]``, ``[116]``, ``[209]``, ``[217]``, ``[246]`` and
+  ``wps_side[6]``, 50.0 to 52.7 um. Stage two lies in the first rows inside the
+  south deskew row, 44 um from the edge, so a pin over a macro reaches its
+  buffer beside the register across the macro.
+
+Clocks
+^^^^^^
+
+The clock tree has the structure given above for release 1.2. The latency in
+the Liberty views, from the clock pin to the registers, at a transition of
+20 ps on the clock pin:
+
+==============  ==========  ==========  ==========  ==========
+clock           SS min      SS max      FF min      FF max
+==============  ==========  ==========  ==========  ==========
+``chclk``       214.3 ps    252.5 ps    140.8 ps    176.6 ps
+``ring_clk``    149.1 ps    170.3 ps    97.6 ps     116.3 ps
+==============  ==========  ==========  ==========  ==========
+
+The insertion delay and skew of each sink group, by ``scripts/clock_report.tcl``
+on the compact layout:
+
+=======================  ==========  ============  ============  ============  ============
+group                    clock pins  SS mean (ps)  SS skew (ps)  FF mean (ps)  FF skew (ps)
+=======================  ==========  ============  ============  ============  ============
+chclk registers          18373       250.8         12.8          164.2         19.5
+chclk port registers     691         250.7         10.3          165.7         10.3
+SRAM clock pins          12          253.1         11.7          164.1         8.3
+deskew macros            8           252.0         9.1           164.0         7.9
+matched filters          1404        250.6         7.3           164.5         11.1
+matrix and bins          8472        251.1         12.4          162.4         18.3
+selector                 157         250.9         6.5           167.3         8.9
+staging macros           4           255.3         3.4           164.3         6.3
+output registers         56          250.8         10.3          165.1         10.1
+write path               528         250.7         6.7           165.4         9.1
+ring_clk registers       1623        171.9         8.8           111.3         9.3
+ring_clk port registers  1610        171.9         8.8           111.3         9.3
+=======================  ==========  ============  ============  ============  ============
+
+The chclk registers include the 106 spare flip-flops.
+
+Port timing
+^^^^^^^^^^^
+
+The worst pin of each group in the compact timing views, at the conditions
+given above for release 1.2:
+
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+ports             budget                      clock     pin fF  SS setup or out  SS hold  FF setup or out  FF hold
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+``det_``          input 275 ps                chclk     3.6     -20.9            142.6    -53.5            116.3
+``ldpc_``         output 310 ps               chclk     1.6     321.7 to 359.4            198.9 to 221.2
+``wpn_``          input 345 ps                chclk     8.2     -30.0            159.7    -52.5            122.5
+``wps_``          output 345 ps               chclk     7.9     327.9 to 417.1            205.0 to 250.1
+``ring_`` inputs  input 4 ns                  ring_clk  17.3    863.8            112.0    403.5            73.2
+``ring_dout``     output 4 ns                 ring_clk  17.6    316.7 to 358.8            179.2 to 195.3
+``ch_rst_n``      input 40% of the period     chclk     1.1     21.7             113.2    -30.4            102.9
+``ring_rst_n``    input 4 ns                  ring_clk  1.1     -40.2            86.4     -36.8            67.2
+``scan_in``       input 40% of the period     both      8.8     -0.3             153.7    -29.4            121.0
+``scan_out``      output 40% of the period    both      17.4    286.8 to 502.5            163.1 to 283.7
+``scan_en``       held by case analysis       none      0.9
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+
+The boundary registers beside their pins take most of the wire off the pins:
+the ``det_`` pins carry 3.6 fF at most against 17.2 fF in release 1.2, and the
+``wps_`` pins 7.9 fF against 28.8 fF.
+
+Scan
+^^^^
+
+Every flip-flop lies on one of 64 chains, the spare flip-flops among them.
+The chain file of the compact views gives their order.
+
+========  ======  ===============  ==========
+clock     chains  flip-flops each  flip-flops
+========  ======  ===============  ==========
+chclk     58      315 to 318       18,363
+ring_clk  6       270 to 271       1,623
+========  ======  ===============  ==========
+
+One ring_clk chain ends on the output flip-flop of the ring reset
+synchronizer, whose scan output carries data only in the shift mode. The
+compact sign-off configuration lists that path with its reason.
+
+Power and bump plan
+^^^^^^^^^^^^^^^^^^^
+
+The grid keeps release 1.2's structure on the smaller core, and the SoC's 50 um
+bump grid is laid on it as on the standard outline. The feed points are in
+``signoff/epp_compact.power.toml``, generated by ``flow/bump_sources.py`` from
+the placed layout.
+
+The currents below are what each bump feeds in sign-off's ir check at SS on
+the workload's activity, with the specification's macro power added (run
+release-1.3). They rest partly on the SRAMs' typical-only power views and are
+estimates. VDD keeps 15 bumps, since the fifth column still lands on two
+straps near the east edge, and VSS keeps 12.
+
+=====  =====  ===========  ==========  ==========  ==========
+net    bumps  feed points  total       least bump  most bump
+=====  =====  ===========  ==========  ==========  ==========
+VDD    15     126          132.7 mA    6.8 mA      14.7 mA
+VSS    12     108          130.8 mA    5.3 mA      16.8 mA
+=====  =====  ===========  ==========  ==========  ==========
+
+=====  =======  =======  =======
+net    x (um)   y (um)   current
+=====  =======  =======  =======
+VDD    13.5     14.4     6.8 mA
+VDD    67.5     14.4     8.4 mA
+VDD    116.1    14.4     7.6 mA
+VDD    164.7    14.4     7.0 mA
+VDD    210.6    14.4     13.8 mA
+VDD    13.5     64.4     7.4 mA
+VDD    67.5     64.4     9.5 mA
+VDD    116.1    64.4     9.1 mA
+VDD    164.7    64.4     9.6 mA
+VDD    210.6    64.4     7.1 mA
+VDD    13.5     114.4    6.8 mA
+VDD    67.5     114.4    8.5 mA
+VDD    116.1    114.4    7.9 mA
+VDD    164.7    114.4    8.4 mA
+VDD    210.6    114.4    14.7 mA
+VSS    43.2     27.2     12.4 mA
+VSS    91.8     27.2     8.7 mA
+VSS    140.4    27.2     9.4 mA
+VSS    194.4    27.2     16.8 mA
+VSS    43.2     77.2     15.4 mA
+VSS    91.8     77.2     10.9 mA
+VSS    140.4    77.2     12.0 mA
+VSS    194.4    77.2     14.5 mA
+VSS    43.2     127.2    8.0 mA
+VSS    91.8     127.2    5.3 mA
+VSS    140.4    127.2    5.8 mA
+VSS    194.4    127.2    11.5 mA
+=====  =======  =======  =======
+
+The same check gives 0.70% (4.42 mV) on VDD at a chclk leaf buffer at
+(34.8, 3.0) um and 1.14% (7.20 mV) on VSS at the north-east staging SRAM,
+against 0.82% and 1.52% in release 1.2. Both are estimates. The written budget
+of the specification (section Compact derivative, Bump plan) is 9.4 mV at the
+worst macro corner.
+
+=============================  =========  ==============================================
+mode                           power      source
+=============================  =========  ==============================================
+functional, workload, SS       76.7 mW    sign-off's power check, run release-1.3
+shift                          not run
+leakage, workload, SS          1.95 mW    sign-off's power check, run release-1.3
+leakage, SS                    1.91 mW    view session at SS, run release-1.3
+leakage, FF                    1.34 mW    view session at FF, run release-1.3
+=============================  =========  ==============================================
+
+Against release 1.2 (76.2 mW, 1.91 mW of leakage) the compact layout takes
+0.5 mW more on the workload and 0.04 mW more leakage. Its 1,590 spare cells and
+1,479 more placed cells leak, and 682 more cells stay SLVT, most of them
+behind endpoints near a scene's worst, whose cells the recovery keeps (574
+cells on worst paths against 212 in release 1.1). Of the leakage, 1.29 mW is the SRAMs'
+typical-only figure, an estimate.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+The hand-off netlist contains 89,531 standard cells, SRAMs and physical cells
+aside, the 1,590 spare cells included. Leakage recovery ran as in release 1.1,
+with each mode's worst setup and hold at SS and FF held, and the cells behind
+every endpoint within 1 ps of a scene's worst kept (0.5 ps in release 1.1; see
+the run record).
+
+=======  ===============  ===============
+flavour  compact (1.3)    release 1.2
+=======  ===============  ===============
+RVT      72,528 (81.01%)  71,561 (81.27%)
+LVT      12,095 (13.51%)  12,265 (13.93%)
+SLVT     4,908 (5.48%)    4,226 (4.80%)
+=======  ===============  ===============
+
+Spare cells
+^^^^^^^^^^^
+
+The compact layout carries islands of RVT spare cells for later metal-only
+changes. ``make compact-spare-list`` reads them from the final layout and
+fails unless every spare flip-flop lies on a chain and on the nearest leaf of
+the free-running chclk tree.
+
+=============================  ==========================================
+item                           compact layout
+=============================  ==========================================
+islands                        53, on a 20 um square grid clear of the
+                               macros, 19.7 to 20.0 um between neighbours
+mix of each island             ``TIELOx1`` 1, ``TIEHIx1`` 1, ``SDFHx1`` 2,
+                               ``NAND2x1`` 6, ``NOR2x1`` 6, ``INVx1`` 8,
+                               ``AOI22x1`` 3, ``AO22x1`` 3, all RVT
+cells                          1,590, of which 106 flip-flops
+area                           161.5 um2, 1.19% of the cell area at
+                               placement
+names                          ``spare_N_CELL_K`` (island N, K-th of its
+                               kind), tie nets ``spare_N_low``
+spare flip-flops               on a chain, and on a leaf of the
+                               free-running chclk tree, 104 on the nearest
+                               and 2 on one 2.9 um farther
+=============================  ==========================================
+
+A spare gate is used by connecting its inputs and output in metal and leaving
+its tie cell on whatever inputs stay unused. A spare flip-flop is used by
+connecting its data input and its output. Its clock and scan pins are already
+in place, so it stays on its chain and its clock leaf.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make compact`` writes the compact views into ``build/compact/flow/views``,
+with the same files and checks as release 1.2's (``make compact-checks`` runs
+the view checks, the final netlist's equivalence with the patched RTL and the
+four-state runs on it).

@@ -519,3 +519,147 @@ cycles without an access, and are balanced to the registers' mean arrival.
 ``ring_clk`` clocks only the shadow chain, the status synchronizers and the
 ring side of the update crossing, and is asynchronous to ``chclk``. In the
 shift mode both clocks run at 10 ns.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.2's block laid out again in a smaller
+outline, for an SoC floorplan that has only the smaller slot. It implements
+the RTL with ECO 1's patch (``JOINT_TYPES`` = 2), synthesized afresh, and
+every target of this specification holds for it except the outline. The
+outline of section Floorplan stays the block's required outline and release
+1.2's, and the compact outline is the derivative's own target.
+
+Outline
+^^^^^^^
+
+The die is 217.728 x 136.080 um (1.600:1, 29,628 um2, 10.9% less than the
+standard die), with a core of 213.408 x 131.760 um (488 rows of 3,952 sites)
+2.16 um inside it. The patched netlist's 11,898 um2 of cells, 6,180 um2 of
+macros and 150 um2 of taps fill 64.8% of that core, against 57.7% in the
+standard outline. The locked goals of the derivative's sign-off configuration
+hold the die area between 29,450 and 29,700 um2 and the aspect between 1.59
+and 1.61.
+
+Deskew band
+^^^^^^^^^^^
+
+The band keeps the standard arrangement: four deskew macros of each track
+along its edge, the two macros of a pair facing each other across a 19 um
+channel, and the backs of neighbouring pairs abutting. Its width is then the
+macros' own, 104.96 um, and a narrower channel would leave its rows without
+taps (design review R10). The band therefore takes its share of the shrink
+in two ways. It loses 8.1 um of height with the core, which takes 850 um2 from
+the rows between the macro rows, and its density cap rises from 52% to 64%,
+so that more of the residual, matched filter and deskew logic stays in it.
+Its cells fill 57.1% of its free area after placement, where release 1.2's
+filled 46.3%.
+
+Densities and route reserve
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The caps were derived from two trial placements with global routing (run
+compact-floorplans). Global placement runs at a target density of 0.72 with
+the caps below. The route reserve stays the standard one, 10% on M4 to M7.
+
+==============  ==============  ===============  ==============================
+region          cap             placed, 1.3      release 1.2, placed
+==============  ==============  ===============  ==============================
+west band       64%             57.1%            46.3%
+matrix, bins    68%             66.6%            56.0%
+east            74%             71.7%            65.4%
+==============  ==============  ===============  ==============================
+
+The matrix takes 60% of the width east of the band, as in the standard
+layout, and stays the least dense region east of the band. In the second
+trial global routing ended with no overflow and its tightest cell at 93% of
+the detailed router's capacity, over the south deskew row where the write
+path crosses it. Placed timing at SS, with scan flops, clock gates, OCV and
+uncertainty and ideal clocks, was -16.5 ps, within 5% of the period (34 ps).
+The released layout, on the same floorplan with the spare cells kept only
+after placement repair, placed at -61.9 ps, since no timing repair runs before
+the clock tree, and reached +17.4 ps after the tree's repair and +23.9 ps at
+sign-off (run release-1.3).
+
+Pins and boundary registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port keeps release 1.2's edge, layer and order along the edge
+(``flow/pin_order.tsv``, generated from release 1.2's final layout). Each
+group is spread evenly over its span, the pins snapped to the layer's tracks.
+
+==============  =====  =====  =====  ================  ==============
+group           edge   layer  pins   span (um)         smallest pitch
+==============  =====  =====  =====  ================  ==============
+``det_t1_``     west   M6     53     0 to 45.36        0.832 um
+clock, resets,  west   M6     152    45.36 to 90.72    0.256 um
+ring, scan,
+``det_valid``
+``det_t0_``     west   M6     53     90.72 to 136.08   0.832 um
+``ldpc_t1_``    east   M6     28     0 to 68.04        2.368 um
+``ldpc_t0_``    east   M6     28     68.04 to 136.08   2.432 um
+``wpn_``        north  M5     264    2.16 to 107.12    0.384 um
+``wps_``        south  M5     264    2.16 to 107.12    0.384 um
+==============  =====  =====  =====  ================  ==============
+
+The floorplan script places the boundary registers before the second global
+placement and holds them there until placement ends. Each ``det_`` input
+register and each ``ldpc_`` output register takes the free site nearest the
+core edge beside its pin. The write path's stage one takes the first rows
+inside the north deskew row and stage two the first rows inside the south
+row, each register under its pin, so that every bit runs straight over a
+macro on its pin's layer. The first trial put them in the free sites nearest
+the edge, which are the channels' mouths, and the channels then overflowed
+next to the deskew macros' pins.
+
+Bump plan
+^^^^^^^^^
+
+The SoC's 50 um bump grid is laid on the compact outline as on the standard
+one. VDD keeps 15 bumps, since the fifth column still lands on two straps
+near the east edge, and VSS keeps 12, so a bump serves up to 8 mA of VDD and
+10 mA of VSS. The written budget at the farthest corner of each macro adds
+the bump's spreading, the macro's own spreading and 0.1 mV along the rails,
+each spreading term taken from the mesh's 1.35 ohm a square from a 16 um pad
+to the corner's distance from the nearest bump of the net
+(``flow/bump_budget.py``).
+
+============================  =====  ============  ===========
+macro                         net    distance      budget
+============================  =====  ============  ===========
+staging, north-east           VDD    20.0 um       5.7 mV
+staging, north-east           VSS    31.3 um       9.1 mV
+staging, south-east           VDD    22.0 um       6.3 mV
+staging, south-east           VSS    32.8 um       9.4 mV
+deskew, worst (south-west)    VSS    48.0 um       6.0 mV
+============================  =====  ============  ===========
+
+Every macro corner stays under 12 mV in writing, against the 15.75 mV that
+2.5% of 0.63 V allows, so the staging macros keep the standard corner places
+and straps.
+
+Clock tree
+^^^^^^^^^^
+
+The clock keeps the standard structure of section Clocking: the root buffer
+at the west pin, the trunk to a tap at the core centre, and one balanced tree
+with a skew bound of 30 ps and leaves of at most 30 sinks within 20 um.
+
+Spare cells
+^^^^^^^^^^^
+
+The compact layout is a new base for later metal-only changes, so it carries
+islands of spare cells on a 20 um square grid over the standard-cell area,
+clear of the macros. Each island holds one ``TIELOx1``, one ``TIEHIx1``, two
+``SDFHx1``, six ``NAND2x1``, six ``NOR2x1``, eight ``INVx1``, three
+``AOI22x1`` and three ``AO22x1``, all RVT. The kit's RVT library has no
+multiplexer, so an AOI22 or AO22 with an inverter serves as one. The islands
+are placed in free sites beside each grid point after the first global
+placement and before the chains are stitched. A spare flip-flop's clock pin
+is a chclk sink, and once the tree stands it moves to the nearest leaf buffer
+of the free-running chclk tree, never one behind a clock gate. Its scan pins
+join the nearest chclk chain and only its data input is tied low, so that
+every flip-flop stays on a chain. Every input of the gates is tied low and
+every output is left open. The islands are fixed, and once placement repair
+has buffered the scan enable they are kept from repair and leakage
+recovery.

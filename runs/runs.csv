@@ -28,3 +28,6 @@ timing-views,signoff,19.3,0.0,11.4,173.9,21.2,0,0,14210,88037
 eco1-and-mask,eco,-36.8,,11.3,,21.1,,0,,88054
 eco1-nor-mask,eco,-4.1,,11.3,,21.1,,0,,88052
 release-1.2,signoff,19.3,0.0,11.6,173.8,21.2,0,0,14212,88052
+compact-floorplan-1,global route,15.4,0.0,15.0,193.0,28.8,1,0,,
+compact-floorplan-2,global route,17.4,0.0,15.0,192.6,33.3,0,0,,
+release-1.3,signoff,23.9,0.0,9.9,188.8,34.8,0,0,14379,89531

@@ -17,20 +17,20 @@ epp,timed_endpoints,81496
 epp,wire_length_um,621381
 epp_compact,bench_gbps_per_track,5.8005
 epp_compact,bench_latency_cycles,21
-epp_compact,cell_area_um2,14374.7
+epp_compact,cell_area_um2,14378.7
 epp_compact,core_area_um2,28118.6
 epp_compact,die_area_um2,29628.4
 epp_compact,die_aspect,1.6
-epp_compact,excepted_endpoints,6539
+epp_compact,excepted_endpoints,6503
 epp_compact,exceptions,8
-epp_compact,hold_slack_ns,0.009359
+epp_compact,hold_slack_ns,0.009874
 epp_compact,max_delays_ns,0.6896
 epp_compact,period_ns,0.6896
-epp_compact,power_mw,76.6356
-epp_compact,setup_slack_ns,0.021738
+epp_compact,power_mw,76.7396
+epp_compact,setup_slack_ns,0.023894
 epp_compact,synth_cells,77330
 epp_compact,timed_endpoints,81716
-epp_compact,wire_length_um,615682
+epp_compact,wire_length_um,618063
 epp_eco1,bench_gbps_per_track,5.8005
 epp_eco1,bench_latency_cycles,21
 epp_eco1,cell_area_um2,14212
