@@ -114,7 +114,36 @@ Project checks (make signoff)
   1.3 waits for a run on the corrected commit. Release 1.1's and ECO 1's checks all passed.
 
 Verdict of the release run
-  @@RELEASE_VERDICT@@
+  ``signoff run signoff/epp_compact.toml -D build=... -D compact=... --release`` on the compact layout
+  of the make signoff run, from the project's own checkout at commit 395c726 (so that the lock is
+  compared), took 18 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  crossings    8 of 8 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  slack        42 of 42 items passed, 244 s
+    PASS  lvs          7 of 7 items passed, 311 s
+    PASS  routing      6 of 6 items passed, 608 s
+    PASS  drc          3 of 3 items passed, 627 s
+    PASS  rtl          7 of 7 items passed, 630 s
+    PASS  ir           2 of 2 items passed, 833 s
+    PASS  sdc          23 of 23 items passed, 1046 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS epp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  (lines of the other passing checks left out: size, grid, macros, bench, design, coverage,
+  parasitics, corners, gatesim, mutants, power, exceptions, clocks, constrained). Every check that
+  applies passed under the release bars, the locked limits of the compact outline among them (goals: die
+  area 29,628 um2 between 29,450 and 29,700, aspect 1.600), and the figures equal the record that the
+  make signoff run wrote. The compact layout is signed off; what keeps release 1.3 open is the project
+  check above.
 
 Pictures
   ``release-1.3.png`` (0.5 um a pixel) and ``release-1.3-large.png`` (0.19 um a pixel), the routed

@@ -10,104 +10,109 @@ decisions with reliabilities per track to the LDPC decoder. A 264-bit
 write-path bus crosses the block from north to south through two register
 stages. The block is built with two joint event types per track.
 
-![layout](runs/release-1.2.png)
+Two layouts of the block are released. The standard block (release 1.2) has
+the outline that the specification fixes, 1.6:1 at 58% starting utilization.
+The compact derivative (release 1.3) is the same function, release 1.2's RTL
+with ECO 1, laid out again in a die 10.9% smaller for an SoC slot that does
+not take the standard one (specification, Compact derivative).
 
-The picture is the routed layout of release 1.2 without its supply wires: the
-deskew macros in two rows on the west, the staging register files at the east
-corners, and the write-path pins on the north and south edges above the
-deskew band. `runs/release-1.2-large.png` shows it at about 1,200 pixels, and
-`runs/pdn-mesh.png` the supply mesh. Release 1.2 is release 1.1 with ECO 1,
-which lets the residuals of a codeword's first two bits take the previous
-codeword's last decisions when it ended on the lane in the cycle before
-(specification, Residual). ECO 1 is a scripted stage on release 1.1's final
-database: 15 cells added, none moved or removed, 42 nets routed again, pins,
-outline and clock tree kept.
+![layout](runs/release-1.3.png)
 
-## Targets and results
+The picture is the routed compact layout without its supply wires: the deskew
+macros in two rows on the west with the write-path registers just inside
+them, the staging register files at the east corners, and the pins spread
+along every edge. `runs/release-1.3-large.png` shows it at about 1,200
+pixels, and `runs/release-1.2.png` the standard block.
 
-Release 1.2 is commit fe8cc1d (tag `release-1.2`), and ECO 1 is the released
-block; release 1.1 (commit 9fcc232, tag `release-1.1`) is its frozen base,
-which `make` still rebuilds. The layout was built by `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 8e4d9a4 (the later
-commits add only run records, documents and a make target for pictures), which
-rebuilt release 1.1 to GDS, applied ECO 1, wrote both sets of views and ran
-sign-off on `epp` and on `epp_eco1`. The figures below come from the release
-run of sign-off on the ECO layout (record `runs/release-1.2.rst`; figures in
-`runs/signoff.csv`). The block is signed off: the release run gave SIGNOFF
-PASS on `epp_eco1`, with 30 checks passing (lock, frozen and record among
-them) and antenna, rebuilt, levels and faults not applicable, and `make
-signoff` gave SIGNOFF PASS on `epp` (27 checks) as well, with every project
-check passing on both layouts.
+## Released blocks
 
-| target (specification) | measured on release 1.2 | release 1.1 | state |
+Release 1.2 is commit fe8cc1d (tag `release-1.2`), ECO 1 on release 1.1's
+layout (commit 9fcc232, tag `release-1.1`), and stays as released. The compact
+layout comes from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+commit a7291fd, which rebuilt release 1.1, ECO 1 and the compact derivative
+from synthesis, ran sign-off on `epp`, `epp_eco1` and `epp_compact` one at a
+time and the project's checks on each layout, and found release 1.1's and ECO
+1's final DEFs byte for byte equal to release 1.2's. All three gave SIGNOFF
+PASS (27, 28 and 27 checks passing). One project check failed in that run, the
+spare listing, which then required each spare flip-flop on exactly its nearest
+clock leaf. It was corrected to allow the few microns that the repair behind
+the tree moves the leaves (commit 9878523), and passes on that layout. Release
+1.3 is therefore not yet recorded: a `make signoff` from a clean checkout of
+the corrected commit remains. The release run of sign-off on that compact
+layout (`signoff run signoff/epp_compact.toml --release`) gave SIGNOFF PASS
+with 29 checks passing, lock, goals and record among them. The figures below
+are sign-off's on the layouts of that run (record `runs/release-1.3.rst`,
+figures in `runs/signoff.csv`).
+
+| target (specification) | standard block, release 1.2 | compact derivative, release 1.3 candidate | state |
 |---|---|---|---|
-| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +19.3 ps over both modes and all corners | +19.3 ps | met |
-| hold met at FF (and SS), uncertainty 8 ps | worst hold slack +11.6 ps at FF, +21.2 ps at SS | +11.4 ps, +21.2 ps | met |
-| each mode's setup and hold at SS and FF at or above release 1.1's | seven of eight equal or higher; setup at FF in the functional mode 173.81 ps against 173.92 ps, at an output whose budget's reference register moved (runs/release-1.2.rst) | | one figure 0.10 ps lower |
-| 5.8 Gb/s per track, no stalls | 5.8005 Gb/s per track (bench, workload) | 5.8005 | met |
-| latency at most 24 cycles | 21 cycles | 21 | met |
-| outline 1.6:1 at 58% starting utilization, fixed at RTL freeze | die 230.688 x 144.180 um (1.600:1, 33,261 um2), kept by ECO 1 | same | met |
-| about 85,000 placed cells, 2 to 5 joint types | 2 joint types; 88,052 placed (77,330 synthesized from the patched RTL) | 88,037 | met |
-| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7; an M8 and M9 mesh, with rails and rail straps below | same | met |
-| static IR drop within 2.5% per rail | 0.82% VDD, 1.52% VSS | same | met |
-| DRC (no class beyond a stock block's), LVS | no marker beyond a stock block's; LVS clean | same | met |
-| SLVT at most 25%, RVT at least 35% of cells | SLVT 4.80%, RVT 81.27% | 4.77%, 81.30% | met |
-| full scan, chains of at most 700 | 64 chains of 269 to 317 flip-flops, shift simulation passes | 269 to 316 | met |
-| mutants 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) on the patched RTL | same | met |
-| coverage 90% of lines and branches | 99.6% and 99.4% on the patched RTL | same | met |
-| final netlist against the RTL | rtl and equiv pass against the patched RTL; the ECO netlist proved equal to it | | met |
-| ECO: ports, pins, pin order, outline, placement and clock tree kept | frozen check passes: 15 cells added, 0 removed, 42 resized (flavour), 0 moved, 42 nets rerouted; clock tree changed only by the two new flops | | met |
-| hand-off LEF equal to release 1.1's | equal (``make eco1-check-lef``) | | met |
-| power at SS on the workload | 76.24 mW, 1.912 mW of it leakage | 76.27 mW, 1.910 mW | recorded |
+| outline | 230.688 x 144.180 um (1.600:1, 33,261 um2), 57.7% starting utilization, fixed at RTL freeze | 217.728 x 136.080 um (1.600:1, 29,628 um2, 3,632 um2 or 10.9% less), 64.8% starting utilization, its own target | both met |
+| chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +19.3 ps | +23.9 ps | met |
+| hold at FF (and SS), uncertainty 8 ps | +11.6 ps at FF, +21.2 ps at SS | +9.9 ps at FF, +34.8 ps at SS | met |
+| 5.8 Gb/s per track, no stalls; latency at most 24 cycles | 5.8005 Gb/s, 21 cycles | same RTL: 5.8005 Gb/s, 21 cycles | met |
+| about 85,000 placed cells, 2 to 5 joint types | 2 joint types, 88,052 placed | 89,531 placed, 1,590 spare cells among them | met |
+| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 mesh | same | met |
+| static IR drop within 2.5% per rail | 0.82% VDD, 1.52% VSS | 0.70% VDD, 1.14% VSS | met |
+| DRC (no class beyond a stock block's), LVS | clean | clean | met |
+| SLVT at most 25%, RVT at least 35% of cells | SLVT 4.80%, RVT 81.27% | SLVT 5.48%, RVT 81.01% | met |
+| full scan, chains of at most 700 | 64 chains of 269 to 317 | 64 chains of 270 to 318, spare flip-flops included | met |
+| mutants 85% and 70%, coverage 90% | 90% and 85%, 99.6% and 99.4% | same bench and RTL, same figures | met |
+| final netlist against the RTL | rtl, equiv pass; proved equal to the patched RTL | same | met |
+| ports: same edges, layers and order as release 1.2 | (the reference) | `make compact-check-pins` passes; pins spread over their spans, 28 of 842 more than 50 um from their first cell (358 in release 1.2) | met |
+| spare cells for metal-only changes | none | 53 islands on a 20 um grid, 1.19% of the cell area, 106 spare flip-flops on chains and free-running clock leaves | met |
+| power at SS on the workload | 76.24 mW, 1.912 mW leakage | 76.74 mW, 1.949 mW leakage | recorded |
+| sign-off | SIGNOFF PASS, release run (30 checks) | SIGNOFF PASS in make signoff (27 checks) and in the release run (29) | see above |
 
-Closed in this release: ECO 1 on release 1.1's layout, as a scripted stage
-that takes the patched RTL's synthesis, finds the changed logic by query,
-places the new cells in free sites beside their loads with no placed cell
-moved, puts the two new flops on their unit's clock leaves and into the
-nearest scan chains, reroutes only the touched nets and gives the first-beat
-paths their slack back by flavour; the patched model, cases, bench and model
-tests, with `back_to_back` failing on release 1.1's RTL (147 errors) and
-passing on ECO 1; design review E1, E2 and G1 (the equivalence setting that
-took the reference's unknowns as don't-care is gone, with a proof that no
-array read passes its end); the ECO's own sign-off configuration with its
-frozen table; and the views of the ECO layout with their checks.
-`signoff/pending` is empty.
+Closed in this work: the compact derivative on the same scripts with its own
+settings (`flow/compact.mk`) and build folder; two floorplans judged at
+placement and global route (runs/compact-floorplans.rst), the second with no
+overflow and its tightest cell at 93%; pins in release 1.2's order spread over
+their spans, with a check that fails on a swapped copy; boundary registers by
+their pins; spare islands as the plan gives them after design review D1 and
+D2; the written bump budget under 12 mV at every macro corner; leakage
+recovery with every scene's floors held; the compact's sign-off configuration
+with the locked limits of its outline; its views and view checks; `make
+signoff` over all three layouts; and the release 1.2 rebuild shown equal after
+the scripts' changes. `signoff/pending` is empty.
 
 Open, and why:
 
+- Release 1.3 is not recorded yet. The `make signoff` run on commit a7291fd
+  failed one project check, the first version of the spare listing, on two
+  spare flip-flops 2.9 um off their nearest leaf; the corrected check passes
+  on that layout, but a run from a clean checkout of the corrected commit,
+  and the release commit after it, remain.
+- The compact layout's hold at FF is +9.9 ps, 1.7 ps below release 1.2's, at
+  a write-path stage-one register. It meets the target.
+- The released compact layout placed at -61.9 ps at SS before the clock tree
+  (the trial on the same floorplan at -16.5 ps), since no timing repair runs
+  before the tree, which recovered it.
+- Ten ring pins and eleven scan pins have their first cell 55 to 118 um away,
+  where the shadow chain and the chains' ends lie, and seven `wps_` pins 50.0
+  to 52.7 um, across the south deskew row (integration notes).
+- One ring_clk chain of the compact layout ends on the ring reset
+  synchronizer's output flop. Its path to the scan output is listed under the
+  crossings with its reason, and not verified by the check.
 - The energies of event types 4, 6 and 7 hold for one polarity of the pair
   of flipped bits that the polarity check leaves free (design review P6 and
-  C2). Splitting those types would add three event types per track.
-- A codeword after a `det_valid` gap, dropped beats, a reset or a change of
-  delay still counts the decisions before it as 0, since the block cannot
-  tell a gap inside a read from the start of the next read, and a read that
-  follows the previous one with no gap takes that read's last decisions
-  (design review C3, E1). One energy per type serves partnered and
-  unpartnered codewords (C7). Both are known limits.
-- Six surviving mutants change no port under the specification (design
-  review, surviving mutants); their verdict rests on reasoning and bench runs
-  on hand-applied copies, not on a proof. The draw takes no mutant from
-  ECO 1's lines; 11 mutants applied by hand to them were run on the bench, and
-  10 were caught (the eleventh, the last flag left out of the lane's end, is
-  equivalent, since a framed beat just before a codeword's first beat is
-  always its lane's beat 63). Three of them are caught only by one pair of
-  codewords in `start_rules`.
-- ECO 1's first-beat path needed faster flavours to hold release 1.1's
-  slack: 7 of the 15 new cells are SLVT and one older buffer moved to LVT,
-  and the flavour repair moved 42 cells of the residual units' logic.
-- The port budgets count from the register nearest the mean clock arrival,
-  which another register took once the ECO's two flops joined the tree. The
-  write-path output `wps_data[20]` at FF therefore reads 0.10 ps less setup
-  slack (173.81 against 173.92 ps); the path itself is unchanged.
+  C2). A codeword after a `det_valid` gap, dropped beats, a reset or a change
+  of delay still counts the decisions before it as 0, and a read that follows
+  the previous one with no gap takes that read's last decisions (C3, E1). One
+  energy per type serves partnered and unpartnered codewords (C7).
+- Six surviving mutants change no port under the specification; their verdict
+  rests on reasoning and bench runs on hand-applied copies, not on a proof.
+  The draw takes no mutant from ECO 1's lines (11 applied by hand, 10 caught).
+- In release 1.2, ECO 1's first-beat path needed faster flavours (7 of 15 new
+  cells SLVT, 42 cells moved), and the write-path output `wps_data[20]` at FF
+  reads 0.10 ps less setup slack than in release 1.1, because the port
+  budgets' reference register moved.
 - The recovery's batches are timed by the router's timer on sign-off's
-  parasitics. It budgets the outputs differently from sign-off's timer, so the
-  output paths keep their cells, and the stage is judged before and after by
-  per-scene sessions that match sign-off's slack items.
-- The clock network (904 SLVT cells) and the registers keep their flavour.
-  Moving the clock network to LVT broke setup at SS and cost 4.2 ps of hold at
-  FF (run leakage-floors); registers were not tried.
-- The drc check runs the deck on 72 of the die's 360 windows in a run.
-- Figures that rest on the SRAMs' typical-only timing and power views are
+  parasitics, which differs from sign-off's timer by hundredths of a
+  picosecond, so the cells behind endpoints near each scene's worst keep their
+  flavour (1 ps in the compact layout). The clock network and the registers
+  keep their flavour.
+- The drc check runs the deck on a sample of the die's windows (62 of 308 on
+  the compact die). Figures that rest on the SRAMs' typical-only views are
   estimates, as the integration notes mark them.
 
 The limits give the planned size as 170,000 cells with a size ratio of 1.0,
@@ -127,6 +132,9 @@ signoff run signoff/epp_eco1.toml --only lock,design,bench,coverage,mutants
 make formal-array-index formal-array-index-bad
 make route layout-checks equivalence check-floorplan
 signoff run signoff/epp.toml --early build/flow/orfs/results/asap7/epp/base/3_place.def
+signoff run signoff/epp_compact.toml --only lock,design
+make compact-route compact-layout-checks compact-equivalence compact-check-floorplan
+signoff run signoff/epp_compact.toml --early build/compact/flow/orfs/results/asap7/epp/base/3_place.def
 ```
 
 The first runs release 1.1's bench in the sign-off command. The next three
@@ -136,8 +144,9 @@ mutants on the patched RTL. The proof holds the deskew's and formatter's read
 indexes in range, and fails on two broken copies. The make targets take the
 layout at full size through detailed routing, check the routed layout against
 its constraints and the router's rules, prove the routed netlist equal to the
-RTL, and hold the placed layout to the floorplan and scan targets. The last
-judges constraints and taps on the placed layout. On this machine the whole
+RTL, and hold the placed layout to the floorplan and scan targets. The next
+judges constraints and taps on the placed layout. The last three do the same
+for the compact derivative, after its lock and design checks. On this machine the whole
 takes about 18 minutes (CI on a clean clone of commit a74e2f6 with an
 empty HOME).
 
@@ -154,7 +163,11 @@ empty HOME).
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.1's final database, and its hand-off views |
 | `make eco1-scenes`, `make eco1-check-lef` | each mode's worst setup and hold at SS and FF against release 1.1's, and the LEF against release 1.1's |
 | `make eco1-equivalence`, `make eco1-xcheck` | the ECO netlist proved equal to the patched RTL, and the four-state runs on the patched RTL and the ECO netlist |
-| `make signoff` | every stage from a clean checkout to GDS, ECO 1 included, the sign-off command on `epp` and `epp_eco1`, and the project's own checks |
+| `make compact`, `make compact-STAGE` | the compact derivative from the patched copy to its hand-off views under `build/compact/flow/`, or any stage or check of the base flow on it (`compact-route`, `compact-views`, `compact-equivalence-final`) |
+| `make compact-checks` | the project's own checks on the compact layout: floorplan, layout, final-netlist equivalence, four-state runs, view checks, pin order against release 1.2, spare list, Vt mix, scan shift and clock report |
+| `make compact-check-pins`, `make compact-check-pins-bad` | the compact LEF's pin edges, layers and order against release 1.2's, and the same check failing on a copy with two pins swapped |
+| `make compact-spare-list`, `make compact-spare-list-bad`, `make compact-pin-report` | the spare islands read from the final layout (failing on two broken copies), and the pin spans, pitches and distances to the first cell |
+| `make signoff` | every stage from a clean checkout to GDS (release 1.1, ECO 1 and the compact derivative, built side by side), the sign-off command on `epp`, `epp_eco1` and `epp_compact` one at a time, and the project's own checks on each layout |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 The sign-off command `signoff` (version 1.6d) is needed for the bench and for
