@@ -162,3 +162,6 @@ CI
   which passed on that clone. Every other step passed, among them the compact layout through detailed
   routing, its layout checks, the routed netlist's equivalence, the floorplan check and the early
   sign-off run.
+
+  ``.ci/run`` then passed on a clean clone of commit ce2c97b with an empty HOME in 27 minutes, every
+  step included; the later commits change documents only.

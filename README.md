@@ -147,8 +147,8 @@ its constraints and the router's rules, prove the routed netlist equal to the
 RTL, and hold the placed layout to the floorplan and scan targets. The next
 judges constraints and taps on the placed layout. The last three do the same
 for the compact derivative, after its lock and design checks. On this machine the whole
-takes about 18 minutes (CI on a clean clone of commit a74e2f6 with an
-empty HOME).
+takes about 27 minutes (CI on a clean clone of commit ce2c97b with an empty
+HOME; the later commits change documents only).
 
 | command | result |
 |---|---|
