@@ -161,7 +161,7 @@ Views
 
 Project checks on the ECO layout (make signoff)
   Scene table: no loss beyond the port reference's move. LEF equal to release 1.1's. Equivalence of the
-  ECO netlist with the patched RTL: EQUIVALENT (eqcheck, patched synthesis stages as hints). Four-state
+  ECO netlist with the patched RTL: EQUIVALENT (the equivalence checker, patched synthesis stages as hints). Four-state
   reset run: XCHECK PASS on the patched RTL and on the ECO netlist. Vt mix: PASS. Scan shift through 64
   chains of 269 to 317 flip-flops (19,880): SCAN SHIFT PASS. Clock report by sink group at SS and FF.
   Hand-off SDC and timing views checks: PASS.
