@@ -498,17 +498,17 @@ port buffer), Manhattan from the pin to the cell's centre, with release 1.2's
 beside it (``scripts/pin_report.py``). The middle group of the west edge holds
 ``det_valid``, the clock and reset pins, the ring and the scan ports.
 
-==============  =====  =====  ================  =========  ========  ================  =========  ========
-group           edge   pins   span (um)        pitch      farthest  release 1.2 span  pitch      farthest
-==============  =====  =====  ================  =========  ========  ================  =========  ========
-``det_t0_``     west   53     91.1 to 135.6     0.832 um   24.7 um   97.4 to 140.8     0.128 um   89.8 um
-``det_t1_``     west   53     0.4 to 44.9       0.832 um   23.4 um   1.6 to 10.9       0.128 um   82.7 um
-west middle     west   152    45.5 to 90.5      0.256 um   118.2 um  48.1 to 96.0      0.128 um   247.9 um
-``ldpc_t0_``    east   28     69.2 to 134.9     2.432 um   16.0 um   72.2 to 106.0     0.128 um   109.3 um
-``ldpc_t1_``    east   28     1.2 to 66.8       2.368 um   14.4 um   1.8 to 5.9        0.128 um   51.3 um
-``wpn_``        north  264    2.3 to 106.9      0.384 um   48.2 um   7.7 to 107.1      0.096 um   108.2 um
-``wps_``        south  264    2.3 to 106.9      0.384 um   52.7 um   17.8 to 107.1     0.096 um   140.1 um
-==============  =====  =====  ================  =========  ========  ================  =========  ========
+============  =====  ====  =============  ========  ========  ================  ========  ========
+group         edge   pins  span (um)      pitch     farthest  release 1.2 span  pitch     farthest
+============  =====  ====  =============  ========  ========  ================  ========  ========
+``det_t0_``   west   53    91.1 to 135.6  0.832 um  24.7 um   97.4 to 140.8     0.128 um  89.8 um
+``det_t1_``   west   53    0.4 to 44.9    0.832 um  23.4 um   1.6 to 10.9       0.128 um  82.7 um
+west middle   west   152   45.5 to 90.5   0.256 um  118.2 um  48.1 to 96.0      0.128 um  247.9 um
+``ldpc_t0_``  east   28    69.2 to 134.9  2.432 um  16.0 um   72.2 to 106.0     0.128 um  109.3 um
+``ldpc_t1_``  east   28    1.2 to 66.8    2.368 um  14.4 um   1.8 to 5.9        0.128 um  51.3 um
+``wpn_``      north  264   2.3 to 106.9   0.384 um  48.2 um   7.7 to 107.1      0.096 um  108.2 um
+``wps_``      south  264   2.3 to 106.9   0.384 um  52.7 um   17.8 to 107.1     0.096 um  140.1 um
+============  =====  ====  =============  ========  ========  ================  ========  ========
 
 Of the 842 signal pins, 28 have their first cell more than 50 um away, against
 358 in release 1.2.
