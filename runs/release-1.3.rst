@@ -149,6 +149,8 @@ Pictures
   ``release-1.3.png`` (0.5 um a pixel) and ``release-1.3-large.png`` (0.19 um a pixel), the routed
   compact layout without its supply, reduced to 32 and 48 colours with ImageMagick's convert.
 
+  .. image:: release-1.3.png
+
 Not run, and weak points
   The compact layout placed at -61.9 ps at SS (TNS -12.2 ns) before the tree, against -16.5 ps in the
   trial on the same floorplan, which kept the spares from repair from the start; the tree's repair
