@@ -474,9 +474,10 @@ timing views are its own and must not be mixed with release 1.2's.
 
 The figures come from the run of record release-1.3, in which ``make signoff
 SIGNOFF_ARGS=--record`` rebuilt all three layouts from a clean checkout of
-commit a7291fd and signed off the compact layout (``epp_compact``, SIGNOFF
-PASS). Release 1.3 itself is recorded once that run passes on the release
-commit with every project check (run record release-1.3).
+commit 54e3a15, passed every project check on each and signed off the compact
+layout (``epp_compact``, SIGNOFF PASS, and SIGNOFF PASS in the release run).
+The compact layout of that run is byte for byte the one of the earlier run on
+commit a7291fd, so the figures are unchanged.
 ``python3 scripts/integration_figures.py --views build/compact/flow/views
 --power signoff/epp_compact.power.toml --signoff OUT`` prints the rows of the
 tables below.

@@ -1,24 +1,39 @@
 release-1.3
 ===========
 
-Release 1.3 is to be the compact derivative: release 1.2's block (the frozen RTL with ECO 1's patch,
+Release 1.3 is the compact derivative: release 1.2's block (the frozen RTL with ECO 1's patch,
 ``JOINT_TYPES`` = 2) synthesized afresh and laid out in a die of 217.728 x 136.080 um, 10.9% smaller
 than the standard one (specification, Compact derivative). Release 1.2 stays as released. This record
-holds the run that built and signed off the compact layout beside release 1.1 and ECO 1. The release
-itself is not recorded yet, for the reason under Project checks.
+holds the runs that built, checked and signed off the compact layout beside release 1.1 and ECO 1.
+Release 1.3 is the commit that adds this record's results (tag ``release-1.3``); it changes only
+documents from commit 54e3a15, on which the run of record ran.
 
 Runs
-  ``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit a7291fd in 111 minutes:
-  release 1.1 and ECO 1 at eight threads beside the compact derivative at six, the project's checks on
-  each layout, and one whole sign-off run on each, one at a time. ``epp`` SIGNOFF PASS (27 checks
+  The run of record: ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 54e3a15, in
+  119 minutes, release 1.1 and ECO 1 at eight threads beside the compact derivative at six. Every
+  project check passed on each of the three layouts (below), and the sign-off runs gave ``epp`` SIGNOFF
+  PASS (27 checks passing), ``epp_eco1`` SIGNOFF PASS (28) and ``epp_compact`` SIGNOFF PASS (27), the
+  lock not applicable in that checkout. The record they wrote to ``runs/signoff.csv`` equals the one
+  committed. Its final DEFs and the compact's final netlist, by SHA-256, against the earlier run below::
+
+    equal flow/orfs/results/asap7/epp/base/6_final.def          4d64164db35eb8f6
+    equal eco1/orfs/results/asap7/epp/base/6_final.def          c3a5002d5008a0f3
+    equal compact/flow/orfs/results/asap7/epp/base/6_final.def  cf3bba54cf7a5a27
+    equal compact/flow/orfs/results/asap7/epp/base/6_final.v    f86af2fa337ae9b6
+
+  The earlier run: ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit a7291fd in 111
+  minutes: release 1.1 and ECO 1 at eight threads beside the compact derivative at six, the project's
+  checks on each layout, and one whole sign-off run on each, one at a time. ``epp`` SIGNOFF PASS (27 checks
   passing), ``epp_eco1`` SIGNOFF PASS (28), ``epp_compact`` SIGNOFF PASS (27), the lock not applicable
   in that checkout, which has no lock beside it. ``make signoff: failed: compact-checks``, for one check
-  (below). A second clean checkout built the compact layout to the same recovered DEF, byte for byte.
+  (under Project checks). A second clean checkout built the compact layout to the same
+  recovered DEF, byte for byte. The commits from a7291fd to 54e3a15 changed that check, the tail of the
+  build logs that ``make signoff`` prints, CI and documents, and no stage of any layout.
 
 Release 1.2 unchanged
   The scripts' changes for the compact (density caps and matrix share as settings, the floorplan
   check's targets from the settings, the stage inputs) leave release 1.2's build as it was. The final
-  DEFs of the run above against those of release 1.2's record run (commit 8e4d9a4)::
+  DEFs of the runs above (both alike) against those of release 1.2's record run (commit 8e4d9a4)::
 
     equal flow/orfs/results/asap7/epp/base/6_final.def 4d64164db35eb8f6
     equal eco1/orfs/results/asap7/epp/base/6_final.def c3a5002d5008a0f3
@@ -53,7 +68,7 @@ Faults found on the way
     nothing.
 
 Compact against release 1.2, by sign-off
-  Both columns are whole sign-off runs of the make signoff run above.
+  Both columns are whole sign-off runs of the run of record.
 
   ================================  ====================  ====================
   item                              release 1.2 (ECO 1)   compact
@@ -99,55 +114,73 @@ Spare cells
   passes through all 64 chains, and sign-off's equiv, structure and crossings pass on the final netlist.
 
 Project checks (make signoff)
-  On the compact layout: floorplan check, layout checks, final-netlist equivalence with the patched
-  RTL (EQUIVALENT), four-state runs on the patched RTL and the compact netlist (XCHECK PASS), hand-off
-  SDC and timing views checks, pin order and its bad copy, spare listing's bad copies, Vt mix, scan
-  shift through 64 chains and the clock report all passed. ``compact-spare-list`` failed::
+  In the run of record every project check passed on each layout. On the compact layout: floorplan
+  check, layout checks, final-netlist equivalence with the patched RTL (EQUIVALENT), four-state runs on
+  the patched RTL and the compact netlist (XCHECK PASS), hand-off SDC and timing views checks
+  (CHECK_TIMING_VIEWS PASS), pin order (CHECK_PIN_ORDER PASS) and its bad copy (FAIL, 2 rank), the
+  spare listing and its two bad copies, Vt mix, scan shift through 64 chains and the clock report. The
+  spare listing::
+
+    islands 53, cells 1590, flops 106
+    neighbouring islands 19.7 to 20.0 um apart
+    spare flops in chains 106 of 106, on a free-running chclk leaf 106 of 106
+    spare flops on their nearest leaf 104 of 106, the others 2.9 um at most farther than the nearest
+    SPARE_LIST PASS
+
+  and it fails on the copy with the spares taken out of the chains (``FAIL 106 spare flops on no
+  chain``) and on the one with a spare's clock pin taken off its leaf (``FAIL 1 spare flops not on a
+  leaf of the free-running chclk tree``). Release 1.1's and ECO 1's checks (floorplan, layout,
+  equivalence, four-state runs, hand-off SDC, timing views, array-index proofs, Vt mix, scan shift,
+  clock report; for ECO 1 also its scenes and LEF against release 1.1) passed as in release 1.2's
+  record. ``make signoff`` ended without a failed target.
+
+  In the earlier run on a7291fd one check failed, ``compact-spare-list``::
 
     FAIL 2 spare flops not on their nearest leaf
     SPARE_LIST FAIL
 
   That version required each spare flip-flop on exactly its nearest leaf, and the repair behind the
   tree legalizes the leaf buffers again after the move, which shifted two of them. Commit 9878523
-  allows 5 um; on this layout it gives ``SPARE_LIST PASS`` (104 on the nearest leaf, the others 2.9 um
-  at most farther). Since ``make signoff`` must pass on a clean checkout of the release commit, release
-  1.3 waits for a run on the corrected commit. Release 1.1's and ECO 1's checks all passed.
+  allows 5 um, and the run of record on the same layout passes it.
 
 Verdict of the release run
   ``signoff run signoff/epp_compact.toml -D build=... -D compact=... --release`` on the compact layout
-  of the make signoff run, from the project's own checkout at commit 395c726 (so that the lock is
+  of the run of record, from the project's own checkout at commit 54e3a15 (so that the lock is
   compared), took 18 minutes::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 33 s
-    PASS  structure    6 of 6 items passed, 49 s
-    PASS  crossings    8 of 8 items passed, 128 s
-    PASS  equiv        6 of 6 items passed, 206 s
-    PASS  electrical   13 of 13 items passed, 232 s
-    PASS  slack        42 of 42 items passed, 244 s
-    PASS  lvs          7 of 7 items passed, 311 s
-    PASS  routing      6 of 6 items passed, 608 s
-    PASS  drc          3 of 3 items passed, 627 s
-    PASS  rtl          7 of 7 items passed, 630 s
-    PASS  ir           2 of 2 items passed, 833 s
-    PASS  sdc          23 of 23 items passed, 1046 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  crossings    8 of 8 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 238 s
+    PASS  electrical   13 of 13 items passed, 274 s
+    PASS  slack        42 of 42 items passed, 288 s
+    PASS  lvs          7 of 7 items passed, 376 s
+    PASS  routing      6 of 6 items passed, 513 s
+    PASS  drc          3 of 3 items passed, 606 s
+    PASS  rtl          7 of 7 items passed, 640 s
+    PASS  ir           2 of 2 items passed, 780 s
+    PASS  sdc          23 of 23 items passed, 1077 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS epp_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-  (lines of the other passing checks left out: size, grid, macros, bench, design, coverage,
-  parasitics, corners, gatesim, mutants, power, exceptions, clocks, constrained). Every check that
-  applies passed under the release bars, the locked limits of the compact outline among them (goals: die
-  area 29,628 um2 between 29,450 and 29,700, aspect 1.600), and the figures equal the record that the
-  make signoff run wrote. The compact layout is signed off; what keeps release 1.3 open is the project
-  check above.
+  (lines of the other passing checks left out: grid, size, macros, design, bench, coverage,
+  parasitics, corners, gatesim, mutants, power, exceptions, constrained, clocks).
+  Every check that applies passed under the release bars, the locked limits of the compact outline
+  among them (goals: die area 29,628 um2 between 29,450 and 29,700, aspect 1.600), and the figures equal
+  the record that the run of record wrote. The same run on the layout of the earlier run on a7291fd,
+  from commit 395c726, gave the same verdict with 29 checks passing.
 
 Pictures
   ``release-1.3.png`` (0.5 um a pixel) and ``release-1.3-large.png`` (0.19 um a pixel), the routed
-  compact layout without its supply, reduced to 32 and 48 colours with ImageMagick's convert.
+  compact layout (drawn from the earlier run's DEF, equal to the run of record's) without its supply,
+  reduced to 32 and 48 colours with ImageMagick's convert.
 
   .. image:: release-1.3.png
 

@@ -27,24 +27,22 @@ pixels, and `runs/release-1.2.png` the standard block.
 ## Released blocks
 
 Release 1.2 is commit fe8cc1d (tag `release-1.2`), ECO 1 on release 1.1's
-layout (commit 9fcc232, tag `release-1.1`), and stays as released. The compact
-layout comes from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit a7291fd, which rebuilt release 1.1, ECO 1 and the compact derivative
-from synthesis, ran sign-off on `epp`, `epp_eco1` and `epp_compact` one at a
-time and the project's checks on each layout, and found release 1.1's and ECO
-1's final DEFs byte for byte equal to release 1.2's. All three gave SIGNOFF
-PASS (27, 28 and 27 checks passing). One project check failed in that run, the
-spare listing, which then required each spare flip-flop on exactly its nearest
-clock leaf. It was corrected to allow the few microns that the repair behind
-the tree moves the leaves (commit 9878523), and passes on that layout. Release
-1.3 is therefore not yet recorded: a `make signoff` from a clean checkout of
-the corrected commit remains. The release run of sign-off on that compact
-layout (`signoff run signoff/epp_compact.toml --release`) gave SIGNOFF PASS
-with 29 checks passing, lock, goals and record among them. The figures below
-are sign-off's on the layouts of that run (record `runs/release-1.3.rst`,
-figures in `runs/signoff.csv`).
+layout (commit 9fcc232, tag `release-1.1`), and stays as released. Release
+1.3, the compact derivative, is the commit that records it (tag
+`release-1.3`), which changes only documents from commit 54e3a15. `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 54e3a15 rebuilt
+release 1.1, ECO 1 and the compact derivative from synthesis in 119 minutes,
+found release 1.1's and ECO 1's final DEFs byte for byte equal to release
+1.2's, passed every project check on each layout, and gave SIGNOFF PASS on
+`epp` (27 checks passing), `epp_eco1` (28) and `epp_compact` (27), run one at a
+time. The release run of sign-off on that compact layout (`signoff run
+signoff/epp_compact.toml --release`) gave SIGNOFF PASS with 29 checks
+passing, lock, goals and record among them. The compact layout of that run is
+byte for byte the one of the earlier run on commit a7291fd. The figures below
+are sign-off's on the layouts of the run on commit 54e3a15 (record
+`runs/release-1.3.rst`, figures in `runs/signoff.csv`).
 
-| target (specification) | standard block, release 1.2 | compact derivative, release 1.3 candidate | state |
+| target (specification) | standard block, release 1.2 | compact derivative, release 1.3 | state |
 |---|---|---|---|
 | outline | 230.688 x 144.180 um (1.600:1, 33,261 um2), 57.7% starting utilization, fixed at RTL freeze | 217.728 x 136.080 um (1.600:1, 29,628 um2, 3,632 um2 or 10.9% less), 64.8% starting utilization, its own target | both met |
 | chclk 689.6 ps at SS with OCV, setup uncertainty 20 ps | worst setup slack +19.3 ps | +23.9 ps | met |
@@ -61,7 +59,7 @@ figures in `runs/signoff.csv`).
 | ports: same edges, layers and order as release 1.2 | (the reference) | `make compact-check-pins` passes; pins spread over their spans, 28 of 842 more than 50 um from their first cell (358 in release 1.2) | met |
 | spare cells for metal-only changes | none | 53 islands on a 20 um grid, 1.19% of the cell area, 106 spare flip-flops on chains and free-running clock leaves | met |
 | power at SS on the workload | 76.24 mW, 1.912 mW leakage | 76.74 mW, 1.949 mW leakage | recorded |
-| sign-off | SIGNOFF PASS, release run (30 checks) | SIGNOFF PASS in make signoff (27 checks) and in the release run (29) | see above |
+| sign-off | SIGNOFF PASS, release run (30 checks) | SIGNOFF PASS in make signoff (27 checks) and in the release run (29) | signed off |
 
 Closed in this work: the compact derivative on the same scripts with its own
 settings (`flow/compact.mk`) and build folder; two floorplans judged at
@@ -72,16 +70,13 @@ their pins; spare islands as the plan gives them after design review D1 and
 D2; the written bump budget under 12 mV at every macro corner; leakage
 recovery with every scene's floors held; the compact's sign-off configuration
 with the locked limits of its outline; its views and view checks; `make
-signoff` over all three layouts; and the release 1.2 rebuild shown equal after
-the scripts' changes. `signoff/pending` is empty.
+signoff` over all three layouts with every project check passing on a clean
+checkout; the release 1.2 rebuild shown equal after the scripts' changes; and
+release 1.3 recorded with SIGNOFF PASS in the release run. `signoff/pending`
+is empty.
 
 Open, and why:
 
-- Release 1.3 is not recorded yet. The `make signoff` run on commit a7291fd
-  failed one project check, the first version of the spare listing, on two
-  spare flip-flops 2.9 um off their nearest leaf; the corrected check passes
-  on that layout, but a run from a clean checkout of the corrected commit,
-  and the release commit after it, remain.
 - The compact layout's hold at FF is +9.9 ps, 1.7 ps below release 1.2's, at
   a write-path stage-one register. It meets the target.
 - The released compact layout placed at -61.9 ps at SS before the clock tree
