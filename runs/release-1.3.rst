@@ -199,4 +199,5 @@ CI
   sign-off run.
 
   ``.ci/run`` then passed on a clean clone of commit ce2c97b with an empty HOME in 27 minutes, every
-  step included; the later commits change documents only.
+  step included, and on a clean clone of the release commit 31f90b1 with an empty HOME in 23 minutes,
+  every step included.

@@ -142,8 +142,8 @@ its constraints and the router's rules, prove the routed netlist equal to the
 RTL, and hold the placed layout to the floorplan and scan targets. The next
 judges constraints and taps on the placed layout. The last three do the same
 for the compact derivative, after its lock and design checks. On this machine the whole
-takes about 27 minutes (CI on a clean clone of commit ce2c97b with an empty
-HOME; the later commits change documents only).
+takes about 23 minutes (CI on a clean clone of commit 31f90b1, the release
+1.3 commit, with an empty HOME; the later commits change documents only).
 
 | command | result |
 |---|---|
