@@ -5,8 +5,8 @@ Release 1.3 is the compact derivative: release 1.2's block (the frozen RTL with 
 ``JOINT_TYPES`` = 2) synthesized afresh and laid out in a die of 217.728 x 136.080 um, 10.9% smaller
 than the standard one (specification, Compact derivative). Release 1.2 stays as released. This record
 holds the runs that built, checked and signed off the compact layout beside release 1.1 and ECO 1.
-Release 1.3 is the commit that adds this record's results (tag ``release-1.3``); it changes only
-documents from commit 54e3a15, on which the run of record ran.
+Release 1.3 is commit 31f90b1 (tag ``release-1.3``), which added this record's results; it changes
+only documents from commit 54e3a15, on which the run of record ran.
 
 Runs
   The run of record: ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 54e3a15, in

@@ -28,8 +28,8 @@ pixels, and `runs/release-1.2.png` the standard block.
 
 Release 1.2 is commit fe8cc1d (tag `release-1.2`), ECO 1 on release 1.1's
 layout (commit 9fcc232, tag `release-1.1`), and stays as released. Release
-1.3, the compact derivative, is the commit that records it (tag
-`release-1.3`), which changes only documents from commit 54e3a15. `make
+1.3, the compact derivative, is commit 31f90b1 (tag `release-1.3`), which
+records it and changes only documents from commit 54e3a15. `make
 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 54e3a15 rebuilt
 release 1.1, ECO 1 and the compact derivative from synthesis in 119 minutes,
 found release 1.1's and ECO 1's final DEFs byte for byte equal to release
