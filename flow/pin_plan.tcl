@@ -16,9 +16,9 @@ set handle [open $order_file]
 set released [dict create]
 while {[gets $handle line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign [split $line \t] port edge layer rank
+  lassign [split $line \t] port edge layer rank position
   if {$port eq "port"} continue
-  dict set released $port [list $edge $layer $rank]
+  dict set released $port [list $edge $layer $rank $position]
 }
 close $handle
 
@@ -48,6 +48,9 @@ proc track_positions {layer_name vertical} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   return [lsort -integer -unique [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
 }
+
+# In the standard outline a pin can take its released place itself (EPP_PIN_PLACES = released).
+set same_places [expr {[info exists ::env(EPP_PIN_PLACES)] && $::env(EPP_PIN_PLACES) eq "released"}]
 
 set edge_layer [dict create west M6 east M6 north M5 south M5]
 set pin_size [dict create M6 {0.069 0.032} M5 {0.024 0.084}]
@@ -82,10 +85,15 @@ foreach group $groups {
   set index 0
   foreach entry $ports {
     set port [lindex $entry 0]
-    set wanted [expr {$low + ($index + 0.5) * ($high - $low) / $count}]
-    set track [lindex $tracks [lsearch -integer -sorted -bisect $tracks [expr {int($wanted)}]]]
-    if {$track <= $previous} {
-      set track [lindex $tracks [expr {[lsearch -integer -sorted $tracks $previous] + 1}]]
+    if {$same_places} {
+      set track [expr {round([lindex [dict get $released $port] 3] * $dbu)}]
+      if {[lsearch -integer -sorted $tracks $track] < 0} { error "pin_plan: $port's released place is off the $layer tracks" }
+    } else {
+      set wanted [expr {$low + ($index + 0.5) * ($high - $low) / $count}]
+      set track [lindex $tracks [lsearch -integer -sorted -bisect $tracks [expr {int($wanted)}]]]
+      if {$track <= $previous} {
+        set track [lindex $tracks [expr {[lsearch -integer -sorted $tracks $previous] + 1}]]
+      }
     }
     if {$previous >= 0} { set smallest [expr {min($smallest, $track - $previous)}] }
     set previous $track
@@ -98,6 +106,26 @@ foreach group $groups {
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size [dict get $pin_size $layer] \
       -force_to_die_boundary
+    if {$same_places} {
+      # place_pin centres a shape on a whole database unit, which widens the 0.069 um M6 pins to
+      # 0.070 um, so the released rectangle is drawn again
+      lassign [dict get $pin_size $layer] size_x size_y
+      set depth [expr {round(($vertical ? $size_y : $size_x) * $dbu)}]
+      set half [expr {round(($vertical ? $size_x : $size_y) * $dbu / 2)}]
+      switch $edge {
+        west { set rect [list 0 [expr {$track - $half}] $depth [expr {$track + $half}]] }
+        east { set rect [list [expr {$die_width - $depth}] [expr {$track - $half}] $die_width [expr {$track + $half}]] }
+        north { set rect [list [expr {$track - $half}] [expr {$die_height - $depth}] [expr {$track + $half}] $die_height] }
+        south { set rect [list [expr {$track - $half}] 0 [expr {$track + $half}] $depth] }
+      }
+      set bpins [[$block findBTerm $port] getBPins]
+      if {[llength $bpins] != 1} { error "pin_plan: $port has [llength $bpins] pin shapes" }
+      set bpin [lindex $bpins 0]
+      set status [$bpin getPlacementStatus]
+      foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
+      odb::dbBox_create $bpin [$tech findLayer $layer] {*}$rect
+      $bpin setPlacementStatus $status
+    }
     dict set placed_ports $port [list $edge $track]
     incr index
   }

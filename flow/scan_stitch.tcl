@@ -320,6 +320,63 @@ foreach chain $chains {
 set centered [lsort -integer -decreasing -index 0 $centered]
 set port_indexes [lsort -real -decreasing -index 1 $port_indexes]
 
+# chain heads
+# In the domains that EPP_CHAIN_START_NEAREST names, each chain begins at its domain's flop nearest its
+# scan_in pin, since the functional mode bounds that path to one chclk period less the port's input
+# delay. A synchronizer's stages keep their place, so that the first stage still feeds its second alone.
+if { [info exists ::env(EPP_CHAIN_START_NEAREST)] } {
+  set heads {}
+  foreach entry $centered port $port_indexes {
+    set domain [lindex $entry 1 0]
+    if { $domain ni $::env(EPP_CHAIN_START_NEAREST) } {
+      continue
+    }
+    lassign [[$block findBTerm "scan_in\[[lindex $port 0]\]"] getFirstPinLocation] status pin_x pin_y
+    set head ""
+    foreach other $centered {
+      lassign [lindex $other 1] other_domain order
+      if { $other_domain != $domain } {
+        continue
+      }
+      foreach inst $order {
+        set name [$inst getName]
+        if { [dict exists $heads $name] || [info exists is_first_stage($name)] || [info exists first_stage_of($name)] } {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+        if { $head == "" || $distance < $head_distance } {
+          set head $inst
+          set head_distance $distance
+        }
+      }
+    }
+    if { $head == "" } {
+      error "scan_stitch: no flop of $domain can begin chain [lindex $port 0]"
+    }
+    dict set heads [$head getName] [lindex $port 0]
+    puts "scan_stitch: chain [lindex $port 0] begins at [$head getName],\
+      [expr { double($head_distance) / [$block getDbUnitsPerMicron] }] um from its scan_in pin"
+  }
+  set headed {}
+  foreach entry $centered port $port_indexes {
+    lassign [lindex $entry 1] domain order
+    set new_order {}
+    foreach inst $order {
+      if { ![dict exists $heads [$inst getName]] } {
+        lappend new_order $inst
+      }
+    }
+    dict for {name index} $heads {
+      if { $index == [lindex $port 0] } {
+        set new_order [linsert $new_order 0 [$block findInst $name]]
+      }
+    }
+    lappend headed [list [lindex $entry 0] [list $domain $new_order]]
+  }
+  set centered $headed
+}
+
 # stitch
 set chain_file [file join [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "." }] scan_chains.tsv]
 if { [info exists ::env(SCAN_CHAINS_FILE)] } {
