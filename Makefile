@@ -42,6 +42,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 FLOW_SDC := $(BUILD)/flow.sdc
 FLOORPLAN_FILES := flow/config.mk flow/start_utilization.py flow/staging_view.py flow/dont_use.tcl flow/macros.tcl flow/density.tcl \
   flow/pdn.tcl flow/scan_swap.tcl flow/pins.tcl $(FLOW_EXTRA_FILES)
@@ -187,8 +189,8 @@ ROUTED_VARS = PROJECT_DIR=$(CURDIR) ROUTED_THREADS=$(THREADS) MODE_FUNC_SDC=$(FU
 # times them: $(call scene_timing,DEF,SPEF,FOLDER)
 define scene_timing
 	@mkdir -p $(3)
-	for mode in func shift; do for corner in SS FF; do \
-	  SCENE_CORNER=$$corner SCENE_SDC=constraints/$$mode.sdc SCENE_DEF=$(1) SCENE_SPEF=$(2) \
+	for scene in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${scene%%:*}; for corner in SS FF; do \
+	  SCENE_CORNER=$$corner SCENE_SDC=$${scene#*:} SCENE_DEF=$(1) SCENE_SPEF=$(2) \
 	  SEQ_LIB_DIR=$(SEQ_LIB_DIR) STAGING_LEF=$(STAGING_LEF) SCENE_RESULT=$(3)/$${mode}_$$corner.tsv \
 	    $(TIMER_EXE) -no_splash -no_init -threads 1 -exit flow/scene_timing.tcl > $(3)/$${mode}_$$corner.log 2>&1 & \
 	done; done; \
@@ -255,7 +257,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(
   $(VIEWS)/$(TOP)_scan_chains.tsv
 
 $(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
-	$(call content_stamp,$< flow/views.tcl flow/extract.tcl flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc scripts/vt_mix.py,$(TOP))
+	$(call content_stamp,$< flow/views.tcl flow/extract.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) scripts/vt_mix.py,$(TOP))
 
 $(VIEWS)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -276,7 +278,7 @@ HANDOFF_THREADS ?= 2
 $(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views.hash $(STAMPS)/final.done $(VIEWS)/$(TOP)_ss.spef
 	@mkdir -p $(@D)
 	STAGING_LEF=$(abspath $(STAGING_LEF)) HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$@.tmp HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_MODE_SDC=$(MODE_SDC_$*) HANDOFF_SDC=$@.tmp HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_SDC_EXE) -no_init -exit flow/handoff_sdc.tcl > $(VIEWS)/$(TOP)_$*_sdc.log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(TOP)_$*_sdc.log; exit 1; }
 	grep -q '^set_driving_cell' $@.tmp
@@ -320,8 +322,8 @@ HANDOFF_CHECK_VARS = STAGING_LEF=$(abspath $(STAGING_LEF)) CHECK_DEF=$(LAYOUT_RE
 check-handoff-sdc: $(VIEW_SDCS)
 	@mkdir -p $(HANDOFF_CHECK)
 	failed=""; \
-	for mode in $(VIEW_MODES); do \
-	  $(HANDOFF_CHECK_VARS) CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_ORIGINAL_SDC=constraints/$$mode.sdc \
+	for scene in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${scene%%:*}; original=$${scene#*:}; \
+	  $(HANDOFF_CHECK_VARS) CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_ORIGINAL_SDC=$$original \
 	  CHECK_WORK=$(HANDOFF_CHECK)/$$mode $(HANDOFF_SDC_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK)/$$mode.txt 2>&1 || failed="$$failed $$mode"; \
 	  grep '^CHECK_HANDOFF_SDC' $(HANDOFF_CHECK)/$$mode.txt; \
@@ -697,6 +699,130 @@ compact-checks:
 	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed compact-clock_report"; \
 	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi
 
+# 1.6 GHz grade: ECO 1's patched copy with the grade's own patches of fast/, laid out again at 625.0 ps
+# in the standard outline by the same scripts, with the settings of flow/fast.mk, in a build of its own
+FAST := build/fast
+FAST_SRC := $(FAST)/src
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+.PHONY: fast-source
+fast-source: $(FAST_SRC)/design.json
+
+$(FAST)/stamps/source.hash: FORCE
+	$(call content_stamp,$(ECO1_INPUTS) $(FAST_PATCHES),fast)
+
+$(FAST_SRC)/design.json: $(FAST)/stamps/source.hash $(ECO1_SRC)/design.json
+	rm -rf $(FAST_SRC)
+	cp -r $(ECO1_SRC) $(FAST_SRC)
+	rm -rf $(FAST_SRC)/tests/cases
+	for patch in $(FAST_PATCHES); do patch -d $(FAST_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(FAST_SRC)/model/gen_cases.py --quiet --chclk-period-ns $$(python3 -c 'import json, sys; \
+	  print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "chclk"))' $@)
+
+# the functional constraints at the grade's period
+# Only chclk's period changes: the clock, the crossings' bound of one period and the 40% share of the
+# chclk ports. The port budgets keep their absolute values.
+FAST_FUNC_SDC := $(FAST)/constraints/func.sdc
+$(FAST_FUNC_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	test $$(grep -c '689\.6' $<) = 4
+	sed 's/689\.6/625.0/g' $< > $@.tmp
+	mv $@.tmp $@
+
+FAST_BUILD := $(FAST)/flow
+FAST_THREADS ?= 8
+FAST_LEAKAGE_MARGIN ?= 1.0
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+FAST_FILES := flow/fast.mk flow/pin_plan.tcl flow/site_map.tcl flow/pin_order.tsv
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_CONFIG=flow/fast.mk THREADS=$(FAST_THREADS) \
+  RTL_FILES="$(FAST_RTL)" FUNC_SDC=$(FAST_FUNC_SDC) FLOW_EXTRA_FILES="$(FAST_FILES)" PLACE_EXTRA_FILES="$(COMPACT_PLACE_FILES)" \
+  CTS_EXTRA_FILES=flow/spare_clock.tcl LEAKAGE_MARGIN=$(FAST_LEAKAGE_MARGIN)
+FAST_RESULTS := $(CURDIR)/$(FAST_BUILD)/orfs/results/asap7/$(TOP)/base
+FAST_VIEWS := $(FAST_BUILD)/views
+.PHONY: fast
+fast: fast-source $(FAST_FUNC_SDC)
+	$(FAST_MAKE) views
+
+# any stage or check of the base flow on the grade's build, such as fast-place or fast-pictures
+fast-%: fast-source $(FAST_FUNC_SDC)
+	$(FAST_MAKE) $*
+
+# the grade's case generator at release 1.2's period reproduces ECO 1's cases byte for byte
+.PHONY: fast-check-cases fast-check-cases-bad
+fast-check-cases: fast-source
+	rm -rf $(FAST)/check_cases
+	python3 $(FAST_SRC)/model/gen_cases.py --quiet --chclk-period-ns 0.6896 --root $(FAST)/check_cases
+	diff -r $(FAST)/check_cases $(ECO1_SRC)/tests/cases && echo "fast-check-cases: the cases at 689.6 ps equal ECO 1's"
+
+# the same comparison given the grade's period must find differences, and only diff's status 1 counts,
+# so that a diff error or a partial case set does not pass
+fast-check-cases-bad: fast-source
+	rm -rf $(FAST)/check_cases_bad
+	python3 $(FAST_SRC)/model/gen_cases.py --quiet --chclk-period-ns 0.625 --root $(FAST)/check_cases_bad
+	diff -rq $(FAST)/check_cases_bad $(ECO1_SRC)/tests/cases > $(FAST)/check_cases_bad.txt; test $$? = 1
+	test $$(ls $(FAST)/check_cases_bad | wc -l) = $$(ls $(ECO1_SRC)/tests/cases | wc -l)
+	echo "fast-check-cases-bad: the cases at 625.0 ps differ from ECO 1's in $$(wc -l < $(FAST)/check_cases_bad.txt) files"
+
+# the grade's abstract against release 1.2's: the same outline, and every pin with its direction, use,
+# layer and rectangles in the same place
+.PHONY: fast-check-lef fast-check-lef-bad
+fast-check-lef: fast $(ECO1_VIEWS)/$(TOP).lef
+	python3 scripts/check_pin_places.py --reference $(ECO1_VIEWS)/$(TOP).lef --candidate $(FAST_VIEWS)/$(TOP).lef \
+	  --report $(FAST)/check_lef.txt
+
+# the same check on a copy of the grade's LEF with wpn_data[0] one M5 track (0.048 um) east, which it must
+# fail, naming that pin
+fast-check-lef-bad: fast $(ECO1_VIEWS)/$(TOP).lef
+	@mkdir -p $(FAST)/check_lef_bad
+	awk -v pin='wpn_data[0]' -v step=0.048 \
+	  '$$1 == "PIN" { owner = $$2 } $$1 == "END" && $$2 == owner { owner = "" } \
+	   owner == pin && $$1 == "RECT" { $$2 = sprintf("%.4f", $$2 + step); $$4 = sprintf("%.4f", $$4 + step); moved++ } \
+	   { print } END { exit moved != 1 }' \
+	  $(FAST_VIEWS)/$(TOP).lef > $(FAST)/check_lef_bad/moved.lef
+	! cmp -s $(FAST_VIEWS)/$(TOP).lef $(FAST)/check_lef_bad/moved.lef
+	python3 scripts/check_pin_places.py --reference $(ECO1_VIEWS)/$(TOP).lef --candidate $(FAST)/check_lef_bad/moved.lef \
+	  --report $(FAST)/check_lef_bad/check_lef.txt --limit 5000 > /dev/null; status=$$?; \
+	  tail -n 1 $(FAST)/check_lef_bad/check_lef.txt; \
+	  if [ $$status = 0 ]; then echo "fast-check-lef-bad: passed on a copy with a pin moved"; exit 1; fi; \
+	  [ $$status = 1 ] && grep '^pin wpn_data\[0\]: ' $(FAST)/check_lef_bad/check_lef.txt \
+	  || { echo "fast-check-lef-bad: the check did not report the moved pin wpn_data[0]"; exit 1; }
+
+# the spare islands of the grade's layout, and the listing failing on its two bad copies
+.PHONY: fast-spare-list fast-spare-list-bad
+fast-spare-list:
+	python3 scripts/spare_list.py --def $(FAST_RESULTS)/6_final.def --chains $(FAST_RESULTS)/scan_chains.tsv
+
+fast-spare-list-bad:
+	@mkdir -p $(FAST)/spare_list_bad
+	grep -v 'spare_' $(FAST_RESULTS)/scan_chains.tsv > $(FAST)/spare_list_bad/unchained.tsv
+	awk '/^- chclk_tree/ || done { print; next } /\( spare_0_SDFHx1_0 CLK \)/ { sub(/\( spare_0_SDFHx1_0 CLK \)/, ""); done = 1 } { print }' \
+	  $(FAST_RESULTS)/6_final.def > $(FAST)/spare_list_bad/unclocked.def
+	! cmp -s $(FAST_RESULTS)/6_final.def $(FAST)/spare_list_bad/unclocked.def
+	passed=""; \
+	python3 scripts/spare_list.py --def $(FAST_RESULTS)/6_final.def --chains $(FAST)/spare_list_bad/unchained.tsv \
+	  && passed="$$passed unchained"; \
+	python3 scripts/spare_list.py --def $(FAST)/spare_list_bad/unclocked.def --chains $(FAST_RESULTS)/scan_chains.tsv \
+	  && passed="$$passed unclocked"; \
+	if [ -n "$$passed" ]; then echo "fast-spare-list-bad: passed on a bad copy:$$passed"; exit 1; fi
+
+# the project's own checks on the grade's layout, each step run whatever the others give
+FAST_CHECKS := check-floorplan layout-checks equivalence-final check-handoff-sdc check-timing-views
+.PHONY: fast-checks
+fast-checks:
+	failed=""; \
+	for target in $(FAST_CHECKS); do $(FAST_MAKE) $$target || failed="$$failed fast-$$target"; done; \
+	XCHECK_SOURCE=$(FAST_SRC) $(FAST_MAKE) xcheck || failed="$$failed fast-xcheck"; \
+	for target in fast-check-lef fast-check-lef-bad fast-check-cases fast-check-cases-bad fast-spare-list \
+	    fast-spare-list-bad; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	python3 scripts/vt_mix.py $(FAST_RESULTS)/6_final.def || failed="$$failed fast-vt_mix"; \
+	python3 scripts/scan_shift_check.py $(FAST_RESULTS)/6_final.v $(FAST_RESULTS)/scan_chains.tsv \
+	  --work $(FAST)/scan_shift || failed="$$failed fast-scan_shift"; \
+	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(FAST_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FAST_FUNC_SDC) \
+	CLOCK_REPORT_SPEF_SS=$(FAST_VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(FAST_VIEWS)/$(TOP)_ff.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed fast-clock_report"; \
+	if [ -n "$$failed" ]; then echo "fast-checks: failed:$$failed"; exit 1; fi
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -707,14 +833,17 @@ layout-checks: $(STAMPS)/route.done
 # from a clean checkout to the hand-off views, then sign-off and the project's own checks
 # Every step runs, so that one failure does not hide the others, and the target fails if any did.
 SIGNOFF_ARGS ?=
-# The compact layout builds beside release 1.1 and ECO 1, and sign-off runs one layout at a time.
+# The compact layout and then the grade's build beside release 1.1 and ECO 1, and sign-off runs one
+# layout at a time.
 signoff:
 	$(MAKE) clean
 	$(MAKE) eco1-source
+	$(MAKE) fast-source $(FAST_FUNC_SDC)
 	$(MAKE) views eco1-views > build/standard.log 2>&1 & standard=$$!; \
 	$(COMPACT_MAKE) views > build/compact.log 2>&1; compact=$$?; \
-	wait $$standard; status=$$?; tail -n 5 build/standard.log build/compact.log; \
-	[ $$status = 0 ] && [ $$compact = 0 ]
+	$(FAST_MAKE) views > build/fast.log 2>&1; fast=$$?; \
+	wait $$standard; status=$$?; tail -n 5 build/standard.log build/compact.log build/fast.log; \
+	[ $$status = 0 ] && [ $$compact = 0 ] && [ $$fast = 0 ]
 	failed=""; \
 	for target in check-floorplan layout-checks equivalence equivalence-final xcheck check-handoff-sdc check-timing-views \
 	    formal-array-index; do \
@@ -739,6 +868,8 @@ signoff:
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco1"; \
 	$(MAKE) compact-checks || failed="$$failed compact-checks"; \
 	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-compact"; \
+	$(MAKE) fast-checks || failed="$$failed fast-checks"; \
+	signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-fast"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: place
@@ -782,6 +913,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) $(ECO1) $(FORMAL) $(COMPACT)
+	rm -rf $(BUILD) $(ECO1) $(FORMAL) $(COMPACT) $(FAST)
 
 FORCE:

@@ -1,0 +1,80 @@
+include = ["signoff/epp_fast.limits.toml", "signoff/epp.power.toml"]
+name = "epp_fast"
+design = "$fast/src/design.json"
+
+# the 1.6 GHz grade: ECO 1's patched copy with the grade's own patches, which make fast-source writes,
+# laid out again by make fast in a build of its own; -D fast=... -D eco1=... point at another checkout's
+[vars]
+fast = "build/fast"
+eco1 = "build/eco1"
+
+[files]
+synth = "$fast/flow/synth/epp.v"
+def = "$fast/flow/orfs/results/asap7/epp/base/6_final.def"
+gds = "$fast/flow/orfs/results/asap7/epp/base/6_final.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# SRAMs: the kit's views, the project's own models
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["$fast/src/tb/models/fakeram_256x64.sv"]
+
+# The staging macro's abstract has its M4 obstruction widened to the outline (flow/staging_view.py).
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$fast/flow/macros/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["$fast/src/tb/models/fakeregfile_128x64.sv"]
+
+# modes
+# The functional constraints are the standard ones with chclk's period at 625.0 ps (make fast-source).
+[[mode]]
+name = "func"
+sdc = ["$fast/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.*"]
+to = ["scan_out"]
+reason = "a ring_clk chain's last flop reaches its scan output, which carries data only in the shift mode, where both clocks run together at the shift rate"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each reaches only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.busy", "u_config_ring.cfg_pending", "u_config_ring.framing", "u_config_ring.rejected"]
+reason = "status bits, each a level that holds for at least 64 chclk cycles, into two-flop synchronizers on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request_toggle", "u_ring_reset.reset_n"]
+reason = "the update request toggle and the synchronized ring reset into two-flop synchronizers on chclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow"]
+to = ["u_config_ring.cfg_bank_a", "u_config_ring.cfg_bank_b", "u_config_ring.cfg_delay0", "u_config_ring.cfg_delay1"]
+reason = "the shadow chain holds still while the copy enables, which follow from the synchronized request toggle, load the banks and delays"
+
+# a drop-in for release 1.2: its ports, pin shapes and outline
+[frozen]
+start = "$eco1/orfs/results/asap7/epp/base/6_final.def"
+keep = ["ports", "pins", "outline"]
+reason = "the grade takes release 1.2's place in the standard slot, so its ports, every pin's layer and shape, and the die and core stay as released; the cells and their places are the grade's own"
