@@ -20,6 +20,12 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/boundary_release.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/spare_keep.tcl
 export EPP_CHAIN_START_NEAREST = ring_clk
 
+# repair margin, in ps
+# Setup at SS fell by 9 to 14 ps from the tree's repair to the extracted routed layout in the first two
+# trials, and a chain head near its scan_in pin takes hold buffers for the shift mode out of its
+# functional crossing's budget, which left -0.02 ps at 10.
+export SETUP_SLACK_MARGIN = 25
+
 # clock tree: the spare flops move to their nearest leaf before the repair behind the tree
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/spare_clock.tcl
 
