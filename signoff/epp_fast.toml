@@ -52,6 +52,12 @@ to = ["scan_out"]
 reason = "a ring_clk chain's last flop reaches its scan output, which carries data only in the shift mode, where both clocks run together at the shift rate"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_reset.reset_n"]
+to = ["scan_out"]
+reason = "in the grade's layout a ring_clk chain ends on the ring reset synchronizer's output flop, which reaches that chain's scan output; the output carries data only in the shift mode, where both clocks run together at the shift rate"
+
+[[crossing]]
 scheme = "reset"
 from = ["ch_rst_n", "ring_rst_n"]
 modes = ["func"]
