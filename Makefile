@@ -763,15 +763,15 @@ fast-check-cases-bad: fast-source
 	echo "fast-check-cases-bad: the cases at 625.0 ps differ from ECO 1's in $$(wc -l < $(FAST)/check_cases_bad.txt) files"
 
 # the grade's abstract against release 1.2's: the same outline, and every pin with its direction, use,
-# layer and rectangles in the same place
+# layer and rectangles in the same place; both views are built by make fast and make eco1-views
 .PHONY: fast-check-lef fast-check-lef-bad
-fast-check-lef: fast $(ECO1_VIEWS)/$(TOP).lef
+fast-check-lef:
 	python3 scripts/check_pin_places.py --reference $(ECO1_VIEWS)/$(TOP).lef --candidate $(FAST_VIEWS)/$(TOP).lef \
 	  --report $(FAST)/check_lef.txt
 
 # the same check on a copy of the grade's LEF with wpn_data[0] one M5 track (0.048 um) east, which it must
 # fail, naming that pin
-fast-check-lef-bad: fast $(ECO1_VIEWS)/$(TOP).lef
+fast-check-lef-bad:
 	@mkdir -p $(FAST)/check_lef_bad
 	awk -v pin='wpn_data[0]' -v step=0.048 \
 	  '$$1 == "PIN" { owner = $$2 } $$1 == "END" && $$2 == owner { owner = "" } \
