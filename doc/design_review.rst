@@ -7,8 +7,9 @@ plan raised further cases (S1 to S5), writing the specification raised more
 (P1 to P6), the plan changed after RTL freeze was reviewed again (C1 to C8),
 release 1.0 was reviewed as handed over (H1 to H5), release 1.1's equivalence
 run was reviewed (G1), the plan of ECO 1 was reviewed before its design
-(E1 and E2), and the plan of the compact derivative before its layout (D1 to
-D3). The last five have tables of their own below. Each row gives the
+(E1 and E2), the plan of the compact derivative before its layout (D1 to
+D3), and the plan of the speed grade before its layout (F1 to F3). The last
+six have tables of their own below. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Severity is high where the plan could not meet a
 requirement, medium where it failed in a stated case, and low otherwise. Bench
@@ -543,6 +544,108 @@ plan and Densities and route reserve). These faults were shown.
        derivative's own target, stated in the specification, with locked
        goals of its own.
      - the README's table of targets, with a column for each outline
+
+Review of the speed grade
+-------------------------
+
+The speed grade closes release 1.2's block at a chclk period of 625.0 ps in
+the standard outline with release 1.2's pins (release 1.4, specification
+section Speed grade). Its plan was reviewed before the layout against the
+requirements, the specification, the integration notes, the sign-off limits
+and release 1.2's and 1.3's run records, for faults against the budgets at
+625.0 ps. The cases worked through it covered register classes, SRAM paths,
+clock-gate enables, the write path, port paths at their absolute budgets,
+crossings, hold, the Vt mix, power and static drop, congestion with release
+1.2's pins, latency, the bench's run time and the cell counts.
+
+These figures were found to hold. The port budgets leave 330, 295 and 260 ps
+inside the block. At release 1.2's pins the ``det_`` inputs have about
++109 ps and the ``ldpc_`` outputs about +190 ps. The write path's stage runs
+about 52 um from north to south in a cycle of 605 ps. An SRAM read leaves
+about 365 ps after a derated access of 240 ps, an estimate on typical-only
+views. The clock-gate enables are registered valids with about 490 ps. Setup
+at FF has about +109 ps, and hold does not depend on the period. The skew is
+14.7 ps against 30 ps, and the static drop about 1.7% (10.6 mV) at about
+83 mW. Latency stays 21 of 24 cycles with staging at 79 of 128 entries. The
+bench takes 3.7 s of its 40 s, synthesis 77,330 cells of the 170,000 allowed,
+and a chain at most 318 of 700 flip-flops. Three budgets were found tight but
+not shown to fail. The matrix's ``joint_metric`` class stood at about -45 ps
+(7.2% of the period) with release 1.2's cells, which are already largely LVT
+and SLVT, so a retiming patch looked likely. ``wps_data[20]`` stood at about
+-35 ps at release 1.2's placement and about +12 to +22 ps with both
+write-path stages under their pins, which the plan now asks for. The leakage
+at the Vt bounds would be about 3.5 mW against 1.91 mW. These faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The model fixes the ring's period at 10 ns over 689.6 ps (14.50 chclk
+       cycles), and every case places its configuration update by it. At
+       J = 2 the update of the 200-byte shift comes at cycle 2,949, which at
+       625.0 ps is 1,843 ns, about 160 ns before the shift ends at 2,000 to
+       2,010 ns. The bench then reports the ring event overlapping the one
+       before, the copy lands about 250 cycles late and the first codewords
+       run on the reset bank, so every run fails.
+     - high
+     - The grade's copy takes one patch after ECO 1's that derives the ring's
+       period in chclk cycles from the chclk period (16.0 at 625.0 ps) in the
+       model, the case generator and the model's tests, and nothing else. The
+       grade's cases are generated from it.
+     - the grade's bench on its cases at 625.0 ps (sign-off's bench check on
+       ``epp_fast``, 16 of 16, 6.4 Gb/s, run release-1.4), ``make
+       fast-check-cases`` (the cases at 689.6 ps equal to ECO 1's byte for
+       byte) and ``make fast-check-cases-bad`` (85 files differ at 625.0 ps)
+   * - F2
+     - The plan allowed up to 65% LVT and 25% SLVT, which together leave 10%
+       RVT against the required 35%.
+     - medium
+     - SLVT at most 25% and LVT and SLVT together at most 65% of cells, the
+       clock network's SLVT cells counted. The specification gives the
+       counts after each stage, and they add up within both bounds.
+     - the Vt count of the grade's final netlist (``scripts/vt_mix.py``, run
+       by ``make fast-checks``) and the specification's Vt plan table
+       (section Speed grade)
+   * - F3
+     - In the functional mode ``scan_in[51]`` reaches
+       ``u_config_ring.shadow[47]/SI`` under a crossing bound of one chclk
+       period with an input delay of 40% of it. It stood at -3.82 ps in the
+       leakage trial that made the tree LVT, so about +35 ps on the released
+       SLVT tree. At 625.0 ps the bound falls by 64.6 ps and the input delay
+       by 25.8 ps, which leaves about -4 to -8 ps, and no lever of the plan
+       acted on it.
+     - medium
+     - Each ring_clk chain begins at the flip-flop nearest its ``scan_in``
+       pin, and the functional-mode scan ports are on the grade's closure
+       list.
+     - sign-off's slack and crossings checks in the functional mode at SS on
+       the grade (setup +21.50 ps at a ring_clk chain head, run release-1.4),
+       chain heads 2.4 to 18.2 um from their pins, and run fast-trials
+       (trial 2 shows the head's hold buffers)
+
+The layout differs from the review's expectations in two places. The
+``joint_metric`` class closed without a retiming patch, by the tree's repair
+with a setup margin of 25 ps, and the layout stood at +25.7 ps after that
+repair (run fast-trials). F3's path
+class turned out to be the grade's worst setup path, ``scan_in[33]`` into
+``u_config_ring.shadow[36]/SI`` at +21.50 ps at SS. A head beside its pin
+takes hold buffers for the shift mode, about 80 ps at SS, out of the bound
+that the review counted on (specification, section Speed grade). Of the
+figures found to hold or tight, the skew came out at 22.1 ps against the
+14.7 ps expected, still within 30 ps, and the static drop at 1.58% on VSS at
+82.36 mW against about 1.7% at about 83 mW. Setup at FF reads +152.0 ps, the
+write path's outputs have at least +81.5 ps at SS (``wps_data[231]``), the
+leakage is 2.008 mW and the latency 21 cycles (run release-1.4). F1's fix
+leaves the case generator's checks of where an update lands at offsets set
+for 14.50 cycles a ring period, a weakness that the specification lists
+(section Speed grade, Function and bench).
 
 Surviving mutants
 -----------------

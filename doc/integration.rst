@@ -738,3 +738,272 @@ Hand-off views
 with the same files and checks as release 1.2's (``make compact-checks`` runs
 the view checks, the final netlist's equivalence with the patched RTL and the
 four-state runs on it).
+
+1.6 GHz grade (release 1.4)
+---------------------------
+
+The 1.6 GHz grade is release 1.2's block closed at a chclk period of 625.0 ps,
+for a read channel that runs at 6.4 Gb/s per track (Stonington-EPP
+specification, section Speed grade). It takes release 1.2's place in the
+standard slot. Its function, ports, pins, outline, register map, resets,
+effect of each reset and port budgets in absolute terms are release 1.2's,
+and everything above applies to it except the figures of this section, which
+replace those above for the grade. It is synthesized afresh from the same
+patched RTL for 625.0 ps and laid out anew, so its netlist, placement, clock
+tree and timing views are its own and must not be mixed with release 1.2's.
+
+The figures come from the run of record, run release-1.4, which signs off the
+grade with its own configuration (``epp_fast``). ``python3
+scripts/integration_figures.py --views build/fast/flow/views --power
+signoff/epp.power.toml --signoff OUT`` prints the rows of most tables below,
+and ``scripts/clock_report.tcl`` the insertion delays. Release 1.2's figures
+beside them are those given above.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The die (230.688 x 144.180 um), the ten macros, the supply grid and the bump
+grid are release 1.2's. Every pin keeps release 1.2's name, direction, layer
+and rectangles, so the pin table of section Outline and pins holds for the
+grade and the SoC's connection is release 1.2's. ``make fast-check-lef``
+compares the grade's abstract with release 1.2's rectangle for rectangle and
+passes on all 844 pins (842 signal, 2 supply). It fails on a copy with
+``wpn_data[0]`` moved one M5 track east (``make fast-check-lef-bad``).
+Sign-off's frozen check finds no change of ports, pins or outline against
+release 1.2's final layout.
+
+The boundary registers stand beside their pins as in the compact layout, so
+the pins carry far less wire than release 1.2's. The farthest ``det_`` input
+register lies 20.5 um from the core edge beside its pin, and no write-path
+register lies more than 6.1 um from its place under its pin.
+
+Clocks
+^^^^^^
+
+=============  ==========  ==================================================
+clock          period      notes
+=============  ==========  ==================================================
+``chclk``      625.0 ps    1.6 GHz, against 689.6 ps in release 1.2
+``ring_clk``   10 ns       configuration ring only, asynchronous to chclk
+both           10 ns       in the shift mode (``scan_en`` = 1)
+=============  ==========  ==================================================
+
+The clock tree has the structure given above for release 1.2. The latency in
+the Liberty views, from the clock pin to the registers, at a transition of
+20 ps on the clock pin:
+
+==============  ===========  ==========  ==========  ==========  ==========
+clock           release      SS min      SS max      FF min      FF max
+==============  ===========  ==========  ==========  ==========  ==========
+``chclk``       1.6 GHz      197.8 ps    242.1 ps    132.5 ps    173.8 ps
+``chclk``       1.2          209.8 ps    243.2 ps    138.8 ps    170.6 ps
+``ring_clk``    1.6 GHz      133.0 ps    155.2 ps    89.0 ps     110.9 ps
+``ring_clk``    1.2          158.5 ps    181.9 ps    106.3 ps    128.7 ps
+==============  ===========  ==========  ==========  ==========  ==========
+
+The insertion delay and skew of each sink group, by ``scripts/clock_report.tcl``
+on the grade's layout, with release 1.2's from section Clock tree, all in ps:
+
+=======================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+group                    clock   SS mean  SS skew  FF mean  FF skew  1.2 SS   1.2 SS   1.2 FF   1.2 FF
+                         pins    (ps)     (ps)     (ps)     (ps)     mean     skew     mean     skew
+=======================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+chclk registers          18389   235.4    22.6     155.8    24.9     243.1    15.9     161.1    16.4
+chclk port registers     691     233.5    17.6     155.1    21.1     240.3    10.2     160.7    12.5
+SRAM clock pins          12      237.4    12.1     153.6    15.6     244.3    10.6     159.3    11.7
+deskew macros            8       236.0    11.2     150.6    10.1     244.0    9.0      158.5    11.7
+matched filters          1404    233.7    18.9     154.3    14.8     242.2    7.7      162.3    8.1
+matrix and bins          8472    237.4    20.5     155.8    23.2     244.7    15.9     159.8    15.3
+selector                 157     233.4    15.5     156.3    15.3     243.0    9.9      162.6    12.2
+staging macros           4       240.2    4.5      159.4    5.0      245.1    8.8      161.0    4.2
+output registers         56      238.6    13.8     164.1    12.9     243.7    4.5      166.0    5.9
+write path               528     232.8    15.0     153.6    14.7     239.8    8.7      160.0    10.9
+ring_clk registers       1623    181.4    8.1      113.6    10.1     181.6    10.3     121.1    10.4
+ring_clk port registers  1610    181.4    8.1      113.6    10.0     181.6    10.3     121.2    10.4
+=======================  ======  =======  =======  =======  =======  =======  =======  =======  =======
+
+The chclk registers include the 122 spare flip-flops. Sign-off reads a clock
+skew of 22.1 ps against the specification's 30 ps, a port-register skew of
+13.6 ps at worst (chclk at FF) and a worst clock pin slew of 28.6 ps at the
+typical corner.
+
+Port timing
+^^^^^^^^^^^
+
+The worst pin of each group in the grade's timing views, at the conditions
+given above for release 1.2. The 40% share of the chclk ports is 250 ps at
+625.0 ps.
+
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+ports             budget                      clock     pin fF  SS setup or out  SS hold  FF setup or out  FF hold
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+``det_``          input 275 ps                chclk     6.6     -11.2            133.3    -47.0            109.0
+``ldpc_``         output 310 ps               chclk     3.3     308.2 to 346.7            195.9 to 221.6
+``wpn_``          input 345 ps                chclk     9.0     -14.8            156.4    -45.2            116.9
+``wps_``          output 345 ps               chclk     7.9     299.0 to 384.4            188.5 to 235.3
+``ring_`` inputs  input 4 ns                  ring_clk  15.3    693.9            78.9     317.7            64.9
+``ring_dout``     output 4 ns                 ring_clk  35.6    295.0 to 431.6            169.6 to 219.9
+``ch_rst_n``      input 40% of the period     chclk     5.1     52.6             118.3    -11.2            100.2
+``ring_rst_n``    input 4 ns                  ring_clk  0.8     -18.6            67.6     -27.7            56.7
+``scan_in``       input 40% of the period     both      6.7     -10.9            135.0    -25.7            109.0
+``scan_out``      output 40% of the period    both      3.4     262.2 to 444.0            151.8 to 260.8
+``scan_en``       held by case analysis       none      0.8
+================  ==========================  ========  ======  ===============  =======  ===============  =======
+
+The ``det_`` pins carry 6.6 fF at most against 17.2 fF in release 1.2, and
+the ``wps_`` pins 7.9 fF against 28.8 fF, since the boundary registers stand
+beside their pins.
+
+Scan
+^^^^
+
+Every flip-flop lies on one of 64 chains, the spare flip-flops among them.
+The chain file of the grade's views gives their order.
+
+========  ======  ===============  ==========  =================  ============
+clock     chains  flip-flops each  flip-flops  release 1.2 each   release 1.2
+========  ======  ===============  ==========  =================  ============
+chclk     58      316 to 318       18,379      314 to 317         18,257
+ring_clk  6       267 to 273       1,623       269 to 271         1,623
+========  ======  ===============  ==========  =================  ============
+
+Each ring_clk chain begins at its domain's flip-flop nearest its ``scan_in``
+pin, 2.4 to 18.2 um from it, because in the functional mode that input has
+only the crossing bound of one chclk period less its 250 ps input delay. One
+ring_clk chain (``scan_out[10]``) ends on the output flip-flop of the ring
+reset synchronizer, whose scan output carries data only in the shift mode.
+The grade's sign-off configuration lists that path with its reason.
+
+Power and bump plan
+^^^^^^^^^^^^^^^^^^^
+
+The grid and the bump plan are release 1.2's, with the feed points of
+``signoff/epp.power.toml``. The currents below are what each bump feeds in
+sign-off's ir check at SS on the workload's activity at 625.0 ps, with the
+specification's macro power added. They rest partly on the SRAMs'
+typical-only power views and are estimates.
+
+=====  =======  =====  ===========  ==========  ==========  ==========
+net    release  bumps  feed points  total       least bump  most bump
+=====  =======  =====  ===========  ==========  ==========  ==========
+VDD    1.6 GHz  15     135          139.0 mA    6.4 mA      16.7 mA
+VDD    1.2      15     135          128.7 mA    5.8 mA      15.3 mA
+VSS    1.6 GHz  12     108          140.6 mA    7.3 mA      17.9 mA
+VSS    1.2      12     108          130.3 mA    6.4 mA      17.6 mA
+=====  =======  =====  ===========  ==========  ==========  ==========
+
+=====  =======  =======  ==========  ===========
+net    x (um)   y (um)   1.6 GHz     release 1.2
+=====  =======  =======  ==========  ===========
+VDD    13.5     14.4     6.4 mA      5.8 mA
+VDD    67.5     14.4     8.3 mA      7.6 mA
+VDD    116.1    14.4     7.5 mA      6.5 mA
+VDD    164.7    14.4     6.6 mA      6.5 mA
+VDD    213.3    14.4     14.4 mA     14.1 mA
+VDD    13.5     64.4     6.7 mA      5.8 mA
+VDD    67.5     64.4     9.2 mA      8.0 mA
+VDD    116.1    64.4     9.4 mA      8.7 mA
+VDD    164.7    64.4     9.5 mA      8.7 mA
+VDD    213.3    64.4     9.1 mA      8.4 mA
+VDD    13.5     114.4    7.3 mA      7.0 mA
+VDD    67.5     114.4    9.4 mA      9.6 mA
+VDD    116.1    114.4    9.2 mA      8.6 mA
+VDD    164.7    114.4    9.3 mA      7.9 mA
+VDD    213.3    114.4    16.7 mA     15.3 mA
+VSS    43.2     27.2     11.4 mA     10.4 mA
+VSS    91.8     27.2     9.0 mA      7.8 mA
+VSS    140.4    27.2     9.3 mA      8.4 mA
+VSS    194.4    27.2     17.9 mA     17.6 mA
+VSS    43.2     77.2     13.2 mA     11.8 mA
+VSS    91.8     77.2     10.5 mA     9.5 mA
+VSS    140.4    77.2     11.6 mA     10.7 mA
+VSS    194.4    77.2     17.8 mA     16.5 mA
+VSS    43.2     127.2    10.2 mA     10.0 mA
+VSS    91.8     127.2    7.3 mA      7.9 mA
+VSS    140.4    127.2    7.3 mA      6.4 mA
+VSS    194.4    127.2    15.0 mA     13.3 mA
+=====  =======  =======  ==========  ===========
+
+The same check gives 1.10% (6.96 mV) on VDD at a chclk buffer behind a clock
+gate of the north-east staging SRAM, at (217.566, 140.13) um, and 1.58%
+(9.97 mV) on VSS at the south-east staging SRAM, against 0.82% and 1.52% in
+release 1.2. Both are estimates, within the specification's 2.5% (15.75 mV),
+which is the block's own share of the drop.
+
+=============================  =========  ===========  ==============================================
+mode                           1.6 GHz    release 1.2  source
+=============================  =========  ===========  ==============================================
+functional, workload, SS       82.36 mW   76.2 mW      sign-off's power check
+shift                          not run    not run
+leakage, workload, SS          2.01 mW    1.91 mW      sign-off's power check
+leakage, SS                    1.95 mW    1.87 mW      view session at SS
+leakage, FF                    1.34 mW    1.34 mW      view session at FF
+=============================  =========  ===========  ==============================================
+
+The grade's figures are from run release-1.4 and release 1.2's from run
+release-1.2. The grade takes 6.1 mW more than release 1.2 on the workload,
+since its dynamic power grows with the clock. Of the functional figure,
+11.41 mW is the clock network's and 26.62 mW the macros', and of the leakage
+at each corner 1.29 mW is the SRAMs' typical-only figure, so every figure of
+the table is an estimate. The cells leak 0.66 mW at SS and 0.05 mW at FF in
+the view sessions.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+The hand-off netlist contains 91,589 standard cells, SRAMs and physical cells
+aside, the 1,830 spare cells included. Leakage recovery ran as in the compact
+layout, with each mode's worst setup and hold at SS and FF held, and the clock
+network (902 cells) and the cells behind every endpoint within 1 ps of a
+scene's worst kept. The specification gives the counts after each stage
+(section Speed grade, Threshold voltage plan).
+
+=======  ===============  ===============
+flavour  grade (1.4)      release 1.2
+=======  ===============  ===============
+RVT      69,770 (76.18%)  71,561 (81.27%)
+LVT      17,217 (18.80%)  12,265 (13.93%)
+SLVT     4,602 (5.02%)    4,226 (4.80%)
+=======  ===============  ===============
+
+The faster clock keeps more cells at LVT, and sign-off's power check puts the
+leakage at 2.008 mW on the workload against 1.912 mW in release 1.2.
+
+Spare cells
+^^^^^^^^^^^
+
+The grade carries islands of RVT spare cells for later metal-only changes, as
+the compact layout does. ``make fast-spare-list`` reads them from the final
+layout and fails unless every spare flip-flop lies on a chain and on the
+nearest leaf of the free-running chclk tree, and ``make fast-spare-list-bad``
+must fail on a copy with the spares unchained and on one with a spare
+unclocked.
+
+=============================  ==========================================
+item                           grade
+=============================  ==========================================
+islands                        61, on a 20 um square grid clear of the
+                               macros, 19.9 to 20.0 um between neighbours
+mix of each island             ``TIELOx1`` 1, ``TIEHIx1`` 1, ``SDFHx1`` 2,
+                               ``NAND2x1`` 6, ``NOR2x1`` 6, ``INVx1`` 8,
+                               ``AOI22x1`` 3, ``AO22x1`` 3, all RVT
+cells                          1,830, of which 122 flip-flops
+area                           185.9 um2, 1.36% of the cell area at
+                               placement
+names                          ``spare_N_CELL_K`` (island N, K-th of its
+                               kind), tie nets ``spare_N_low``
+spare flip-flops               on a chain, and on a leaf of the
+                               free-running chclk tree, 120 on the nearest
+                               and 2 on one at most 0.8 um farther
+=============================  ==========================================
+
+A spare cell is used as in the compact layout.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make fast`` writes the grade's views into ``build/fast/flow/views``, with
+the same files and checks as release 1.2's. ``make fast-checks`` runs the
+view checks, the final netlist's equivalence with the patched RTL, the
+four-state runs on it, the abstract and case comparisons, the spare list, the
+Vt count, the scan shift simulation and the clock report.

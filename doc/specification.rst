@@ -663,3 +663,290 @@ every flip-flop stays on a chain. Every input of the gates is tied low and
 every output is left open. The islands are fixed, and once placement repair
 has buffered the scan enable they are kept from repair and leakage
 recovery.
+
+Speed grade
+-----------
+
+The speed grade is release 1.2's block closed at a faster clock, for a drive
+whose read channel runs at 6.4 Gb/s per track. It implements the RTL with ECO
+1's patch (``JOINT_TYPES`` = 2), synthesized afresh for a chclk period of
+625.0 ps (1.6 GHz), and still takes one beat of four bits per track per
+cycle. It is laid out in the standard outline with release 1.2's pins, so
+that it drops into the standard slot in place of release 1.2. The 1.45 GHz
+clock of this specification stays the block's required clock and release
+1.2's, and 1.6 GHz is the grade's own target. The grade is release 1.4. Its
+sign-off configuration, ``epp_fast``, takes the block's limits with chclk and
+the crossing bounds at 625.0 ps and a throughput goal of 6.4 Gb/s per track.
+
+Function and bench
+^^^^^^^^^^^^^^^^^^
+
+The grade's sources are ECO 1's patched copy with three patches of the grade
+applied after ECO 1's (``make fast-source``). The RTL is unchanged, and no
+retiming patch was needed.
+
+==========================  ====================================================
+patch                       change in the grade's copy
+==========================  ====================================================
+``fast/bench.patch``        the testbench reads its cases from the grade's copy
+                            (path only)
+``fast/design.patch``       the design description gives chclk 0.625 ns, the
+                            grade's sources, flow settings (``flow/fast.mk``)
+                            and functional constraints, and a claimed
+                            throughput of 6.4 Gb/s per track
+``fast/ring_period.patch``  the ring's period in chclk cycles is derived from
+                            the chclk period in the model, the stimulus
+                            assembly, the case generator and the model's tests
+==========================  ====================================================
+
+The model and the cases time the configuration ring in chclk cycles. A ring
+period is 10 ns / 0.6896 ns = 14.50 cycles at 689.6 ps and 16.0 cycles at
+625.0 ps. With the period fixed at 14.50 cycles, a configuration update
+would land before its shift ends (design review, row F1). The case generator
+takes the chclk period as an option (``--chclk-period-ns``, 0.6896 by
+default). Its prologue now leaves 3.5 ring periods before the next ring shift,
+which is release 1.2's 50 cycles at 689.6 ps and 56 cycles at 625.0 ps. The
+update's three ring edges and two cycles need 50 cycles at 16 cycles a
+period, and with a fixed gap of 50 the generator's own check of the ring
+timeline stopped five cases.
+
+``make fast-check-cases`` runs the patched generator at 0.6896 ns and finds
+its 17 case folders equal to ECO 1's byte for byte. ``make
+fast-check-cases-bad`` runs it at 0.625 ns and must find differences, which it
+does in 85 files. The model's 177 tests pass in the grade's copy at 16.0
+cycles a ring period and in ECO 1's copy with the patch at 14.50.
+
+Note that the generator checks where the update's copy lands at input-cycle
+offsets of -7, 7 and 22, which were set for 14.50 cycles a ring period. At
+625.0 ps the copy can land one or two cycles later than those offsets assume.
+A probe with the offsets widened to -7, 7, 22, 24 and 26 at 0.625 ns passed
+all 17 cases, but the generator keeps the original offsets, so this stays a
+known weakness of the grade's cases.
+
+Sign-off's checks on ``epp_fast`` give the figures below (run release-1.4).
+Latency is counted in cycles as in section Latency.
+
+========================  =====================  ============
+figure                    grade                  bound
+========================  =====================  ============
+bench items               16 of 16 pass
+throughput                6.4 Gb/s per track     at least 6.4
+latency                   21 cycles              at most 24
+line coverage             99.57%                 at least 90%
+branch coverage           99.40%                 at least 90%
+mutants                   90% (27 of 30)         at least 85%
+control mutants           85% (17 of 20)         at least 70%
+gate-level runs           24 of 24 pass
+========================  =====================  ============
+
+The throughput is exactly the goal, since it is four bits a cycle at 1.6 GHz
+with no stall.
+
+Clock and port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets keep their absolute values, because the detector, the
+decoder and the write path's neighbours keep their delays. Setup uncertainty
+stays 20 ps, hold uncertainty 8 ps and on-chip variation 5%. What a budget
+leaves inside the block is the period less the budget and the setup
+uncertainty.
+
+=========================  ======================  ===============  ===============
+ports                      budget                  left, 625.0 ps   left, 689.6 ps
+=========================  ======================  ===============  ===============
+``det_`` inputs            275 ps                  330 ps           394.6 ps
+``ldpc_`` outputs          310 ps                  295 ps           359.6 ps
+``wpn_`` inputs            345 ps                  260 ps           324.6 ps
+``wps_`` outputs           345 ps                  260 ps           324.6 ps
+``ch_rst_n``, ``scan_``    40% of the period,      355 ps           393.8 ps
+                           250 ps (275.8 ps)
+ring ports                 4 ns of 10 ns           5,980 ps         5,980 ps
+=========================  ======================  ===============  ===============
+
+Every crossing between chclk and ring_clk is bounded to one chclk period,
+625.0 ps, in each direction. The grade's functional constraints are the
+standard ones with 689.6 replaced by 625.0 at its four places (the chclk
+period, the two crossing bounds and the 40% share), and the rule that writes
+them fails unless it finds exactly four. The configuration ring and the scan
+shift stay at 100 MHz, and the shift mode's constraints are unchanged.
+
+Threshold voltage plan
+^^^^^^^^^^^^^^^^^^^^^^
+
+The Vt mix is bounded to at most 25% SLVT cells and at most 65% LVT and SLVT
+cells together (RVT at least 35%), and the clock network's SLVT cells count
+toward it. Synthesis maps to the RVT, LVT and SLVT libraries at SS and mixes
+them by timing. The later stages may use the flavours below, and leakage
+recovery then only steps cells down. The counts are standard cells without
+fill, taps and macros (``scripts/vt_mix.py``, run release-1.4).
+
+==================  ==============================  ======  ======  ======  ======  ========
+stage               flavours allowed                cells   RVT     LVT     SLVT    LVT+SLVT
+==================  ==============================  ======  ======  ======  ======  ========
+synthesis           RVT, LVT and SLVT libraries at  79,057  65.95%  17.24%  16.80%  34.04%
+                    SS, by timing
+placement           any, for scan flops, port       88,001  65.93%  15.41%  18.67%  34.08%
+                    buffers and design repair, and
+                    RVT spare islands
+clock tree          SLVT tree buffers (``BUFx4``    91,102  63.37%  20.53%  16.10%  36.63%
+                    to ``BUFx16f``), and any
+                    flavour for the repair after
+                    the tree
+global route        any, for its repair             91,589  63.37%  19.54%  17.09%  36.63%
+leakage recovery    SLVT to LVT and LVT to RVT      91,589  76.18%  18.80%  5.02%   23.82%
+release 1.2         final netlist                   88,052  81.27%  13.93%  4.80%   18.73%
+==================  ==============================  ======  ======  ======  ======  ========
+
+Every stage stays within both bounds. The nearest are 18.67% SLVT after
+placement and 36.63% LVT and SLVT after the clock tree. The ECO stage after
+routing found nothing to repair, with the router's timer at +21.22 ps setup at
+SS and +9.99 ps hold at FF on the extracted layout. Leakage recovery holds
+each mode's worst setup and hold at SS and FF, and keeps the clock network
+(902 cells) and the cells behind every endpoint within 1 ps of a scene's worst.
+It stepped 11,047 SLVT cells to LVT and 11,727 LVT cells to RVT, and kept
+18,535 cells for a slack floor. The router's timer put the leakage at SS at
+2.400 mW before recovery and 1.950 mW after it.
+
+Densities and route reserve
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade keeps release 1.2's densities: the caps of section Floorplan, a
+global placement density of 0.60 and the route reserve of 10% on M4 to M7.
+The floorplan check reads the placed densities of the free area below (run
+release-1.4).
+
+==============  ======  ======
+region          cap     placed
+==============  ======  ======
+west band       52%     48.1%
+matrix, bins    57%     57.0%
+east            67%     66.2%
+==============  ======  ======
+
+The repairs work to a setup margin of 25 ps, against 10 ps in release 1.2,
+and to a hold margin of 15 ps. In the first two trials setup at SS fell by 9
+to 14 ps from the tree's repair to the extracted routed layout. The second
+trial also ended at -0.02 ps with the 10 ps margin, because a ring_clk chain
+head next to its pin takes hold buffers out of its crossing bound (section
+Pins, boundary registers and scan chain heads). With 25 ps the third trial
+placed at -39.9 ps at SS (the matrix's ``joint_metric``, with no timing repair
+before the tree), reached +25.7 ps after the tree's repair and +27.5 ps at
+global routing, and held +14.6 ps of hold at FF there. Global routing had no
+overflow, its tightest cell at 84% at (163.0, 62.7) um and 816,873 um of
+wire, and detailed routing left no violation (run fast-trials). The grade's
+settings are those of the third trial.
+
+Pins, boundary registers and scan chain heads
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every pin takes release 1.2's place and rectangles. The pin script reads
+release 1.2's order and places (``flow/pin_order.tsv``, with
+``EPP_PIN_PLACES`` = ``released``) and writes each released shape as it
+stands. Shapes centred by the pin placer came out 0.070 um long where the
+released M6 pins are 0.069 um, and sign-off's frozen check refused 314 pins
+of the first trial for it (run fast-trials). ``make fast-check-lef`` compares
+the grade's abstract with release 1.2's rectangle for rectangle and passes on
+all 844 pins (842 signal, 2 supply). ``make fast-check-lef-bad`` moves
+``wpn_data[0]`` one M5 track (0.048 um) east in a copy and must fail on it.
+Sign-off's frozen check against release 1.2's final layout finds no change of
+ports, pins or outline (run release-1.4).
+
+The boundary registers stand by their pins as in the compact derivative. Each
+``det_`` input register and ``ldpc_`` output register takes the free site
+nearest the core edge beside its pin. Write-path stage one takes the first
+rows inside the north deskew row and stage two those inside the south row,
+each register under its pin. The table gives the farthest register of each
+group from that target (run release-1.4).
+
+==============  =========  ========
+group           registers  farthest
+==============  =========  ========
+``det_t0_``     53         20.4 um
+``det_t1_``     53         20.5 um
+``ldpc_t0_``    28         3.1 um
+``ldpc_t1_``    28         12.1 um
+``wpn_``        264        5.8 um
+``wps_``        264        6.1 um
+==============  =========  ========
+
+In the functional mode a ring_clk chain's ``scan_in`` port carries the chclk
+ports' 250 ps input delay under a crossing bound of 625.0 ps, which leaves
+375 ps to the chain's first flip-flop (design review, row F3). Each ring_clk
+chain therefore begins at its domain's flip-flop nearest its ``scan_in`` pin,
+2.4 to 18.2 um from it. The flow also times the scan inputs against ring_clk
+with no input delay, so that hold holds at the first flip-flops in the shift
+mode, and a head beside its pin takes hold buffers for it. In the second
+trial those buffers took about 80 ps at SS out of the 375 ps (run
+fast-trials). The worst setup path of the grade is such a head, ``scan_in[33]``
+into ``u_config_ring.shadow[36]/SI``, at +21.50 ps at SS (run release-1.4).
+
+One ring_clk chain (``scan_out[10]``) ends on the output flip-flop of the ring
+reset synchronizer, ``u_ring_reset.reset_n``. Its scan output carries data
+only in the shift mode, and the grade's sign-off configuration lists that path
+with its reason, which the crossings check does not verify.
+
+Power and static drop
+^^^^^^^^^^^^^^^^^^^^^
+
+The grade keeps release 1.2's supply grid (section Power grid) and the SoC's
+bump plan. Dynamic power grows with the clock and leakage with the faster
+flavours, so sign-off's power and ir checks were run again at the grade's own
+power, at SS on the workload with the specification's macro power added (run
+release-1.4). Both rest on the SRAMs' typical-only views and are estimates.
+
+==========================  ===============  ============
+figure                      grade            release 1.2
+==========================  ===============  ============
+power, workload, SS         82.36 mW         76.24 mW
+leakage, workload, SS       2.008 mW         1.912 mW
+static drop, VDD            1.10% (6.96 mV)  0.82%
+static drop, VSS            1.58% (9.97 mV)  1.52%
+==========================  ===============  ============
+
+Sign-off's figure holds 47.24 mW of internal, 17.11 mW of switching and
+2.008 mW of leakage power from the libraries, and the specification's 16.0 mW
+of macro power on top. The clock network takes 11.41 mW of it and the macros
+26.62 mW. The worst VDD point is the clock buffer ``clkbuf_0__020226_`` at
+(217.566, 140.13) um, behind a clock gate of the north-east staging SRAM. The
+worst VSS point is the south-east staging SRAM
+(``u_corrector.g_lane[1].u_staging.u_macro``) at (224.348, 19.224) um. Both
+are within the 2.5% (15.75 mV) limit. The VSS figure lies 0.17 mV above the
+9.8 mV that section Power grid writes for a staging corner at 75.7 mW.
+
+Clock tree and clock-gate enables
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock keeps the structure of section Clocking: the root buffer at the west
+pin, the trunk to a tap at the core centre, and one balanced tree of SLVT
+buffers with a skew bound of 30 ps and leaves of at most 30 sinks within
+20 um. Sign-off reads a skew of 22.1 ps and a worst clock slew of 28.6 ps
+(run release-1.4).
+
+A clock gate is clocked ahead of the registers behind it, so its enable must
+meet setup at the gate. Every enable is a registered valid. The project's own
+timing of each mode at each corner (``flow/scene_timing.tcl``) turns the
+timer's clock-gating checks on, and its worst setup at SS, +21.50 ps at the
+ring_clk chain head named above, equals sign-off's (run release-1.4), so no
+enable is worse.
+
+Spare cells
+^^^^^^^^^^^
+
+The grade's layout is also a new base for later metal-only changes, so it
+carries the compact derivative's islands of spare cells (section Compact
+derivative, Spare cells), with the same mix, placement, clocking and chains.
+``make fast-spare-list`` reads them from the final layout (run release-1.4).
+
+=====================  ===================================================
+item                   grade
+=====================  ===================================================
+islands                61, on a 20 um square grid clear of the macros
+mix of each island     ``TIELOx1`` 1, ``TIEHIx1`` 1, ``SDFHx1`` 2,
+                       ``NAND2x1`` 6, ``NOR2x1`` 6, ``INVx1`` 8,
+                       ``AOI22x1`` 3, ``AO22x1`` 3, all RVT
+cells                  1,830, of which 122 ``SDFHx1``
+area                   185.9 um2, 1.36% of the cell area at placement
+spare flip-flops       on a chclk chain and on a leaf of the free-running
+                       chclk tree, 120 on the nearest leaf and 2 on one at
+                       most 0.8 um farther
+=====================  ===================================================
