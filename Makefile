@@ -705,7 +705,7 @@ FAST := build/fast
 FAST_SRC := $(FAST)/src
 FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 .PHONY: fast-source
-fast-source: $(FAST_SRC)/design.json
+fast-source: $(FAST_SRC)/design.json $(FAST)/constraints/func.sdc
 
 $(FAST)/stamps/source.hash: FORCE
 	$(call content_stamp,$(ECO1_INPUTS) $(FAST_PATCHES),fast)
