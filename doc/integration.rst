@@ -801,6 +801,13 @@ clock           release      SS min      SS max      FF min      FF max
 ``ring_clk``    1.2          158.5 ps    181.9 ps    106.3 ps    128.7 ps
 ==============  ===========  ==========  ==========  ==========  ==========
 
+The grade's ring_clk pin carries 14.3 fF against 1.8 fF in release 1.2,
+because its root buffer ``clkbuf_0_ring_clk`` stands at (85.4, 64.3) um,
+85 um east of the pin, so the SoC's ring_clk driver sees that wire. The
+latencies above start from an ideal edge at the pin. The report below times
+the functional constraints, whose BUFx4 driving cell on that load adds 33 ps
+to ring_clk and 10 ps to chclk at SS (run release-1.4).
+
 The insertion delay and skew of each sink group, by ``scripts/clock_report.tcl``
 on the grade's layout, with release 1.2's from section Clock tree, all in ps:
 

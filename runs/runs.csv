@@ -31,3 +31,7 @@ release-1.2,signoff,19.3,0.0,11.6,173.8,21.2,0,0,14212,88052
 compact-floorplan-1,global route,15.4,0.0,15.0,193.0,28.8,1,0,,
 compact-floorplan-2,global route,17.4,0.0,15.0,192.6,33.3,0,0,,
 release-1.3,signoff,23.9,0.0,9.9,188.8,34.8,0,0,14379,89531
+fast-trial-1,routed,7.7,,13.6,147.7,31.3,0,0,,
+fast-trial-2,routed,-0.02,,9.1,148.2,33.4,1,0,,
+fast-trial-3,routed,21.5,,10.1,152.0,31.1,0,0,,
+release-1.4,signoff,21.5,0.0,10.1,152.0,31.1,0,0,14594,91589

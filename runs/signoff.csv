@@ -47,3 +47,19 @@ epp_eco1,setup_slack_ns,0.019293
 epp_eco1,synth_cells,77330
 epp_eco1,timed_endpoints,81504
 epp_eco1,wire_length_um,621749
+epp_fast,bench_gbps_per_track,6.4
+epp_fast,bench_latency_cycles,21
+epp_fast,cell_area_um2,14593.7
+epp_fast,core_area_um2,31659.8
+epp_fast,die_area_um2,33260.6
+epp_fast,die_aspect,1.6
+epp_fast,excepted_endpoints,6503
+epp_fast,exceptions,8
+epp_fast,hold_slack_ns,0.010118
+epp_fast,max_delays_ns,0.625
+epp_fast,period_ns,0.625
+epp_fast,power_mw,82.3567
+epp_fast,setup_slack_ns,0.021499
+epp_fast,synth_cells,79057
+epp_fast,timed_endpoints,81748
+epp_fast,wire_length_um,640732
