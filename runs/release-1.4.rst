@@ -6,8 +6,8 @@ Release 1.4 is the 1.6 GHz grade: release 1.2's block (the frozen RTL with ECO 1
 outline with release 1.2's die, macros, grid and pins, as a drop-in for the standard slot
 (specification, Speed grade). Releases 1.2 and 1.3 stay as released. This record holds the runs that
 built, checked and signed off the grade beside release 1.1, ECO 1 and the compact derivative.
-Release 1.4 is the commit that adds this record's results (tag ``release-1.4``); it changes only
-documents from commit 9d5b6b3, on which the run of record ran.
+Release 1.4 is commit 229eb8d (tag ``release-1.4``), which adds this record's results; it changes
+only documents from commit 9d5b6b3, on which the run of record ran.
 
 Runs
   The run of record: ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 9d5b6b3, in
@@ -229,4 +229,5 @@ CI
   ``.ci/run`` runs the grade's patched copy, model tests, case checks, lock, design and bench at 625.0
   ps, and its layout through detailed routing with its layout checks and early sign-off run, beside the
   standard block's and the compact's steps. It passed on a clean clone of commit 9d5b6b3 with an empty
-  HOME in 34 minutes, every step included.
+  HOME in 34 minutes, and on a clean clone of the release commit 229eb8d in 36 minutes, every step
+  included.

@@ -35,9 +35,9 @@ compact derivative.
 Release 1.2 is commit fe8cc1d (tag `release-1.2`), ECO 1 on release 1.1's
 layout (commit 9fcc232, tag `release-1.1`), and release 1.3, the compact
 derivative, is commit 31f90b1 (tag `release-1.3`). Both stay as released.
-Release 1.4, the 1.6 GHz grade (tag `release-1.4`), is recorded from the run
-of record on commit 9d5b6b3, and its release commit adds only the record's
-results and documents: `make signoff SIGNOFF_ARGS=--record` on a clean
+Release 1.4, the 1.6 GHz grade, is commit 229eb8d (tag `release-1.4`),
+recorded from the run of record on commit 9d5b6b3, of which it changes only
+the record's results and documents: `make signoff SIGNOFF_ARGS=--record` on a clean
 checkout rebuilt release 1.1, ECO 1, the compact derivative and the grade
 from synthesis in 146 minutes, found the final DEFs of release 1.1, ECO 1 and the compact byte for byte equal
 to release 1.3's record, passed every project check on each layout, and gave
@@ -177,8 +177,8 @@ for the compact derivative, after its lock and design checks. The rest write
 the grade's patched copy, run its model tests, compare its case generator at
 689.6 ps with ECO 1's cases and at 625.0 ps against them, run its lock, design
 and bench at 625.0 ps, and take its layout through detailed routing with its
-layout checks and early check. On this machine the whole takes about 34
-minutes (CI on a clean clone of commit 9d5b6b3 with an empty HOME).
+layout checks and early check. On this machine the whole takes about 36
+minutes (CI on a clean clone of the release commit 229eb8d with an empty HOME).
 
 | command | result |
 |---|---|
