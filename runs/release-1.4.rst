@@ -103,6 +103,16 @@ Leakage and power before and after recovery
   stage and 1.950 mW after it. The recovery saved 0.559 mW by sign-off against 0.349 mW in release 1.1,
   and left 0.096 mW more than release 1.2 has.
 
+  The power check on the layout before the stage, from its report (``--only power``, 9 minutes at
+  four threads)::
+
+    PASS  power        4 of 4 items passed, 549 s
+    total: 84.07 mW on the run case=workload, mode func, corner SS
+    leakage_power_mw 2.567, internal_power_mw 48.33, switching_power_mw 17.17, clock_power_mw 11.41
+    SIGNOFF PARTIAL epp_fast (not signed off): 1 passed
+
+  and in the run of record, on the final layout: ``total: 82.36 mW``, ``leakage_power_mw 2.008``.
+
 Pins
   ``scripts/check_pin_places.py`` on the grade's LEF against release 1.2's (``make fast-check-lef``)::
 
@@ -162,6 +172,14 @@ ring_clk latency in the views and in the clock report
   holds the ring_clk root at its pin. The views are right as written, and the SoC's ring_clk driver
   sees the 85 um of wire as the pin's load. Sign-off's clocks and slack checks pass with the driving
   cell in place; the grade keeps its layout.
+
+  The clock report's lines for all registers at SS, with the functional constraints as they stand and
+  with the ``set_driving_cell`` line taken out of a copy::
+
+    as they stand   chclk    pins=18389 insertion_min_ps=191.1 insertion_mean_ps=235.4 insertion_max_ps=246.7 skew_ps=22.6
+    as they stand   ring_clk pins=1623  insertion_min_ps=152.9 insertion_mean_ps=181.4 insertion_max_ps=185.3 skew_ps=8.1
+    without driver  chclk    pins=18389 insertion_min_ps=183.4 insertion_mean_ps=225.1 insertion_max_ps=236.4 skew_ps=22.6
+    without driver  ring_clk pins=1623  insertion_min_ps=123.4 insertion_mean_ps=148.0 insertion_max_ps=151.9 skew_ps=8.0
 
 Verdict of the release run
   ``signoff run signoff/epp_fast.toml --release`` on the grade's layout of the run of record (the

@@ -80,7 +80,7 @@ global route and routing (runs/fast-trials.rst); the LEF compared pin for pin
 with release 1.2's, with a check that fails on a pin moved by one track; the
 Vt plan by stage within both bounds; closure and recovery with every scene's
 floors held (leakage by sign-off 2.567 mW before the recovery, 2.008 mW
-after); the grade's sign-off configuration and hand-off views with their
+after, run release-1.4); the grade's sign-off configuration and hand-off views with their
 checks; `make signoff` over all four layouts; and release 1.4 recorded. No RTL
 retiming was needed. `signoff/pending` is empty.
 
