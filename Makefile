@@ -823,6 +823,43 @@ fast-checks:
 	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed fast-clock_report"; \
 	if [ -n "$$failed" ]; then echo "fast-checks: failed:$$failed"; exit 1; fi
 
+# ECO 2: ECO 1's patched copy, and the grade's, with the patches of eco/eco2 applied, each in a copy under
+# build/ whose design description names its own files; the cases are generated again from the patched model
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+FAST_ECO2 := build/fast_eco2
+FAST_ECO2_SRC := $(FAST_ECO2)/src
+.PHONY: eco2-source fast-eco2-source
+eco2-source: $(ECO2_SRC)/design.json
+fast-eco2-source: $(FAST_ECO2_SRC)/design.json
+
+$(ECO2)/stamps/source.hash: FORCE
+	$(call content_stamp,$(ECO1_INPUTS) $(ECO2_PATCHES),eco2)
+
+$(FAST_ECO2)/stamps/source.hash: FORCE
+	$(call content_stamp,$(ECO1_INPUTS) $(FAST_PATCHES) $(ECO2_PATCHES),fast_eco2)
+
+# copy of a patched source tree, the patches of eco/eco2 applied and the design description's paths moved
+# to the copy: $(1) the tree, $(2) the copy
+define eco2_copy
+	rm -rf $(2)
+	cp -r $(1) $(2)
+	rm -rf $(2)/tests/cases
+	for patch in $(ECO2_PATCHES); do patch -d $(2) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	test $$(grep -c '$(1)/' $(2)/design.json) -gt 0
+	sed -i 's#$(1)/#$(2)/#g' $(2)/design.json
+endef
+
+$(ECO2_SRC)/design.json: $(ECO2)/stamps/source.hash $(ECO1_SRC)/design.json
+	$(call eco2_copy,$(ECO1_SRC),$(ECO2_SRC))
+	python3 $(ECO2_SRC)/model/gen_cases.py --quiet
+
+$(FAST_ECO2_SRC)/design.json: $(FAST_ECO2)/stamps/source.hash $(FAST_SRC)/design.json
+	$(call eco2_copy,$(FAST_SRC),$(FAST_ECO2_SRC))
+	python3 $(FAST_ECO2_SRC)/model/gen_cases.py --quiet --chclk-period-ns $$(python3 -c 'import json, sys; \
+	  print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "chclk"))' $@)
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -913,6 +950,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) $(ECO1) $(FORMAL) $(COMPACT) $(FAST)
+	rm -rf $(BUILD) $(ECO1) $(FORMAL) $(COMPACT) $(FAST) $(ECO2) $(FAST_ECO2)
 
 FORCE:
