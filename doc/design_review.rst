@@ -188,7 +188,8 @@ takes at most twelve runs, so ``joint_ends`` runs after ``joint_rows`` and
      - A busy window defined by a tag travelling to the selector cannot be
        tested from outside.
      - low
-     - Busy lasts exactly 64 cycles from the tag.
+     - Busy lasts exactly 65 cycles from the tag, the tag cycle included. The
+       tag comes at the earliest two cycles after the copy.
      - ``config``: rejection
    * - P4
      - Codewords without partners on lanes in different phases may never give

@@ -121,9 +121,15 @@ bit    name        meaning
 7:5    joint       ``J``
 =====  ==========  ============================================================
 
-Sticky bits clear at the next accepted update and at ``ch_rst_n``. Each
-status bit is synchronized into ``ring_clk`` by two flip-flops, so it shows
-two to three ring cycles after the event.
+Sticky bits clear at the next accepted update and at ``ch_rst_n``, except
+that a framing error in the formatter's slot of the cycle just before the
+update's copy leaves its flag set. Each status bit is synchronized into
+``ring_clk`` by two flip-flops, so it shows two to three ring cycles after the
+event. Pending is high from the cycle after the bank write until the tag, a
+single chclk cycle when no codeword is in progress, so it shows reliably only
+while a tag waits longer than a ring cycle. Busy holds for the 64 chclk cycles
+after every tag, so it shows after every accepted update once its tag is
+issued, and rejected shows after every rejected one.
 
 Register map
 ^^^^^^^^^^^^
@@ -170,8 +176,9 @@ every pattern of ``det_valid``, so a conflict on one entry never happens.
 
 A ring update against a codeword boundary. The tag decides. A codeword whose
 beat 0 leaves the formatter in the tag's slot or later uses the new bank, and
-one that started before uses the old bank. An update copied in the same cycle
-as a codeword's beat 0 leaves the formatter tags the next eligible cycle.
+one that started before uses the old bank. An update copied in the cycle in
+which a codeword's beat 0 leaves the formatter, or in the one before it, with
+no other update pending, tags the next eligible cycle.
 
 Ring shifting during an update. See the ring section: the copy takes the
 chain as it is two cycles after the request at the latest. Shifting after that
@@ -187,4 +194,5 @@ the change and still in that track's delay line are lost.
 
 A reset of one domain in mid-traffic. ``ch_rst_n`` loses the beats in flight,
 and a burst in progress on the LDPC port stops at once. ``ring_rst_n`` leaves the datapath and both
-banks untouched.
+banks untouched. The specification's section Resets gives the outcome of an
+update request met by either reset.

@@ -60,15 +60,22 @@ its beat carries. The deskew delays are separate 11-bit outputs,
 Tag handshake
 -------------
 
-* ``epp_config_ring`` raises ``cfg_pending`` after a copy into the bank that is
-  not current, and holds ``cfg_bank_sel`` (the current bank).
+* ``epp_config_ring`` decides a request in the cycle of ``copy_pulse``
+  (``accept`` or ``reject``, the copy's cycle), writes the bank that is not
+  current and the delays in the next (``copy_enable_a`` or ``copy_enable_b``,
+  and ``copy_write``), and raises ``cfg_pending`` from the cycle after that,
+  so the tag comes at the earliest two cycles after the copy. It holds
+  ``cfg_bank_sel`` (the current bank). A copy in the cycle before the tag
+  writes the bank in the tag's cycle, and that tag uses its values.
 * ``epp_formatter`` pulses ``cfg_tag`` in the first eligible cycle while
   ``cfg_pending`` is 1. The slot that leaves the formatter in that cycle, and
   every later one, carries ``bank = ~cfg_bank_sel`` as sampled in the tag
   cycle. The ring unit flips ``cfg_bank_sel`` at that edge and clears
   ``cfg_pending``.
-* Busy lasts 64 cycles after the tag, longer than the formatter-to-decision
-  depth plus the two flush cycles. A copy while busy is rejected.
+* ``busy`` is high in the 64 cycles after the tag, longer than the
+  formatter-to-decision depth plus the two flush cycles. A copy in the tag's
+  cycle or while ``busy`` is high is rejected, 65 cycles from the tag, the tag
+  cycle included.
 
 Formatter to residual, staging and corrector
 --------------------------------------------

@@ -84,8 +84,10 @@ which all of the following hold: ``det_valid`` has been low for at least the
 four previous cycles, no beat is in flight between the input registers and the
 formatter, and neither formatter lane is inside a codeword. A track whose delay
 changes has its delay line cleared, and the formatter returns to its unlocked
-state. In sustained traffic a new delay therefore waits for the next gap of
-four or more cycles.
+state. A beat accepted in the cycle in which the new delay loads passes
+through the new delay. In sustained traffic a new delay therefore waits for
+the next gap of four or more cycles that falls between codewords on both
+lanes.
 
 The deskew unit passes each beat as 53 bits: 28 sample bits, 4 hard decisions,
 20 reliability bits and the ``first`` flag. Its latency is 2 cycles for every
@@ -341,12 +343,12 @@ codeword's decision does not disturb the last beats of this one.
 Latency
 -------
 
-Latency is counted from the cycle in which the input beat that completes the
-codeword on both tracks (after deskew) is on the ``det_`` ports, that is the
-input cycle whose slot carries beat 63 out of the formatter, to the cycle
-in which the codeword's first beat is on the ``ldpc_`` ports. The programmed
-delay is the only part excluded. It is at most 24 cycles. The bench reports it
-as ``FIGURE latency_cycles``.
+Latency is counted from the chclk edge that samples the input beat that
+completes the codeword on both tracks (after deskew), that is the input beat
+whose slot carries beat 63 out of the formatter, to the edge at which the
+decoder samples the codeword's first beat on the ``ldpc_`` ports, which gives
+21 cycles for this block. The programmed delay is the only part excluded. It is at most
+24 cycles. The bench reports it as ``FIGURE latency_cycles``.
 
 Throughput is one beat per track per cycle (4 bits at 1.45 GHz, 5.8 Gb/s per
 track), independent of ``J``. The bench reports it as ``FIGURE
@@ -360,23 +362,26 @@ ring's shadow chain is in the ``ring_clk`` domain. A ``ring_update`` pulse is
 carried into chclk, where the shadow is copied into the free configuration
 bank. The block has two banks, A and B, and a current-bank pointer.
 
-* Copy. The shadow is copied into the bank that is not current, and the
-  update is pending. A later update before the tag replaces the pending
-  values. Every accepted copy, a replacing one included, clears the sticky
-  bits. A rejected copy changes neither a bank nor a delay.
-* Tag. The formatter issues the tag in the first cycle after the copy in which
-  each lane is either outside a codeword or at its codeword's beat 0. This can
-  be a cycle without a valid beat. The current-bank pointer flips there. Every
-  beat carries the bank bit of the pointer at the slot in which it left the
-  formatter, and every unit uses the bank that the beat carries, so each
-  codeword sees one set of values.
+* Copy. The block decides in one cycle whether an update is accepted, and
+  that cycle is the copy's. In the next cycle the shadow is written into the
+  bank that is not current, and the update is pending. A later update copied
+  before the tag, in the cycle before it at the latest, replaces the pending
+  values, and that tag uses them. Every accepted copy, a replacing one
+  included, clears the sticky bits, except that a framing error in the
+  formatter's slot of the cycle just before the copy leaves its flag set. A
+  rejected copy changes neither a bank nor a delay.
+* Tag. The formatter issues the tag in the first cycle, two or more cycles
+  after the copy, in which each lane is either outside a codeword or at its
+  codeword's beat 0. This can be a cycle without a valid beat. The
+  current-bank pointer flips there. Every beat carries the bank bit of the
+  pointer at the slot in which it left the formatter, and every unit uses the
+  bank that the beat carries, so each codeword sees one set of values.
 * Busy. The old bank may be in use until the last codeword that started
   before the tag has been decided, which takes fewer cycles than the
   formatter-to-decision depth plus the two flush cycles. Busy therefore lasts
-  exactly 64 chclk cycles from the tag, the tag cycle included. The tag comes
-  at the earliest in the cycle after the copy. An update copied while busy is
-  rejected: no bank changes, and the sticky ``rejected`` bit is set in the
-  status byte. The host reloads after busy clears.
+  exactly 65 chclk cycles from the tag, the tag cycle included. An update
+  copied while busy is rejected: no bank changes, and the sticky ``rejected``
+  bit is set in the status byte. The host reloads after busy clears.
 
 Delays ``D_t`` are taken from the most recent copy, as the deskew section
 says, not by the tag.
@@ -392,14 +397,21 @@ at the two previous rising edges.
 
 ``ch_rst_n`` alone. Every chclk register with a reset returns to its reset
 value: deskew fill counts and delays (0), formatter (unlocked), bins, staging
-pointers, both configuration banks (all zero), current bank (A), busy,
-rejected and framing flags. Beats in flight are lost. A burst in progress on
-the LDPC port stops at the reset, and no later beat of it is sent. The shadow chain keeps its contents, and the host reloads by
-pulsing ``ring_update``. The write path is not reset.
+pointers, both configuration banks (all zero), current bank (A), pending,
+busy, rejected and framing flags. Beats in flight are lost. A burst in
+progress on the LDPC port stops at the reset, and no later beat of it is sent.
+The shadow chain keeps its contents, and the host reloads by pulsing
+``ring_update``. The write path is not reset.
 
 ``ring_rst_n`` alone. The shadow chain and the ring side of the update
-crossing clear. The chclk side does not copy, and keeps both banks, the
-pointer and traffic running. ``ring_dout`` is 0 while the ring is in reset.
+crossing clear. The reset causes no copy on the chclk side, which keeps both
+banks, the pointer and traffic running. ``ring_dout`` is 0 while the ring is
+in reset.
+
+A ``ring_update`` request that reaches the chclk side while ``ch_rst_n`` is
+asserted, or whose copy has not been made when either reset is asserted, is
+either copied whole with its own values or dropped. The host repeats it after
+the reset.
 
 Write path
 ----------
@@ -517,8 +529,8 @@ A leaf drives at most 30 sinks within 20 um. The SRAM clock pins hang on the
 register tree behind their own clock gates, which stop the macro clock in
 cycles without an access, and are balanced to the registers' mean arrival.
 ``ring_clk`` clocks only the shadow chain, the status synchronizers and the
-ring side of the update crossing, and is asynchronous to ``chclk``. In the
-shift mode both clocks run at 10 ns.
+ring side of the update crossing, and is asynchronous to ``chclk``. It may
+stop between ring transfers. In the shift mode both clocks run at 10 ns.
 
 Compact derivative
 ------------------
