@@ -840,15 +840,16 @@ $(ECO2)/stamps/source.hash: FORCE
 $(FAST_ECO2)/stamps/source.hash: FORCE
 	$(call content_stamp,$(ECO1_INPUTS) $(FAST_PATCHES) $(ECO2_PATCHES),fast_eco2)
 
-# copy of a patched source tree, the patches of eco/eco2 applied and the design description's paths moved
-# to the copy: $(1) the tree, $(2) the copy
+# copy of a patched source tree, the patches of eco/eco2 applied and the paths of the design description
+# and of the bench's case folder moved to the copy: $(1) the tree, $(2) the copy
 define eco2_copy
 	rm -rf $(2)
 	cp -r $(1) $(2)
 	rm -rf $(2)/tests/cases
 	for patch in $(ECO2_PATCHES); do patch -d $(2) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	test $$(grep -c '$(1)/' $(2)/design.json) -gt 0
-	sed -i 's#$(1)/#$(2)/#g' $(2)/design.json
+	test $$(grep -c '"$(1)/tests/cases/"' $(2)/tb/epp_tb.sv) = 1
+	sed -i 's#$(1)/#$(2)/#g' $(2)/design.json $(2)/tb/epp_tb.sv
 endef
 
 $(ECO2_SRC)/design.json: $(ECO2)/stamps/source.hash $(ECO1_SRC)/design.json
@@ -860,6 +861,220 @@ $(FAST_ECO2_SRC)/design.json: $(FAST_ECO2)/stamps/source.hash $(FAST_SRC)/design
 	python3 $(FAST_ECO2_SRC)/model/gen_cases.py --quiet --chclk-period-ns $$(python3 -c 'import json, sys; \
 	  print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "chclk"))' $@)
 
+# ECO 2's bench on ECO 2's copy with the released configuration ring (ECO 1's), where the new case, and
+# it alone, must fail
+ECO2_RELEASED := $(ECO2)/released
+.PHONY: eco2-case-on-released
+eco2-case-on-released: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_RELEASED)
+	mkdir -p $(ECO2_RELEASED)
+	cp -r $(ECO2_SRC) $(ECO2_RELEASED)/src
+	cp $(ECO1_SRC)/rtl/epp_config_ring.sv $(ECO2_RELEASED)/src/rtl/
+	! cmp -s $(ECO2_SRC)/rtl/epp_config_ring.sv $(ECO2_RELEASED)/src/rtl/epp_config_ring.sv
+	sed -i 's#$(ECO2_SRC)/#$(ECO2_RELEASED)/src/#g' $(ECO2_RELEASED)/src/design.json $(ECO2_RELEASED)/src/tb/epp_tb.sv
+	signoff run signoff/epp_eco2.toml --only design,bench -D build=$(ECO2_RELEASED) --out $(ECO2_RELEASED)/signoff \
+	  > $(ECO2_RELEASED)/signoff.log 2>&1; status=$$?; tail -n 6 $(ECO2_RELEASED)/signoff.log; \
+	log='$(ECO2_RELEASED)/signoff/bench/run.case=ring_reset,ring_reset_between_edges.log'; \
+	[ $$status = 1 ] && [ $$(grep -c '^ *fail run/' $(ECO2_RELEASED)/signoff.log) = 1 ] \
+	  && grep -q '^case ring_reset_between_edges: [1-9][0-9]* errors$$' "$$log" \
+	  && grep -q '^case ring_reset: 0 errors$$' "$$log" \
+	  && echo "eco2-case-on-released: ring_reset_between_edges fails alone on the released configuration ring" \
+	  || { echo "eco2-case-on-released: the new case did not fail alone on the released configuration ring"; exit 1; }
+
+# ECO 2's RTL synthesized as ECO 1's is; the layouts take only the names of its new flops, and the
+# equivalence proofs take it as their hints
+ECO2_SYNTH := $(ECO2)/synth
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)/$(TOP).v
+
+$(ECO2)/stamps/synth.hash: $(ECO2_SRC)/design.json FORCE
+	$(call content_stamp,$(ECO2_RTL) constraints/func.sdc tools/synth.tcl,$(TOP) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+
+$(ECO2_SYNTH)/$(TOP).v: $(ECO2)/stamps/synth.hash | $(STAGING_LEF)
+	@mkdir -p $(ECO2_SYNTH)
+	SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL_FILES="$(ECO2_RTL)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORT_DIR=$(ECO2_SYNTH)/reports SYNTH_STAGES=$(ECO2_SYNTH)/stages \
+	$(SYNTHESIZE) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO2_SYNTH)/synth.log; exit 1; }
+	mv $@.tmp $@
+
+# ECO 2 on one released layout, in build/eco2/NAME: the rules below take the layout's own build through
+# the make that built it (BUILD, constraints and threads), the released final database as the start,
+# and spare cells (derivatives) or new cells (release 1.2)
+ECO2_NAME ?= standard
+ECO2_START ?= $(LAYOUT_RESULTS)
+ECO2_START_VIEWS ?= $(VIEWS)
+ECO2_MODE ?= spares
+ECO2_SOURCE ?= $(ECO2_SRC)
+ECO2_DIR = $(ECO2)/$(ECO2_NAME)
+ECO2_STAMPS = $(ECO2_DIR)/stamps
+ECO2_LAYOUT = $(ECO2_DIR)/layout
+ECO2_WORK = $(CURDIR)/$(ECO2_DIR)/orfs
+ECO2_RESULTS = $(ECO2_WORK)/results/asap7/$(TOP)/base
+ECO2_VIEWS = $(ECO2_DIR)/views
+ECO2_LAYOUT_VARS = $(subst WORK_HOME=$(LAYOUT_WORK),WORK_HOME=$(ECO2_WORK),$(LAYOUT_VARS))
+ECO2_VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(ECO2_VIEWS)/$(TOP)_$(mode).sdc)
+ECO2_VIEW_TIMING = $(foreach corner,$(VIEW_CORNERS),$(ECO2_VIEWS)/$(TOP)_$(corner).lib $(ECO2_VIEWS)/$(TOP)_$(corner).spef)
+ECO2_MODEL_SDC = $(ECO2_DIR)/view_constraints/$(TOP)_func.sdc
+.PHONY: eco2-layout eco2-views
+eco2-layout: $(ECO2_RESULTS)/6_final.gds
+eco2-views: $(ECO2_VIEWS)/$(TOP).gds $(ECO2_VIEWS)/$(TOP).lef $(ECO2_VIEWS)/$(TOP).v $(ECO2_VIEW_SDCS) $(ECO2_VIEW_TIMING) \
+  $(ECO2_VIEWS)/$(TOP)_vt.txt $(ECO2_VIEWS)/$(TOP)_scan_chains.tsv
+
+$(ECO2_STAMPS)/layout.hash: FORCE
+	$(call content_stamp,$(ECO2_START)/6_final.def $(ECO2_START)/6_final.v $(ECO2_START)/scan_chains.tsv \
+	  $(ECO2_SYNTH)/$(TOP).v eco/eco2/layout.tcl flow/routed_scenes.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC),$(THREADS) $(ECO2_MODE))
+
+$(ECO2_STAMPS)/final.hash: $(ECO2_STAMPS)/layout.hash FORCE
+	$(call content_stamp,$< $(FINAL_FILES),$(THREADS))
+
+$(ECO2_STAMPS)/views.hash: $(ECO2_STAMPS)/final.hash FORCE
+	$(call content_stamp,$< flow/views.tcl flow/extract.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) scripts/vt_mix.py,$(TOP))
+
+$(ECO2_LAYOUT)/patched.odb: $(ECO2_STAMPS)/layout.hash $(SEQ_TIMING_LIBS)
+	@mkdir -p $(@D)
+	$(ROUTED_VARS) ROUTED_DB=$(ECO2_START)/6_final.odb ECO2_MODE=$(ECO2_MODE) ECO2_SYNTH=$(ECO2_SYNTH)/$(TOP).v \
+	ECO2_REPORT=$(ECO2_LAYOUT)/patched.rpt ECO2_CHAINS_IN=$(ECO2_START)/scan_chains.tsv \
+	ECO2_CHAINS_OUT=$(ECO2_LAYOUT)/scan_chains.tsv ECO2_DRC_REPORT=$(ECO2_LAYOUT)/patched_drc.rpt \
+	ECO2_SPEF=$(ECO2_LAYOUT)/patched.spef ECO2_OUTPUT=$@.tmp ECO2_DEF=$(ECO2_LAYOUT)/patched.def \
+	  $(LAYOUT_EXE) -no_init -exit eco/eco2/layout.tcl > $(ECO2_LAYOUT)/patched.log 2>&1 \
+	  || { tail -20 $(ECO2_LAYOUT)/patched.log; cat $(ECO2_LAYOUT)/patched.rpt; exit 1; }
+	mv $@.tmp $@
+	cat $(ECO2_LAYOUT)/patched.rpt
+
+# the open flow's finish and GDS merge, in a work folder of the ECO's own
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_STAMPS)/final.hash $(ECO2_LAYOUT)/patched.odb
+	rm -rf $(ECO2_WORK)
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO2_LAYOUT)/patched.odb $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_START)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_START)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	cp $(ECO2_LAYOUT)/scan_chains.tsv $(ECO2_RESULTS)/scan_chains.tsv
+	$(LAYOUT_MAKE) $(ECO2_LAYOUT_VARS) do-6_report do-6_final.sdc
+	$(LAYOUT_MAKE) $(ECO2_LAYOUT_VARS) do-gds
+	test -s $@
+
+# hand-off views, written as the released layout's are
+$(ECO2_VIEWS)/$(TOP).gds: $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_VIEWS)/$(TOP).v: $(ECO2_STAMPS)/views.hash $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO2_RESULTS)/6_final.v $@
+
+$(ECO2_VIEWS)/$(TOP)_scan_chains.tsv: $(ECO2_STAMPS)/views.hash $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO2_RESULTS)/scan_chains.tsv $@
+
+$(ECO2_VIEWS)/$(TOP)_%.sdc: $(ECO2_STAMPS)/views.hash $(ECO2_RESULTS)/6_final.gds $(ECO2_VIEWS)/$(TOP)_ss.spef
+	@mkdir -p $(@D)
+	STAGING_LEF=$(abspath $(STAGING_LEF)) HANDOFF_DEF=$(ECO2_RESULTS)/6_final.def HANDOFF_SPEF=$(ECO2_VIEWS)/$(TOP)_ss.spef \
+	HANDOFF_MODE_SDC=$(MODE_SDC_$*) HANDOFF_SDC=$@.tmp HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	  $(HANDOFF_SDC_EXE) -no_init -exit flow/handoff_sdc.tcl > $(ECO2_VIEWS)/$(TOP)_$*_sdc.log 2>&1 \
+	  || { tail -20 $(ECO2_VIEWS)/$(TOP)_$*_sdc.log; exit 1; }
+	grep -q '^set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+$(ECO2_MODEL_SDC): $(ECO2_VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO2_VIEWS)/$(TOP)_ss.spef: $(ECO2_STAMPS)/views.hash $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(call EXTRACT,$(ECO2_RESULTS)/6_final.def,$@)
+
+$(ECO2_VIEWS)/$(TOP)_ff.spef: $(ECO2_VIEWS)/$(TOP)_ss.spef
+	cp $< $@
+
+$(ECO2_VIEWS)/$(TOP)_%.lib: $(ECO2_MODEL_SDC) $(ECO2_VIEWS)/$(TOP)_%.spef $(ECO2_STAMPS)/views.hash $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(ECO2_VIEWS)/reports
+	VIEW_CORNER=$(VIEW_CORNER_$*) VIEW_SDC=$< VIEW_LIB=$(ECO2_VIEWS)/$(TOP)_$*.lib VIEW_SPEF=$(ECO2_VIEWS)/$(TOP)_$*.spef \
+	VIEW_LEF=$(ECO2_VIEWS)/$(TOP).lef VIEW_REPORTS=$(ECO2_VIEWS)/reports VIEW_DB=$(ECO2_RESULTS)/6_final.odb \
+	STAGING_LEF=$(abspath $(STAGING_LEF)) \
+	  $(LAYOUT_EXE) -no_init -exit flow/views.tcl > $(ECO2_VIEWS)/$(TOP)_$*.log 2>&1 || { tail -20 $(ECO2_VIEWS)/$(TOP)_$*.log; exit 1; }
+
+$(ECO2_VIEWS)/$(TOP).lef: $(ECO2_VIEWS)/$(TOP)_ss.lib
+	test -s $@
+
+$(ECO2_VIEWS)/$(TOP)_vt.txt: $(ECO2_VIEWS)/$(TOP).v
+	python3 scripts/vt_mix.py $< > $@
+
+# the project's own checks on an ECO 2 layout, each run whatever the others give: the abstract equals
+# the released one, since ECO 2 keeps pins and outline
+.PHONY: eco2-layout-checks
+eco2-layout-checks: eco2-views
+	failed=""; \
+	cmp $(ECO2_START_VIEWS)/$(TOP).lef $(ECO2_VIEWS)/$(TOP).lef && echo "eco2-check-lef: the LEF equals the released one" \
+	  || failed="$$failed check-lef"; \
+	$(MAKE) eco2-equivalence || failed="$$failed equivalence"; \
+	$(MAKE) eco2-xcheck || failed="$$failed xcheck"; \
+	$(MAKE) eco2-check-handoff-sdc || failed="$$failed check-handoff-sdc"; \
+	$(MAKE) eco2-check-timing-views || failed="$$failed check-timing-views"; \
+	python3 scripts/vt_mix.py $(ECO2_RESULTS)/6_final.def || failed="$$failed vt_mix"; \
+	python3 scripts/scan_shift_check.py $(ECO2_RESULTS)/6_final.v $(ECO2_RESULTS)/scan_chains.tsv \
+	  --work $(ECO2_DIR)/scan_shift || failed="$$failed scan_shift"; \
+	OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_REPORT_DEF=$(ECO2_RESULTS)/6_final.def CLOCK_REPORT_SDC=$(FUNC_SDC) \
+	CLOCK_REPORT_SPEF_SS=$(ECO2_VIEWS)/$(TOP)_ss.spef CLOCK_REPORT_SPEF_FF=$(ECO2_VIEWS)/$(TOP)_ff.spef \
+	  $(LAYOUT_EXE) -no_init -exit scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	if [ -n "$$failed" ]; then echo "eco2-layout-checks ($(ECO2_NAME)): failed:$$failed"; exit 1; fi
+
+.PHONY: eco2-check-handoff-sdc eco2-check-timing-views
+eco2-check-handoff-sdc: $(ECO2_VIEW_SDCS)
+	@mkdir -p $(ECO2_DIR)/check_handoff_sdc
+	failed=""; \
+	for mode in $(VIEW_MODES); do \
+	  original=$(FUNC_SDC); [ $$mode = shift ] && original=$(SHIFT_SDC); \
+	  STAGING_LEF=$(abspath $(STAGING_LEF)) CHECK_DEF=$(ECO2_RESULTS)/6_final.def CHECK_SPEF=$(ECO2_VIEWS)/$(TOP)_ss.spef \
+	  CHECK_TIMER=$(HANDOFF_SDC_EXE) CHECK_SDC=$(ECO2_VIEWS)/$(TOP)_$$mode.sdc CHECK_ORIGINAL_SDC=$$original \
+	  CHECK_WORK=$(ECO2_DIR)/check_handoff_sdc/$$mode $(HANDOFF_SDC_EXE) -no_init -exit scripts/check_handoff_sdc.tcl \
+	    > $(ECO2_DIR)/check_handoff_sdc/$$mode.txt 2>&1 || failed="$$failed $$mode"; \
+	  grep '^CHECK_HANDOFF_SDC' $(ECO2_DIR)/check_handoff_sdc/$$mode.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-check-handoff-sdc: failed:$$failed"; exit 1; fi
+
+eco2-check-timing-views: $(ECO2_VIEWS)/$(TOP)_ss.lib $(ECO2_VIEWS)/$(TOP)_ff.lib $(ECO2_VIEWS)/$(TOP).v
+	@mkdir -p $(ECO2_DIR)/timing_view_check
+	python3 scripts/check_timing_views.py --ss $(ECO2_VIEWS)/$(TOP)_ss.lib --ff $(ECO2_VIEWS)/$(TOP)_ff.lib \
+	  --netlist $(ECO2_VIEWS)/$(TOP).v --top $(TOP) --timer $(TIMER_EXE) --work $(ECO2_DIR)/timing_view_check \
+	  > $(ECO2_DIR)/timing_view_check/report.txt 2>&1; status=$$?; cat $(ECO2_DIR)/timing_view_check/report.txt; exit $$status
+
+# routed layout pictures
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_RESULTS)/6_final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_RESULTS)/6_final.def PICTURE=$(ECO2_DIR)/layout.png \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl > $(ECO2_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_RESULTS)/6_final.def PICTURE=$(ECO2_DIR)/layout_large.png PICTURE_RESOLUTION=0.19 \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl >> $(ECO2_DIR)/picture.log 2>&1
+
+# the three released layouts with ECO 2: release 1.2's with new cells, the compact derivative's and the
+# grade's from their spare islands, each through the make of its own build
+ECO2_STANDARD_MAKE = $(MAKE) --no-print-directory ECO2_NAME=standard ECO2_START=$(ECO1_RESULTS) \
+  ECO2_START_VIEWS=$(ECO1_VIEWS) ECO2_MODE=cells ECO2_SOURCE=$(ECO2_SRC)
+ECO2_COMPACT_MAKE = $(COMPACT_MAKE) ECO2_NAME=compact ECO2_MODE=spares ECO2_SOURCE=$(ECO2_SRC)
+ECO2_FAST_MAKE = $(FAST_MAKE) ECO2_NAME=fast ECO2_MODE=spares ECO2_SOURCE=$(FAST_ECO2_SRC)
+.PHONY: eco2 compact-eco2 fast-eco2
+eco2: eco1-views eco2-source eco2-synth
+	$(ECO2_STANDARD_MAKE) eco2-views
+
+compact-eco2: compact eco2-source eco2-synth
+	$(ECO2_COMPACT_MAKE) eco2-views
+
+fast-eco2: fast fast-eco2-source eco2-synth
+	$(ECO2_FAST_MAKE) eco2-views
+
+# any ECO 2 target on one layout, such as eco2-standard-eco2-layout-checks or eco2-fast-eco2-pictures
+eco2-standard-%: eco2
+	$(ECO2_STANDARD_MAKE) $*
+
+eco2-compact-%: compact-eco2
+	$(ECO2_COMPACT_MAKE) $*
+
+eco2-fast-%: fast-eco2
+	$(ECO2_FAST_MAKE) $*
+
 # routed layout against its constraints, macros, supplies, wiring, router markers and slack
 layout-checks: $(STAMPS)/route.done
 	CHECK_RESULTS=$(LAYOUT_RESULTS) CHECK_STAGE=5_route CHECK_SDC=$(FUNC_SDC) \
@@ -867,12 +1082,45 @@ layout-checks: $(STAMPS)/route.done
 	  $(LAYOUT_EXE) -no_init -exit flow/layout_checks.tcl > $(BUILD)/layout_checks.log 2>&1; \
 	  status=$$?; grep '^LAYOUT_CHECK' $(BUILD)/layout_checks.log; exit $$status
 
-# from a clean checkout to the hand-off views, then sign-off and the project's own checks
-# Every step runs, so that one failure does not hide the others, and the target fails if any did.
+# from a clean checkout to the hand-off views of the released layouts, then sign-off and the project's
+# own checks on each
+# Every step runs, so that one failure does not hide the others, and the target fails if any did. The
+# compact layout and then the grade's build beside release 1.1, ECO 1 and ECO 2 on release 1.2, then
+# ECO 2 on both derivatives side by side, and sign-off runs one layout at a time.
 SIGNOFF_ARGS ?=
-# The compact layout and then the grade's build beside release 1.1 and ECO 1, and sign-off runs one
-# layout at a time.
+.PHONY: signoff
 signoff:
+	$(MAKE) clean
+	$(MAKE) eco1-source
+	$(MAKE) fast-source $(FAST_FUNC_SDC)
+	{ $(MAKE) views eco1-views && $(MAKE) eco2-source fast-eco2-source eco2-synth && $(ECO2_STANDARD_MAKE) eco2-views; } \
+	  > build/standard.log 2>&1 & standard=$$!; \
+	$(COMPACT_MAKE) views > build/compact.log 2>&1; compact=$$?; \
+	$(FAST_MAKE) views > build/fast.log 2>&1; fast=$$?; \
+	wait $$standard; status=$$?; tail -n 5 build/standard.log build/compact.log build/fast.log; \
+	[ $$status = 0 ] && [ $$compact = 0 ] && [ $$fast = 0 ]
+	$(ECO2_COMPACT_MAKE) eco2-views > build/compact_eco2.log 2>&1 & compact=$$!; \
+	$(ECO2_FAST_MAKE) eco2-views > build/fast_eco2.log 2>&1; fast=$$?; \
+	wait $$compact; status=$$?; tail -n 5 build/compact_eco2.log build/fast_eco2.log; \
+	[ $$status = 0 ] && [ $$fast = 0 ]
+	failed=""; \
+	$(MAKE) formal-array-index || failed="$$failed formal-array-index"; \
+	$(MAKE) eco2-case-on-released || failed="$$failed eco2-case-on-released"; \
+	$(ECO2_STANDARD_MAKE) eco2-layout-checks || failed="$$failed eco2-standard-checks"; \
+	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco2"; \
+	$(ECO2_COMPACT_MAKE) eco2-layout-checks || failed="$$failed eco2-compact-checks"; \
+	python3 scripts/spare_list.py --def $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/6_final.def \
+	  --chains $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/scan_chains.tsv || failed="$$failed eco2-compact-spare-list"; \
+	signoff run signoff/$(TOP)_compact_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-compact-eco2"; \
+	$(ECO2_FAST_MAKE) eco2-layout-checks || failed="$$failed eco2-fast-checks"; \
+	python3 scripts/spare_list.py --def $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/6_final.def \
+	  --chains $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/scan_chains.tsv || failed="$$failed eco2-fast-spare-list"; \
+	signoff run signoff/$(TOP)_fast_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-fast-eco2"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# the same for the four layouts before ECO 2 (release 1.1, release 1.2, releases 1.3 and 1.4 as released)
+.PHONY: signoff-before-eco2
+signoff-before-eco2:
 	$(MAKE) clean
 	$(MAKE) eco1-source
 	$(MAKE) fast-source $(FAST_FUNC_SDC)

@@ -181,9 +181,18 @@ takes at most twelve runs, so ``joint_ends`` runs after ``joint_rows`` and
      - A ring reset returns the update toggle to zero, which the chclk side
        could take as a request and copy a cleared shadow.
      - medium
-     - The chclk side tracks the toggle without copying while the ring reset
-       is seen.
-     - ``ring_reset``
+     - The chclk side takes a toggle change as a request only once the
+       synchronized ring reset has been high in three chclk cycles running.
+       A reset pulse with no rising ring_clk edge inside it clears the toggle
+       at the edge that releases the reset, and the cleared toggle then
+       reaches chclk within one cycle of the release, so it is followed
+       without a copy (ECO 2).
+     - ``ring_reset``. ``ring_reset_between_edges``: after one update, a
+       3 ns ring reset between two rising ring_clk edges and a ring reset
+       with ring_clk stopped, with traffic before and after, checking that
+       no copy is made and that the codewords keep the old bank and delays.
+       It fails on the configuration ring without ECO 2
+       (``make eco2-case-on-released``).
    * - P3
      - A busy window defined by a tag travelling to the selector cannot be
        tested from outside.

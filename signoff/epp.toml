@@ -58,12 +58,12 @@ reason = "both resets are asynchronous at the pins and each reaches only its own
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.busy", "u_config_ring.cfg_pending", "u_config_ring.framing", "u_config_ring.rejected"]
-reason = "status bits, each a level that holds for at least 64 chclk cycles, into two-flop synchronizers on ring_clk"
+reason = "status bits into two-flop synchronizers on ring_clk, each read alone into the status byte. Busy holds for 65 chclk cycles from a tag, and rejected and the framing flags stay set until an accepted update, so each is a level that the ring side samples. Pending can be high for a single chclk cycle, when the tag follows the copy at once, and the ring side may then miss it; that is harmless, since no logic acts on it and busy follows from the same tag"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.request_toggle", "u_ring_reset.reset_n"]
-reason = "the update request toggle and the synchronized ring reset into two-flop synchronizers on chclk"
+reason = "the update request toggle and the synchronized ring reset, each a level from a ring_clk flop, into two-flop synchronizers on chclk. The copy decision takes a toggle change while the synchronized reset is high. A ring reset that holds a rising ring_clk edge clears the toggle while the synchronized reset is still low, so the chclk side follows the cleared toggle without a copy. A ring reset pulse with no rising ring_clk edge inside it clears the toggle at the edge that releases the reset, and the two bits can then reach chclk together, so this layout copies the cleared shadow after an odd number of requests; ECO 2 mends that (epp_eco2, epp_compact_eco2, epp_fast_eco2)"
 
 [[crossing]]
 scheme = "qualified"
