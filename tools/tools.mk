@@ -57,7 +57,7 @@ eco1-xcheck:
 # hints, and the four-state run on the patched copy
 .PHONY: eco2-equivalence eco2-xcheck
 eco2-equivalence:
-	tools/eqcheck.sh $(ECO2_RESULTS)/6_final.v $(ECO2_SYNTH)/stages $(ECO2_DIR)/equivalence $(ECO2_RTL)
+	tools/eqcheck.sh $(ECO2_RESULTS)/6_final.v $(ECO2_SYNTH)/stages $(ECO2_DIR)/equivalence $(ECO2_SOURCE_RTL)
 
 eco2-xcheck:
 	XCHECK_WORK=$(ECO2_DIR)/xcheck_rtl XCHECK_SOURCE=$(ECO2_SOURCE) tools/xcheck.sh
