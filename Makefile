@@ -39,7 +39,8 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # sources
-RTL_FILES ?= rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
+RTL_SOURCES := rtl/epp_pkg.sv $(filter-out rtl/epp_pkg.sv rtl/epp.sv,$(sort $(wildcard rtl/*.sv))) rtl/epp.sv
+RTL_FILES ?= $(RTL_SOURCES)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 MODE_SDC_func = $(FUNC_SDC)
@@ -881,10 +882,48 @@ eco2-case-on-released: $(ECO2_SRC)/design.json
 	  && echo "eco2-case-on-released: ring_reset_between_edges fails alone on the released configuration ring" \
 	  || { echo "eco2-case-on-released: the new case did not fail alone on the released configuration ring"; exit 1; }
 
+# ECO 2's request crossing proved on its configuration ring, with a synchronizer model in which each bit
+# may resolve one chclk edge late
+ECO2_FORMAL := $(FORMAL)/eco2_request
+ECO2_FORMAL_FILES := formal/request_crossing.sby formal/request_crossing_checks.sv formal/epp_sync_skew.sv
+ECO2_FORMAL_RTL := epp_pkg.sv epp_config_ring.sv epp_reset_sync.sv
+.PHONY: eco2-formal-request eco2-formal-request-bad
+eco2-formal-request: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_FORMAL)/good
+	mkdir -p $(ECO2_FORMAL)/good/rtl $(ECO2_FORMAL)/good/formal
+	cp $(ECO2_FORMAL_FILES) $(ECO2_FORMAL)/good/formal/
+	cp $(addprefix $(ECO2_SRC)/rtl/,$(ECO2_FORMAL_RTL)) $(ECO2_FORMAL)/good/rtl/
+	for task in prove cover; do \
+	  (cd $(ECO2_FORMAL)/good/formal && sby -f request_crossing.sby $$task) > $(ECO2_FORMAL)/good/$$task.log 2>&1 \
+	    || { tail -8 $(ECO2_FORMAL)/good/$$task.log; exit 1; }; \
+	  grep 'DONE' $(ECO2_FORMAL)/good/$$task.log; \
+	done
+
+# the same proof on a one-flop history and on the released ring, each of which it must fail with a trace
+eco2-formal-request-bad: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_FORMAL)/one_flop $(ECO2_FORMAL)/released
+	for copy in one_flop released; do \
+	  mkdir -p $(ECO2_FORMAL)/$$copy/rtl $(ECO2_FORMAL)/$$copy/formal; \
+	  cp $(ECO2_FORMAL_FILES) $(ECO2_FORMAL)/$$copy/formal/; \
+	  cp $(addprefix $(ECO2_SRC)/rtl/,$(ECO2_FORMAL_RTL)) $(ECO2_FORMAL)/$$copy/rtl/; \
+	done
+	sed -i 's/ring_live && (&live_history) && /ring_live \&\& live_history[0] \&\& /' $(ECO2_FORMAL)/one_flop/rtl/epp_config_ring.sv
+	grep -q 'ring_live && live_history\[0\] && ' $(ECO2_FORMAL)/one_flop/rtl/epp_config_ring.sv
+	cp $(ECO1_SRC)/rtl/epp_config_ring.sv $(ECO2_FORMAL)/released/rtl/
+	! cmp -s $(ECO2_SRC)/rtl/epp_config_ring.sv $(ECO2_FORMAL)/released/rtl/epp_config_ring.sv
+	failed=""; \
+	for copy in one_flop released; do \
+	  (cd $(ECO2_FORMAL)/$$copy/formal && sby -f request_crossing.sby prove) > $(ECO2_FORMAL)/$$copy/prove.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'failed assertion|DONE' $(ECO2_FORMAL)/$$copy/prove.log; \
+	  if [ $$status -ne 2 ] || ! grep -q 'failed assertion .*copy_follows_request' $(ECO2_FORMAL)/$$copy/prove.log; then failed="$$failed $$copy"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-formal-request-bad: passed or undecided on a bad copy:$$failed"; exit 1; fi
+
 # ECO 2's RTL synthesized as ECO 1's is; the layouts take only the names of its new flops, and the
 # equivalence proofs take it as their hints
 ECO2_SYNTH := $(ECO2)/synth
-ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_SOURCES))
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_SYNTH)/$(TOP).v
 
@@ -914,6 +953,7 @@ ECO2_LAYOUT = $(ECO2_DIR)/layout
 ECO2_WORK = $(CURDIR)/$(ECO2_DIR)/orfs
 ECO2_RESULTS = $(ECO2_WORK)/results/asap7/$(TOP)/base
 ECO2_VIEWS = $(ECO2_DIR)/views
+ECO2_SOURCE_RTL = $(addprefix $(ECO2_SOURCE)/,$(RTL_SOURCES))
 ECO2_LAYOUT_VARS = $(subst WORK_HOME=$(LAYOUT_WORK),WORK_HOME=$(ECO2_WORK),$(LAYOUT_VARS))
 ECO2_VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(ECO2_VIEWS)/$(TOP)_$(mode).sdc)
 ECO2_VIEW_TIMING = $(foreach corner,$(VIEW_CORNERS),$(ECO2_VIEWS)/$(TOP)_$(corner).lib $(ECO2_VIEWS)/$(TOP)_$(corner).spef)
@@ -1106,6 +1146,8 @@ signoff:
 	failed=""; \
 	$(MAKE) formal-array-index || failed="$$failed formal-array-index"; \
 	$(MAKE) eco2-case-on-released || failed="$$failed eco2-case-on-released"; \
+	$(MAKE) eco2-formal-request || failed="$$failed eco2-formal-request"; \
+	$(MAKE) eco2-formal-request-bad || failed="$$failed eco2-formal-request-bad"; \
 	$(ECO2_STANDARD_MAKE) eco2-layout-checks || failed="$$failed eco2-standard-checks"; \
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco2"; \
 	$(ECO2_COMPACT_MAKE) eco2-layout-checks || failed="$$failed eco2-compact-checks"; \
