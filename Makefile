@@ -1126,7 +1126,8 @@ layout-checks: $(STAMPS)/route.done
 # own checks on each
 # Every step runs, so that one failure does not hide the others, and the target fails if any did. The
 # compact layout and then the grade's build beside release 1.1, ECO 1 and ECO 2 on release 1.2, then
-# ECO 2 on both derivatives side by side, and sign-off runs one layout at a time.
+# ECO 2 on both derivatives side by side. Sign-off runs one layout at a time, beside the project's own
+# checks of each layout and of the sources, whose logs are build/checks_*.log.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
@@ -1143,21 +1144,25 @@ signoff:
 	$(ECO2_FAST_MAKE) eco2-views > build/fast_eco2.log 2>&1; fast=$$?; \
 	wait $$compact; status=$$?; tail -n 5 build/compact_eco2.log build/fast_eco2.log; \
 	[ $$status = 0 ] && [ $$fast = 0 ]
+	{ $(ECO2_STANDARD_MAKE) eco2-layout-checks > build/checks_standard.log 2>&1 || echo eco2-standard-checks; \
+	  $(ECO2_COMPACT_MAKE) eco2-layout-checks > build/checks_compact.log 2>&1 || echo eco2-compact-checks; \
+	  python3 scripts/spare_list.py --def $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/6_final.def \
+	    --chains $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/scan_chains.tsv >> build/checks_compact.log 2>&1 \
+	    || echo eco2-compact-spare-list; \
+	  $(ECO2_FAST_MAKE) eco2-layout-checks > build/checks_fast.log 2>&1 || echo eco2-fast-checks; \
+	  python3 scripts/spare_list.py --def $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/6_final.def \
+	    --chains $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/scan_chains.tsv >> build/checks_fast.log 2>&1 \
+	    || echo eco2-fast-spare-list; \
+	  for target in formal-array-index eco2-case-on-released eco2-formal-request eco2-formal-request-bad; do \
+	    $(MAKE) $$target >> build/checks_source.log 2>&1 || echo $$target; \
+	  done; } > build/checks.failed & checks=$$!; \
 	failed=""; \
-	$(MAKE) formal-array-index || failed="$$failed formal-array-index"; \
-	$(MAKE) eco2-case-on-released || failed="$$failed eco2-case-on-released"; \
-	$(MAKE) eco2-formal-request || failed="$$failed eco2-formal-request"; \
-	$(MAKE) eco2-formal-request-bad || failed="$$failed eco2-formal-request-bad"; \
-	$(ECO2_STANDARD_MAKE) eco2-layout-checks || failed="$$failed eco2-standard-checks"; \
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco2"; \
-	$(ECO2_COMPACT_MAKE) eco2-layout-checks || failed="$$failed eco2-compact-checks"; \
-	python3 scripts/spare_list.py --def $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/6_final.def \
-	  --chains $(ECO2)/compact/orfs/results/asap7/$(TOP)/base/scan_chains.tsv || failed="$$failed eco2-compact-spare-list"; \
 	signoff run signoff/$(TOP)_compact_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-compact-eco2"; \
-	$(ECO2_FAST_MAKE) eco2-layout-checks || failed="$$failed eco2-fast-checks"; \
-	python3 scripts/spare_list.py --def $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/6_final.def \
-	  --chains $(ECO2)/fast/orfs/results/asap7/$(TOP)/base/scan_chains.tsv || failed="$$failed eco2-fast-spare-list"; \
 	signoff run signoff/$(TOP)_fast_eco2.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-fast-eco2"; \
+	wait $$checks; \
+	for part in standard compact fast source; do tail -n 3 build/checks_$$part.log; done; \
+	failed=$$(echo $$failed $$(cat build/checks.failed)); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # the same for the four layouts before ECO 2 (release 1.1, release 1.2, releases 1.3 and 1.4 as released)
