@@ -56,7 +56,7 @@ eco1-xcheck:
 # ECO 2: equivalence of an ECO 2 layout's final netlist with its patched RTL, with the stages of that
 # RTL's synthesis at the layout's own period as hints, and the four-state run on the patched copy
 .PHONY: eco2-equivalence eco2-xcheck
-eco2-equivalence: $(ECO2_PROOF_NETLIST)
+eco2-equivalence:
 	tools/eqcheck.sh $(ECO2_PROOF_NETLIST) $(ECO2_HINTS)/stages $(ECO2_DIR)/equivalence $(ECO2_SOURCE_RTL)
 
 eco2-xcheck:
