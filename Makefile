@@ -1095,6 +1095,9 @@ $(ECO2_PROOF_NETLIST): $(ECO2_RESULTS)/6_final.gds
 	else cp $(ECO2_RESULTS)/6_final.v $@.tmp; fi
 	mv $@.tmp $@
 
+# the proof's recipe stands with the tool commands, which are read before this netlist's name is set
+eco2-equivalence: $(ECO2_PROOF_NETLIST)
+
 .PHONY: eco2-check-handoff-sdc eco2-check-timing-views
 eco2-check-handoff-sdc: $(ECO2_VIEW_SDCS)
 	@mkdir -p $(ECO2_DIR)/check_handoff_sdc
