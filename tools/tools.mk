@@ -53,11 +53,11 @@ eco1-xcheck:
 	XCHECK_WORK=$(ECO1)/xcheck_rtl XCHECK_SOURCE=$(ECO1_SRC) tools/xcheck.sh
 	XCHECK_WORK=$(ECO1)/xcheck_netlist XCHECK_SOURCE=$(ECO1_SRC) tools/xcheck.sh $(ECO1_RESULTS)/6_final.v
 
-# ECO 2: equivalence of an ECO 2 layout's final netlist with its patched RTL, with the stages of that
-# RTL's synthesis at the layout's own period as hints, and the four-state run on the patched copy
+# ECO 2: equivalence of an ECO 2 layout's final netlist with its patched RTL, with the stages of ECO 2's
+# synthesis as hints, and the four-state run on the patched copy
 .PHONY: eco2-equivalence eco2-xcheck
 eco2-equivalence:
-	tools/eqcheck.sh $(ECO2_PROOF_NETLIST) $(ECO2_HINTS)/stages $(ECO2_DIR)/equivalence $(ECO2_SOURCE_RTL)
+	tools/eqcheck.sh $(ECO2_PROOF_NETLIST) $(ECO2_SYNTH)/stages $(ECO2_DIR)/equivalence $(ECO2_SOURCE_RTL)
 
 eco2-xcheck:
 	XCHECK_WORK=$(ECO2_DIR)/xcheck_rtl XCHECK_SOURCE=$(ECO2_SOURCE) tools/xcheck.sh
