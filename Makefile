@@ -415,7 +415,7 @@ formal-array-index-bad:
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_INPUTS = $(RTL_FILES) $(sort $(wildcard model/*.py)) tb/epp_tb.sv tb/epp_xcheck_tb.sv $(sort $(wildcard tb/models/*.sv)) \
+ECO1_INPUTS = $(RTL_SOURCES) $(sort $(wildcard model/*.py)) tb/epp_tb.sv tb/epp_xcheck_tb.sv $(sort $(wildcard tb/models/*.sv)) \
   tests/model/test_model.py design.json $(ECO1_PATCHES)
 .PHONY: eco1-source
 eco1-source: $(ECO1_SRC)/design.json
@@ -939,25 +939,6 @@ $(ECO2_SYNTH)/$(TOP).v: $(ECO2)/stamps/synth.hash | $(STAGING_LEF)
 	$(SYNTHESIZE) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO2_SYNTH)/synth.log; exit 1; }
 	mv $@.tmp $@
 
-# the grade's ECO 2 RTL synthesized at the grade's period, as the grade's own synthesis is, whose stages
-# serve as the hints of the equivalence proof on the grade's ECO 2 layout
-FAST_ECO2_SYNTH := $(FAST_ECO2)/synth
-FAST_ECO2_RTL := $(addprefix $(FAST_ECO2_SRC)/,$(RTL_SOURCES))
-.PHONY: fast-eco2-synth
-fast-eco2-synth: $(FAST_ECO2_SYNTH)/$(TOP).v
-
-$(FAST_ECO2)/stamps/synth.hash: $(FAST_ECO2_SRC)/design.json $(FAST_FUNC_SDC) FORCE
-	$(call content_stamp,$(FAST_ECO2_RTL) $(FAST_FUNC_SDC) tools/synth.tcl,$(TOP) $(DONT_USE) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
-
-$(FAST_ECO2_SYNTH)/$(TOP).v: $(FAST_ECO2)/stamps/synth.hash | $(STAGING_LEF)
-	@mkdir -p $(FAST_ECO2_SYNTH)
-	SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL_FILES="$(FAST_ECO2_RTL)" SYNTH_SDC=$(FAST_FUNC_SDC) \
-	SYNTH_NETLIST=$@.tmp SYNTH_REPORT_DIR=$(FAST_ECO2_SYNTH)/reports SYNTH_STAGES=$(FAST_ECO2_SYNTH)/stages \
-	$(SYNTHESIZE) > $(FAST_ECO2_SYNTH)/synth.log 2>&1 || { tail -30 $(FAST_ECO2_SYNTH)/synth.log; exit 1; }
-	mv $@.tmp $@
-
 # ECO 2 on one released layout, in build/eco2/NAME: the rules below take the layout's own build through
 # the make that built it (BUILD, constraints and threads), the released final database as the start,
 # and spare cells (derivatives) or new cells (release 1.2)
@@ -966,8 +947,6 @@ ECO2_START ?= $(LAYOUT_RESULTS)
 ECO2_START_VIEWS ?= $(VIEWS)
 ECO2_MODE ?= spares
 ECO2_SOURCE ?= $(ECO2_SRC)
-# the equivalence proof's hints: a synthesis of the layout's ECO 2 RTL at the layout's own period
-ECO2_HINTS ?= $(if $(filter fast,$(ECO2_NAME)),$(FAST_ECO2_SYNTH),$(ECO2_SYNTH))
 ECO2_DIR = $(ECO2)/$(ECO2_NAME)
 ECO2_STAMPS = $(ECO2_DIR)/stamps
 ECO2_LAYOUT = $(ECO2_DIR)/layout
@@ -1066,7 +1045,7 @@ $(ECO2_VIEWS)/$(TOP)_vt.txt: $(ECO2_VIEWS)/$(TOP).v
 # the project's own checks on an ECO 2 layout, each run whatever the others give: the abstract equals
 # the released one, since ECO 2 keeps pins and outline
 .PHONY: eco2-layout-checks
-eco2-layout-checks: eco2-views $(ECO2_HINTS)/$(TOP).v
+eco2-layout-checks: eco2-views
 	failed=""; \
 	cmp $(ECO2_START_VIEWS)/$(TOP).lef $(ECO2_VIEWS)/$(TOP).lef && echo "eco2-check-lef: the LEF equals the released one" \
 	  || failed="$$failed check-lef"; \
@@ -1139,7 +1118,7 @@ eco2: eco1-views eco2-source eco2-synth
 compact-eco2: compact eco2-source eco2-synth
 	$(ECO2_COMPACT_MAKE) eco2-views
 
-fast-eco2: fast fast-eco2-source eco2-synth fast-eco2-synth
+fast-eco2: fast fast-eco2-source eco2-synth
 	$(ECO2_FAST_MAKE) eco2-views
 
 # any ECO 2 target on one layout, such as eco2-standard-eco2-layout-checks or eco2-fast-eco2-pictures
@@ -1171,7 +1150,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) eco1-source
 	$(MAKE) fast-source $(FAST_FUNC_SDC)
-	{ $(MAKE) views eco1-views && $(MAKE) eco2-source fast-eco2-source eco2-synth fast-eco2-synth \
+	{ $(MAKE) views eco1-views && $(MAKE) eco2-source fast-eco2-source eco2-synth \
 	  && $(ECO2_STANDARD_MAKE) eco2-views; } \
 	  > build/standard.log 2>&1 & standard=$$!; \
 	$(COMPACT_MAKE) views > build/compact.log 2>&1; compact=$$?; \

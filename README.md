@@ -10,81 +10,105 @@ decisions with reliabilities per track to the LDPC decoder. A 264-bit
 write-path bus crosses the block from north to south through two register
 stages. The block is built with two joint event types per track.
 
-Three layouts of the block are released. The standard block (release 1.2) has
-the outline that the specification fixes, 1.6:1 at 58% starting utilization.
-The compact derivative (release 1.3) is the same function, release 1.2's RTL
-with ECO 1, laid out again in a die 10.9% smaller for an SoC slot that does
-not take the standard one (specification, Compact derivative). The 1.6 GHz
-grade (release 1.4) is the same function closed at a chclk period of 625.0 ps
-(6.4 Gb/s per track) in the standard outline with release 1.2's pins, as a
-drop-in for the standard slot (specification, Speed grade). The 1.45 GHz clock
-stays the block's required clock, and 1.6 GHz is the grade's own target.
+Three layouts of the block are released, each with ECO 2 (release 1.5).
+The standard block has the outline that the specification fixes, 1.6:1 at
+58% starting utilization. The compact derivative is the same function laid
+out again in a die 10.9% smaller for an SoC slot that does not take the
+standard one (specification, Compact derivative). The 1.6 GHz grade is the
+same function closed at a chclk period of 625.0 ps (6.4 Gb/s per track) in
+the standard outline with the standard block's pins, as a drop-in for the
+standard slot (specification, Speed grade). The 1.45 GHz clock stays the
+block's required clock, and 1.6 GHz is the grade's own target.
 
-![layout](runs/release-1.4.png)
+ECO 2 mends the update crossing: a ring reset with no rising `ring_clk` edge
+inside it (a short pulse between two edges, or a reset held while `ring_clk`
+is stopped) made the chclk side copy the cleared shadow in releases 1.2 to
+1.4 after an odd number of updates. With ECO 2 no ring reset makes a copy
+(specification, Resets; integration notes, Changes in release 1.5). It adds
+two flip-flops and four or five gates to each layout, as new cells in release
+1.2's layout and from spare cells, in metal only, in the two derivatives.
 
-The picture is the routed layout of the 1.6 GHz grade without its supply
-wires: the deskew macros in two rows on the west with the write-path registers
-just inside them and the write path's M5 wires crossing them, the staging
-register files at the east corners, and the matrix and bins filling the east.
-`runs/release-1.4-large.png` shows it at about 1,200 pixels,
-`runs/release-1.2.png` the standard block and `runs/release-1.3.png` the
-compact derivative.
+![layout](runs/release-1.5.png)
+
+The picture is the routed layout of the standard block with ECO 2, without
+its supply wires: the deskew macros in two rows on the west with the
+write-path registers just inside them and the write path's M5 wires crossing
+them, the staging register files at the east corners, and the matrix and bins
+filling the east. `runs/release-1.5-large.png` shows it at about 1,200
+pixels, and `runs/release-1.3.png` and `runs/release-1.4.png` the compact
+derivative and the grade, which ECO 2 changes only in metal.
 
 ## Released blocks
 
-Release 1.2 is commit fe8cc1d (tag `release-1.2`), ECO 1 on release 1.1's
-layout (commit 9fcc232, tag `release-1.1`), and release 1.3, the compact
-derivative, is commit 31f90b1 (tag `release-1.3`). Both stay as released.
-Release 1.4, the 1.6 GHz grade, is commit 229eb8d (tag `release-1.4`),
-recorded from the run of record on commit 9d5b6b3, of which it changes only
-the record's results and documents: `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout rebuilt release 1.1, ECO 1, the compact derivative and the grade
-from synthesis in 146 minutes, found the final DEFs of release 1.1, ECO 1 and the compact byte for byte equal
-to release 1.3's record, passed every project check on each layout, and gave
-SIGNOFF PASS on `epp`, `epp_eco1`, `epp_compact` and `epp_fast`, run one at a
-time. The release run of sign-off on the grade's layout (`signoff run
-signoff/epp_fast.toml --release`) gave SIGNOFF PASS with 30 checks
-passing, the lock and the record among them. The figures below are
-sign-off's on the layouts of that run (record `runs/release-1.4.rst`, figures
-in `runs/signoff.csv`); release 1.2's and 1.3's are unchanged.
+Release 1.5 is commit «RELEASE_COMMIT» (tag `release-1.5`), recorded from the
+run of record of `make signoff SIGNOFF_ARGS=--record` on a clean checkout,
+which began at commit 9f9477f and took commit c4ceaed before its checks ran
+(that commit changes only the inputs of the ECO 2 equivalence proof, and no
+stage of any layout). It rebuilt release 1.1, ECO 1, the compact derivative
+and the grade from synthesis, found their final DEFs byte for byte equal to
+release 1.4's record, applied ECO 2 to release 1.2, the compact and the
+grade, passed every project check on the three ECO 2 layouts and on the
+sources, and gave SIGNOFF PASS on `epp_eco2`, `epp_compact_eco2` and
+`epp_fast_eco2`, run one at a time, in «REC_MINUTES» minutes. The figures
+below are sign-off's on the layouts of that run (record `runs/release-1.5.rst`,
+figures in `runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit
+31f90b1) and 1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their
+scripts and configurations stay in the tree, since ECO 2 starts from their
+final databases, and `make signoff-before-eco2` signs them off as they were.
 
-| target (specification) | standard block, release 1.2 | compact derivative, release 1.3 | 1.6 GHz grade, release 1.4 | state |
-|---|---|---|---|---|
-| outline | 230.688 x 144.180 um (1.600:1, 33,261 um2), 57.7% starting utilization, fixed at RTL freeze | 217.728 x 136.080 um (1.600:1, 29,628 um2, 10.9% less), 64.8% starting utilization, its own target | release 1.2's die, macros, grid and pins; 58.1% starting utilization of its own netlist | met |
-| chclk at SS with OCV, setup uncertainty 20 ps | 689.6 ps: worst setup slack +19.3 ps | 689.6 ps: +23.9 ps | 625.0 ps, the grade's own target: +21.5 ps | met |
-| hold at FF (and SS), uncertainty 8 ps | +11.6 ps at FF, +21.2 ps at SS | +9.9 ps at FF, +34.8 ps at SS | +10.1 ps at FF, +31.1 ps at SS | met |
-| throughput without stalls; latency at most 24 cycles | 5.8005 Gb/s, 21 cycles | same RTL: 5.8005 Gb/s, 21 cycles | 6.4 Gb/s at 625.0 ps (goal 6.4), 21 cycles | met |
-| about 85,000 placed cells, 2 to 5 joint types | 2 joint types, 88,052 placed | 89,531 placed, 1,590 spare cells among them | 91,589 placed, 1,830 spare cells among them | met |
-| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 mesh | same | same | met |
-| static IR drop within 2.5% per rail | 0.82% VDD, 1.52% VSS | 0.70% VDD, 1.14% VSS | 1.10% VDD, 1.58% VSS | met |
-| DRC (no class beyond a stock block's), LVS | clean | clean | clean | met |
-| SLVT at most 25%, RVT at least 35% of cells | SLVT 4.80%, RVT 81.27% | SLVT 5.48%, RVT 81.01% | SLVT 5.02%, LVT 18.80%, RVT 76.18% | met |
-| full scan, chains of at most 700 | 64 chains of 269 to 317 | 64 chains of 270 to 318, spare flip-flops included | 64 chains of 267 to 318, spare flip-flops included | met |
-| mutants 85% and 70%, coverage 90% | 90% and 85%, 99.6% and 99.4% | same bench and RTL, same figures | 90% and 85%, 99.6% and 99.4% on its cases at 625.0 ps | met |
-| final netlist against the RTL | rtl, equiv pass; proved equal to the patched RTL | same | same | met |
-| ports | (the reference) | release 1.2's edges, layers and order (`make compact-check-pins`) | release 1.2's rectangles, pin for pin (`make fast-check-lef`, sign-off's frozen check) | met |
-| spare cells for metal-only changes | none | 53 islands on a 20 um grid, 1.19% of the cell area, 106 spare flip-flops | 61 islands on a 20 um grid, 1.36% of the cell area, 122 spare flip-flops | met |
-| power at SS on the workload | 76.24 mW, 1.912 mW leakage | 76.74 mW, 1.949 mW leakage | 82.36 mW, 2.008 mW leakage | recorded |
-| sign-off | SIGNOFF PASS, release run (30 checks) | SIGNOFF PASS in make signoff (27 checks) and in the release run (29) | SIGNOFF PASS in make signoff (28 checks) and in the release run (30) | signed off |
+«TABLE»
 
-Closed in this work: the grade's locked limits brought in; its patched copy
-(ECO 1's with the ring period derived from the chclk period, the bench reading
-the grade's cases, and the design description at 625.0 ps), with the generated
-cases checked against ECO 1's at 689.6 ps and failing at 625.0 ps; the
-functional constraints at 625.0 ps with the port budgets at their absolute
-values; the grade's settings (`flow/fast.mk`) on the same scripts, with
-release 1.2's pins at their released rectangles, boundary registers by their
-pins, ring_clk chains beginning at the flop nearest their pins, spare islands
-and a setup repair margin of 25 ps, from three trials judged at placement,
-global route and routing (runs/fast-trials.rst); the LEF compared pin for pin
-with release 1.2's, with a check that fails on a pin moved by one track; the
-Vt plan by stage within both bounds; closure and recovery with every scene's
-floors held (leakage by sign-off 2.567 mW before the recovery, 2.008 mW
-after, run release-1.4); the grade's sign-off configuration and hand-off views with their
-checks; `make signoff` over all four layouts; and release 1.4 recorded. No RTL
-retiming was needed. `signoff/pending` is empty.
+Closed in this work: ECO 2's patch of the configuration ring, in a patch set
+of its own on ECO 1's copy of the sources and on the grade's (`make
+eco2-source`, `make fast-eco2-source`); the bench's two ring reset forms and
+the case `ring_reset_between_edges`, which fails on the released ring (`make
+eco2-case-on-released`, 4,968 errors) and passes on ECO 2; a proof by
+k-induction of the request crossing on ECO 2's ring with a synchronizer
+model in which each bit may resolve one chclk edge late, which fails on the
+released ring and on a one-flop history (`make eco2-formal-request`,
+`eco2-formal-request-bad`); the ECO stage on each released database
+(`eco/eco2/layout.tcl`), with new cells in release 1.2's layout and spare
+cells in metal only in the derivatives, each layout's frozen check, views and
+project checks; the locked limits of `epp_eco2`, `epp_compact_eco2` and
+`epp_fast_eco2` brought in with their configurations; every configuration's
+crossing entries for the request toggle, the ring reset and the status bits
+written with the reason that holds for its layout; the documents'
+corrections of the copy and tag timing, the busy window (65 cycles), sticky
+framing flags, pending in the status byte, latency counted between sampling
+edges, pending under `ch_rst_n`, the beat in a delay-load cycle, a request
+met by a reset, a stopped `ring_clk` and a new delay in sustained traffic.
+`signoff/pending` is empty.
 
 Open, and why:
+
+- The bench cannot show the synchronizer's resolution skew, since the
+  simulator passes both bits of the request crossing in one cycle and
+  sign-off refuses a bench that reaches inside the design. A one-flop history
+  in place of ECO 2's two passes the bench; the proof above fails on it. The
+  proof assumes at least four chclk edges a ring cycle (the clocks give about
+  14.5), the ring reset through the block's own reset synchronizer with
+  `scan_en` at 0, and `ch_rst_n` asserted only at power-up, and it proves copy
+  decisions, not the copied data. ECO 2's safety rests on the reset
+  synchronizer's release at the second `ring_clk` edge: a synchronized reset
+  that could be sampled low at one edge only would defeat it.
+- The bench runs each reset form at one phase: the pulse starts 1 ns after a
+  rising `ring_clk` edge, and the stopped clock restarts half a period after
+  the release.
+- `ring_dout` is 0 while the ring is in reset only from the next rising
+  `ring_clk` edge on (specification, Resets): in a reset with `ring_clk`
+  stopped, or during a pulse between two edges, it keeps the status byte. The
+  bench checks it only after the edges at which the synchronizer holds the
+  reset. This holds for every release.
+- In the grade, the spare island that ECO 2 takes, the one whose farther
+  spare flip-flop stands nearest the copy decision's register, lies 38.7 um
+  from it; the new paths have hundreds of ps to spare.
+- The ECO stage's own report counts 43 cells of release 1.2's layout as
+  resized: they are fill cells placed again after the new cells, and
+  sign-off's frozen check counts none resized or moved.
+- The equivalence proof of a derivative's ECO 2 layout reads a copy of the
+  final netlist in which the two spare flip-flops that ECO 2 took are named
+  after the RTL registers they hold; with their spare names the proof on the
+  grade's layout had no answer after 15 minutes.
 
 - The grade's hold at FF is +10.1 ps, 1.5 ps below release 1.2's, at a
   write-path stage-one register, and its leakage 2.008 mW, 0.10 mW above
@@ -150,6 +174,11 @@ python3 -m pytest -q tests/model
 make eco1-source
 python3 -m pytest -q build/eco1/src/tests/model
 signoff run signoff/epp_eco1.toml --only lock,design,bench,coverage,mutants
+make eco2-source
+python3 -m pytest -q build/eco2/src/tests/model
+signoff run signoff/epp_eco2.toml --only lock,design,bench,coverage,mutants
+make eco2-case-on-released eco2-formal-request eco2-formal-request-bad
+signoff run signoff/epp_compact_eco2.toml --only lock,design
 make formal-array-index formal-array-index-bad
 make route layout-checks equivalence check-floorplan
 signoff run signoff/epp.toml --early build/flow/orfs/results/asap7/epp/base/3_place.def
@@ -160,6 +189,9 @@ make fast-source
 python3 -m pytest -q build/fast/src/tests/model
 make fast-check-cases fast-check-cases-bad
 signoff run signoff/epp_fast.toml --only lock,design,bench
+make fast-eco2-source
+python3 -m pytest -q build/fast_eco2/src/tests/model
+signoff run signoff/epp_fast_eco2.toml --only lock,design,bench
 make fast-route fast-layout-checks
 signoff run signoff/epp_fast.toml --early build/fast/flow/orfs/results/asap7/epp/base/3_place.def
 ```
@@ -167,7 +199,10 @@ signoff run signoff/epp_fast.toml --early build/fast/flow/orfs/results/asap7/epp
 The first runs release 1.1's bench in the sign-off command. The next three
 apply ECO 1's patches to a copy of the sources, regenerate its cases from the
 patched model and run the model's tests and the ECO's bench, coverage and
-mutants on the patched RTL. The proof holds the deskew's and formatter's read
+mutants on the patched RTL. The next five do the same for ECO 2's copy,
+check that the new case fails on the released configuration ring alone,
+prove the request crossing on ECO 2's ring and see the proof fail on two
+broken copies, and check the compact's ECO 2 configuration. The proof holds the deskew's and formatter's read
 indexes in range, and fails on two broken copies. The make targets take the
 layout at full size through detailed routing, check the routed layout against
 its constraints and the router's rules, prove the routed netlist equal to the
@@ -176,9 +211,11 @@ judges constraints and taps on the placed layout. The last three do the same
 for the compact derivative, after its lock and design checks. The rest write
 the grade's patched copy, run its model tests, compare its case generator at
 689.6 ps with ECO 1's cases and at 625.0 ps against them, run its lock, design
-and bench at 625.0 ps, and take its layout through detailed routing with its
-layout checks and early check. On this machine the whole takes about 36
-minutes (CI on a clean clone of the release commit 229eb8d with an empty HOME).
+and bench at 625.0 ps, write its ECO 2 copy and run that copy's model tests,
+lock, design and bench, and take its layout through detailed routing with its
+layout checks and early check. On this machine the whole took 82 minutes on a
+clean clone of commit 9f9477f with an empty HOME, beside the run of record
+(«CI_NOTE»).
 
 | command | result |
 |---|---|
@@ -202,7 +239,13 @@ minutes (CI on a clean clone of the release commit 229eb8d with an empty HOME).
 | `make fast-check-lef`, `make fast-check-lef-bad` | the grade's LEF against release 1.2's, outline and every pin rectangle for rectangle, and the same check failing on a copy with one pin moved by one track |
 | `make fast-check-cases`, `make fast-check-cases-bad` | the grade's case generator at 689.6 ps against ECO 1's cases byte for byte, and the same comparison failing at 625.0 ps |
 | `make fast-spare-list`, `make fast-spare-list-bad` | the grade's spare islands read from the final layout, and the listing failing on two broken copies |
-| `make signoff` | every stage from a clean checkout to GDS (release 1.1 and ECO 1 beside the compact derivative and then the grade), the sign-off command on `epp`, `epp_eco1`, `epp_compact` and `epp_fast` one at a time, and the project's own checks on each layout |
+| `make eco2-source`, `make fast-eco2-source`, `make eco2-synth` | ECO 2's patched copies of ECO 1's and the grade's sources under `build/eco2/src` and `build/fast_eco2/src`, and the synthesis of ECO 2's RTL, which gives the new flip-flops' names and the equivalence proofs' hints |
+| `make eco2-case-on-released` | ECO 2's bench on ECO 2's copy with the released configuration ring, where the new case alone must fail |
+| `make eco2-formal-request`, `make eco2-formal-request-bad` | the request crossing proved on ECO 2's ring with a synchronizer model of one edge's skew, and the proof failing on a one-flop history and on the released ring |
+| `make eco2`, `make compact-eco2`, `make fast-eco2` | ECO 2 on release 1.2's, the compact's and the grade's final databases, with their hand-off views, under `build/eco2/standard`, `compact` and `fast` |
+| `make eco2-standard-TARGET`, `eco2-compact-TARGET`, `eco2-fast-TARGET` | an ECO 2 target on one layout, such as `eco2-compact-eco2-layout-checks` (LEF against the released one, equivalence with the ECO 2 RTL, four-state runs, view checks, Vt mix, scan shift and clock report) or `eco2-fast-eco2-pictures` |
+| `make signoff` | every stage from a clean checkout to GDS (release 1.1, ECO 1 and ECO 2 on release 1.2 beside the compact derivative and then the grade, then ECO 2 on both derivatives), the sign-off command on `epp_eco2`, `epp_compact_eco2` and `epp_fast_eco2` one at a time, and the project's own checks on each ECO 2 layout and on the sources |
+| `make signoff-before-eco2` | the same for the four layouts before ECO 2, with sign-off on `epp`, `epp_eco1`, `epp_compact` and `epp_fast` |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 The sign-off command `signoff` (version 1.6d) is needed for the bench and for
