@@ -8,7 +8,9 @@ north to south. Behavior is given in the Stonington-EPP specification and the
 ports in the Stonington-EPP interface document. This document gives what chip
 integration needs to place, connect, time, test and power the block.
 
-The figures below come from release 1.2 (run record release-1.2), in which
+Release 1.5 changes the figures of each layout only as the section Changes
+in release 1.5 gives. The figures below come from release 1.2 (run record
+release-1.2), in which
 ``make signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1 from a clean
 checkout of commit 8e4d9a4 to GDS, applied ECO 1 to its final database, wrote
 the hand-off views of both, ran the project's checks and ran sign-off on each.
@@ -459,6 +461,70 @@ ECO 1 adds no port. Its sign-off configuration holds the ports, pins, pin
 order, outline, placement and clock tree to release 1.1's final layout, so the
 abstract (``epp.lef``) and the pins of the timing views and netlist are those
 of release 1.1, and the SoC connects the block as before.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is ECO 2 on each of the three released layouts: release 1.2, the
+compact derivative (release 1.3) and the 1.6 GHz grade (release 1.4). It
+mends the update crossing for a ring reset with no rising ``ring_clk`` edge
+inside it, such as a short pulse between two edges or a reset held while
+``ring_clk`` is stopped. In the earlier releases such a reset, after an odd
+number of updates since the previous ring reset, made the chclk side copy the
+cleared shadow, so every later codeword was decided with zero configuration
+and track 0's delay became 0 at the next gap. With ECO 2 no ring reset makes a
+copy (Stonington-EPP specification, section Resets). A host that pulses
+``ring_rst_n`` only while ``ring_clk`` runs sees no change.
+
+The chclk side takes a change of the request toggle as a request only once the
+synchronized ring reset has been high in the two previous chclk cycles as well
+as the current one. A request changes the toggle no earlier than the third
+rising ``ring_clk`` edge after ``ring_rst_n`` is released, more than a ring
+cycle after the chclk side sees the release, so no request is lost or
+delayed, and the copy, tag and status timing of an update are those of the
+earlier releases.
+
+ECO 2 adds no port and no pipeline stage. Each layout keeps its ports, pins,
+pin order, outline, placement and clock tree, so its abstract (``epp.lef``)
+equals the one released before it byte for byte, and the pins of the timing
+views and netlist are unchanged.
+
+=================  =========================================================
+layout             change
+=================  =========================================================
+release 1.2        6 new RVT cells in free sites beside the configuration
+                   ring (2 scan flip-flops on the copy decision's clock leaf,
+                   in scan chain 58, and 4 gates), no cell moved or resized,
+                   10 nets routed again
+compact            2 spare flip-flops and 4 spare gates of spare island 27,
+                   connected in metal only, 8 nets routed again
+1.6 GHz grade      2 spare flip-flops and 5 spare gates of spare island 1,
+                   connected in metal only, 10 nets routed again
+=================  =========================================================
+
+The spare flip-flops stay on their chains and clock leaves, so the scan chains
+of the derivatives are as released. Release 1.2's chain 58 has two flip-flops
+more, and the chain record in the views lists them.
+
+Sign-off's figures change little (run release-1.5). Every other figure in
+these notes holds for release 1.5 as it stands.
+
+=========================  ===================  ===================  ===================
+at SS unless marked        standard block       compact derivative   1.6 GHz grade
+=========================  ===================  ===================  ===================
+setup, func                +19.29 ps (+19.29)   +23.89 ps (+23.89)   +21.50 ps (+21.50)
+hold, func, FF             +10.78 ps (+11.60)   +9.87 ps (+9.87)     +10.12 ps (+10.12)
+hold, func                 +21.17 ps (+21.16)   +34.77 ps (+34.77)   +31.11 ps (+31.11)
+power on the workload      76.25 mW (76.24)     76.74 mW (76.74)     82.36 mW (82.36)
+leakage                    1.912 mW (1.912)     1.949 mW (1.949)     2.008 mW (2.008)
+static drop, VDD and VSS   0.82%, 1.52%         0.70%, 1.14%         1.10%, 1.58%
+placed cells               88,058 (88,052)      89,531 (89,531)      91,589 (91,589)
+=========================  ===================  ===================  ===================
+
+The figures in parentheses are those of the layout before ECO 2. The standard
+block's worst hold at FF, at ``wpn_data[119]`` into
+``u_write_path.stage_data[119]``, lies 0.82 ps below release 1.2's worst. ECO 2
+connects neither that port nor that register, and the change was not traced.
 
 Compact derivative (release 1.3)
 --------------------------------

@@ -35,3 +35,6 @@ fast-trial-1,routed,7.7,,13.6,147.7,31.3,0,0,,
 fast-trial-2,routed,-0.02,,9.1,148.2,33.4,1,0,,
 fast-trial-3,routed,21.5,,10.1,152.0,31.1,0,0,,
 release-1.4,signoff,21.5,0.0,10.1,152.0,31.1,0,0,14594,91589
+release-1.5-standard,signoff,19.3,0.0,10.8,174.5,21.2,0,0,14213,88058
+release-1.5-compact,signoff,23.9,0.0,9.9,188.8,34.8,0,0,14379,89531
+release-1.5-fast,signoff,21.5,0.0,10.1,152.0,31.1,0,0,14594,91589

@@ -40,23 +40,45 @@ derivative and the grade, which ECO 2 changes only in metal.
 
 ## Released blocks
 
-Release 1.5 is commit «RELEASE_COMMIT» (tag `release-1.5`), recorded from the
-run of record of `make signoff SIGNOFF_ARGS=--record` on a clean checkout,
-which began at commit 9f9477f and took commit c4ceaed before its checks ran
-(that commit changes only the inputs of the ECO 2 equivalence proof, and no
-stage of any layout). It rebuilt release 1.1, ECO 1, the compact derivative
-and the grade from synthesis, found their final DEFs byte for byte equal to
-release 1.4's record, applied ECO 2 to release 1.2, the compact and the
-grade, passed every project check on the three ECO 2 layouts and on the
-sources, and gave SIGNOFF PASS on `epp_eco2`, `epp_compact_eco2` and
-`epp_fast_eco2`, run one at a time, in «REC_MINUTES» minutes. The figures
-below are sign-off's on the layouts of that run (record `runs/release-1.5.rst`,
-figures in `runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit
-31f90b1) and 1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their
-scripts and configurations stay in the tree, since ECO 2 starts from their
-final databases, and `make signoff-before-eco2` signs them off as they were.
+Release 1.5 is the commit tagged `release-1.5` (a local tag), recorded from the run of record of `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout, which began at commit
+9f9477f and took commits c4ceaed, 4c3ed72 and 13955f4 before the checks that
+they change ran (they change only the project's checks of the ECO 2 layouts,
+and no stage of any layout). In 218 minutes it rebuilt release 1.1,
+ECO 1, the compact derivative and the grade from synthesis, found their final
+DEFs byte for byte equal to release 1.4's record, applied ECO 2 to release
+1.2, the compact and the grade, and gave SIGNOFF PASS on `epp_eco2`,
+`epp_compact_eco2` and `epp_fast_eco2`, run one at a time. Every project
+check on the three ECO 2 layouts and on the sources passed but one: the
+standard layout's equivalence proof ran before commit 4c3ed72 gave it its
+netlist, and failed for want of the file; run again in that checkout on the
+same netlist after the run, it proved the netlist EQUIVALENT. make therefore
+exited with status 2. The figures below are sign-off's on the
+layouts of that run (record `runs/release-1.5.rst`, figures in
+`runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
+1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their scripts and
+configurations stay in the tree, since ECO 2 starts from their final
+databases, and `make signoff-before-eco2` signs them off as they were.
 
-«TABLE»
+| target (specification) | standard block | compact derivative | 1.6 GHz grade | state |
+|---|---|---|---|---|
+| outline | 230.688 x 144.180 um (1.600:1, 33,261 um2), 57.7% starting utilization, fixed at RTL freeze | 217.728 x 136.080 um (1.600:1, 29,628 um2, 10.9% less), 64.8% starting utilization, its own target | the standard die, macros, grid and pins; 58.1% starting utilization of its own netlist | met |
+| chclk at SS with OCV, setup uncertainty 20 ps | 689.6 ps: worst setup slack +19.3 ps | 689.6 ps: +23.9 ps | 625.0 ps, the grade's own target: +21.5 ps | met |
+| hold at FF (and SS), uncertainty 8 ps | +10.8 ps at FF, +21.2 ps at SS | +9.9 ps at FF, +34.8 ps at SS | +10.1 ps at FF, +31.1 ps at SS | met |
+| throughput without stalls; latency at most 24 cycles | 5.8005 Gb/s, 21 cycles | same RTL: 5.8005 Gb/s, 21 cycles | 6.4 Gb/s at 625.0 ps (goal 6.4), 21 cycles | met |
+| about 85,000 placed cells, 2 to 5 joint types | 2 joint types, 88,058 placed | 89,531 placed, 1,590 spare cells among them, 6 of them used by ECO 2 | 91,589 placed, 1,830 spare cells among them, 7 of them used by ECO 2 | met |
+| signal routing M1 to M7, power on M8 and M9 | signals on M2 to M7, M8 and M9 mesh | same | same | met |
+| static IR drop within 2.5% per rail | 0.82% VDD, 1.52% VSS | 0.70% VDD, 1.14% VSS | 1.10% VDD, 1.58% VSS | met |
+| DRC (no class beyond a stock block's), LVS | clean | clean | clean | met |
+| SLVT at most 25%, RVT at least 35% of cells | SLVT 4.80%, RVT 81.27% | SLVT 5.48%, RVT 81.01% | SLVT 5.02%, LVT 18.80%, RVT 76.18% | met |
+| full scan, chains of at most 700 | 64 chains of 269 to 317 | 64 chains of 270 to 318, spare flip-flops included | 64 chains of 267 to 318, spare flip-flops included | met |
+| mutants 85% and 70%, coverage 90% | 90% and 85%, 99.6% and 99.4% | same bench and RTL, same figures | 90% and 85%, 99.6% and 99.4% on its cases at 625.0 ps | met |
+| final netlist against the RTL | rtl, equiv pass; proved equal to ECO 2's RTL | same | same | met |
+| ECO 2 against the released layout (sign-off's frozen check) | 6 cells added, none removed, resized or moved, 10 nets routed again; ports, pins, outline, placement and clock tree kept | metal only: no cell added, removed, resized or moved, 8 nets routed again; base layers and clock tree kept | metal only: 0 cells added, 0 removed, 0 resized, 0 moved, 10 nets routed again; base layers and clock tree kept | met |
+| ports | (the reference) | the standard block's edges, layers and order; LEF equal to release 1.3's | the standard block's rectangles, pin for pin; LEF equal to release 1.4's | met |
+| spare cells for metal-only changes | none | 53 islands on a 20 um grid, 1.19% of the cell area, 106 spare flip-flops | 61 islands on a 20 um grid, 1.36% of the cell area, 122 spare flip-flops | met |
+| power at SS on the workload | 76.25 mW, 1.912 mW leakage | 76.74 mW, 1.949 mW leakage | 82.36 mW, 2.008 mW leakage | recorded |
+| sign-off | SIGNOFF PASS in make signoff (28 checks) | SIGNOFF PASS in make signoff (28 checks) | SIGNOFF PASS in make signoff (28 checks) | signed off |
 
 Closed in this work: ECO 2's patch of the configuration ring, in a patch set
 of its own on ECO 1's copy of the sources and on the grade's (`make
@@ -215,7 +237,7 @@ and bench at 625.0 ps, write its ECO 2 copy and run that copy's model tests,
 lock, design and bench, and take its layout through detailed routing with its
 layout checks and early check. On this machine the whole took 82 minutes on a
 clean clone of commit 9f9477f with an empty HOME, beside the run of record
-(«CI_NOTE»).
+(which slowed it).
 
 | command | result |
 |---|---|
