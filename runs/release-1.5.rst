@@ -5,7 +5,7 @@ Release 1.5 is ECO 2 on each of the three released layouts: release 1.2 (the fro
 patch on release 1.1's layout), the compact derivative (release 1.3) and the 1.6 GHz grade (release
 1.4). It mends the update crossing for a ring reset with no rising ring_clk edge inside it. This record
 holds the cause, the mend, its tests and proof, the three ECO layouts and the run of record that built
-and signed them off. Release 1.5 is the commit tagged ``release-1.5``, which adds this
+and signed them off. Release 1.5 is commit 3040596 (tag ``release-1.5``), which adds this
 record's results and changes only documents from commit c4ceaed.
 
 Cause

@@ -40,7 +40,7 @@ derivative and the grade, which ECO 2 changes only in metal.
 
 ## Released blocks
 
-Release 1.5 is the commit tagged `release-1.5` (a local tag), recorded from the run of record of `make
+Release 1.5 is commit 3040596 (tag `release-1.5`, a local tag), recorded from the run of record of `make
 signoff SIGNOFF_ARGS=--record` on a clean checkout, which began at commit
 9f9477f and took commits c4ceaed, 4c3ed72 and 13955f4 before the checks that
 they change ran (they change only the project's checks of the ECO 2 layouts,
