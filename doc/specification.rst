@@ -405,8 +405,9 @@ The shadow chain keeps its contents, and the host reloads by pulsing
 
 ``ring_rst_n`` alone. The shadow chain and the ring side of the update
 crossing clear. The reset causes no copy on the chclk side, which keeps both
-banks, the pointer and traffic running. ``ring_dout`` is 0 while the ring is
-in reset.
+banks, the pointer and traffic running. ``ring_dout`` keeps its value until
+the first rising ``ring_clk`` edge of the reset, and is 0 after each edge from
+then to the second edge after ``ring_rst_n`` is released.
 
 A ``ring_update`` request that reaches the chclk side while ``ch_rst_n`` is
 asserted, or whose copy has not been made when either reset is asserted, is
@@ -537,8 +538,10 @@ Compact derivative
 
 The compact derivative is release 1.2's block laid out again in a smaller
 outline, for an SoC floorplan that has only the smaller slot. It implements
-the RTL with ECO 1's patch (``JOINT_TYPES`` = 2), synthesized afresh, and
-every target of this specification holds for it except the outline. The
+the RTL with ECO 1's and ECO 2's patches: ECO 1's patched copy
+(``JOINT_TYPES`` = 2) is synthesized afresh, and ECO 2 is applied in metal
+only to its released layout. Every target of this specification holds for it
+except the outline. The
 outline of section Floorplan stays the block's required outline and release
 1.2's, and the compact outline is the derivative's own target.
 
@@ -681,21 +684,24 @@ Speed grade
 
 The speed grade is release 1.2's block closed at a faster clock, for a drive
 whose read channel runs at 6.4 Gb/s per track. It implements the RTL with ECO
-1's patch (``JOINT_TYPES`` = 2), synthesized afresh for a chclk period of
-625.0 ps (1.6 GHz), and still takes one beat of four bits per track per
-cycle. It is laid out in the standard outline with release 1.2's pins, so
+1's and ECO 2's patches: ECO 1's patched copy (``JOINT_TYPES`` = 2) is
+synthesized afresh for a chclk period of 625.0 ps (1.6 GHz), and ECO 2 is
+applied in metal only to its released layout. It still takes one beat of four
+bits per track per cycle. It is laid out in the standard outline with release 1.2's pins, so
 that it drops into the standard slot in place of release 1.2. The 1.45 GHz
 clock of this specification stays the block's required clock and release
-1.2's, and 1.6 GHz is the grade's own target. The grade is release 1.4. Its
-sign-off configuration, ``epp_fast``, takes the block's limits with chclk and
-the crossing bounds at 625.0 ps and a throughput goal of 6.4 Gb/s per track.
+1.2's, and 1.6 GHz is the grade's own target. The grade as released is part
+of release 1.5. Its sign-off configuration, ``epp_fast_eco2``, takes
+``epp_fast``'s limits: the block's limits with chclk and the crossing bounds
+at 625.0 ps and a throughput goal of 6.4 Gb/s per track.
 
 Function and bench
 ^^^^^^^^^^^^^^^^^^
 
 The grade's sources are ECO 1's patched copy with three patches of the grade
-applied after ECO 1's (``make fast-source``). The RTL is unchanged, and no
-retiming patch was needed.
+applied after ECO 1's (``make fast-source``), and ECO 2's patches applied
+after those (``make fast-eco2-source``). The grade's own patches leave the
+RTL unchanged, and no retiming patch was needed.
 
 ==========================  ====================================================
 patch                       change in the grade's copy

@@ -116,11 +116,6 @@ Open, and why:
 - The bench runs each reset form at one phase: the pulse starts 1 ns after a
   rising `ring_clk` edge, and the stopped clock restarts half a period after
   the release.
-- `ring_dout` is 0 while the ring is in reset only from the next rising
-  `ring_clk` edge on (specification, Resets): in a reset with `ring_clk`
-  stopped, or during a pulse between two edges, it keeps the status byte. The
-  bench checks it only after the edges at which the synchronizer holds the
-  reset. This holds for every release.
 - In the grade, the spare island that ECO 2 takes, the one whose farther
   spare flip-flop stands nearest the copy decision's register, lies 38.7 um
   from it; the new paths have hundreds of ps to spare.
