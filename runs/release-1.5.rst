@@ -5,8 +5,10 @@ Release 1.5 is ECO 2 on each of the three released layouts: release 1.2 (the fro
 patch on release 1.1's layout), the compact derivative (release 1.3) and the 1.6 GHz grade (release
 1.4). It mends the update crossing for a ring reset with no rising ring_clk edge inside it. This record
 holds the cause, the mend, its tests and proof, the three ECO layouts and the run of record that built
-and signed them off. Release 1.5 is commit 3040596 (tag ``release-1.5``), which adds this
-record's results and changes only documents from commit c4ceaed.
+and signed them off, and the release runs. Release 1.5 is commit cd2d0d4 (tag ``release-1.5``): the
+run of record's commit 851d905 with one comment line of the four-state bench (``tb/epp_xcheck_tb.sv``,
+a locked file) restored to its locked text. The commit that adds this record's results changes only
+documents and run records from cd2d0d4.
 
 Cause
   ``epp_config_ring`` clears ``request_toggle`` on the second ring_clk edge that sees the synchronized
@@ -99,43 +101,45 @@ ECO layouts
   with the names it proved the grade's layout EQUIVALENT in under a minute.
 
 Run of record
-  ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 9f9477f, started at 03:44 and
-  ended in 218 minutes with make's exit status 2. Release 1.1 and ECO 1 ran at eight
-  threads beside the compact derivative at six and then the grade at eight, ECO 2 on release 1.2 after
-  ECO 1's views, and ECO 2 on the two derivatives side by side. Fixes of the project's own checks were
-  pulled into the checkout three times while it ran, each before the checks it changes began on the
-  derivatives: commit c4ceaed at 04:59, before any layout check (the proof reads a copy of the netlist
-  with the spare flip-flops that ECO 2 took named after their registers), commit 4c3ed72 at 05:44 (the
-  proof target takes that netlist as a prerequisite, which the tool include, read first, had taken as
-  empty), and commit 13955f4 at 05:54, before the grade's layout checks (the checks no longer rebuild
-  the patched sources through a synthesis stamp that a derivative's make reads with its own RTL list;
-  the compact's checks had rewritten ECO 1's and ECO 2's copies once, with equal contents, while the
-  standard layout's sign-off ran, which passed). None changes an input of any layout. The final DEFs of release 1.1, ECO 1, the compact
-  derivative and the grade equal release 1.4's record byte for byte, and the three ECO 2 DEFs equal
-  those of an earlier build of the same scripts on this machine::
+  ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 851d905, started at 12:20 and
+  ended at 15:15, in 174 minutes, with make's exit status 0. Release 1.1 and ECO 1 ran at eight
+  threads beside the compact derivative at six and then the grade at eight, ECO 2 on release 1.2
+  after ECO 1's views (done at 13:17), and ECO 2 on the two derivatives side by side (done at 13:34).
+  The final DEFs of release 1.1, ECO 1, the compact derivative and the grade equal release 1.4's
+  record byte for byte, and the three ECO 2 DEFs equal those of the earlier run of record described
+  below (first 16 hex digits of SHA-256)::
 
     equal flow/orfs/results/asap7/epp/base/6_final.def          4d64164db35eb8f6
     equal eco1/orfs/results/asap7/epp/base/6_final.def          c3a5002d5008a0f3
     equal compact/flow/orfs/results/asap7/epp/base/6_final.def  cf3bba54cf7a5a27
     equal fast/flow/orfs/results/asap7/epp/base/6_final.def     fdc6e8d21a251f1b
-          eco2/standard/orfs/results/asap7/epp/base/6_final.def 099458463d3ca0db
-          eco2/compact/orfs/results/asap7/epp/base/6_final.def  877b426804f4f818
-          eco2/fast/orfs/results/asap7/epp/base/6_final.def     38e3e97aeffdf568
+    equal eco2/standard/orfs/results/asap7/epp/base/6_final.def 099458463d3ca0db
+    equal eco2/compact/orfs/results/asap7/epp/base/6_final.def  877b426804f4f818
+    equal eco2/fast/orfs/results/asap7/epp/base/6_final.def     38e3e97aeffdf568
 
-  The sign-off runs gave ``epp_eco2`` SIGNOFF PASS (28 checks passing), ``epp_compact_eco2`` SIGNOFF
-  PASS (28) and ``epp_fast_eco2`` SIGNOFF PASS (28), the lock not applicable in that checkout (the
-  project's own checkout compares it: ``signoff run ... --only lock`` passes on all seven
-  configurations). The record they wrote to ``runs/signoff.csv`` adds the rows of the three ECO 2
-  configurations and is the one committed.
+  The sign-off runs, one at a time from 13:34, gave ``epp_eco2`` SIGNOFF PASS (28 checks passing),
+  ``epp_compact_eco2`` SIGNOFF PASS (28) and ``epp_fast_eco2`` SIGNOFF PASS (28), the lock and the
+  record not applicable in that checkout (no lock lies beside it; the release runs below compare
+  both). The record they wrote to ``runs/signoff.csv`` equals the committed one byte for byte.
+  Commit 851d905 had changed a comment of the four-state bench, a locked file; the first release run,
+  from a checkout of 851d905, failed on the lock alone (``fail files: 1 of 126 locked files are missing
+  or changed: tb/epp_xcheck_tb.sv``), and commit cd2d0d4 restores the locked text. No ``make signoff``
+  from start to end has run on cd2d0d4 itself.
 
-  One project check failed in the run: the standard layout's equivalence proof, which ran before commit
-  4c3ed72 and so read a netlist that had not been written. The same target, run in that checkout at
-  commit 13955f4 on the same final netlist after the run, gave EQUIVALENT (exit 0). Every other check
-  passed: on each ECO 2 layout the LEF equal to the released one, the four-state runs on the ECO 2 RTL
-  and netlist (XCHECK PASS), the hand-off SDC and timing-view checks, Vt mix, the scan shift through 64
-  chains and the clock report; the derivatives' equivalence proofs (EQUIVALENT) and spare listings; and
-  on the sources the array index proof, ``eco2-case-on-released``, ``eco2-formal-request`` and
-  ``eco2-formal-request-bad``.
+  Every project check passed in the same run (``build/checks.failed`` empty): on each ECO 2 layout the
+  LEF equal to the released one, the equivalence proof of the final netlist against ECO 2's RTL
+  (EQUIVALENT, exit 0, on all three), the four-state runs on the ECO 2 RTL and netlist (XCHECK PASS),
+  the hand-off SDC and timing-view checks, Vt mix, the scan shift through 64 chains and the clock
+  report; the derivatives' spare listings (SPARE_LIST PASS); and on the sources the array index proof,
+  ``eco2-case-on-released`` (the new case fails alone on the released ring, 4968 errors),
+  ``eco2-formal-request`` (PASS) and ``eco2-formal-request-bad`` (FAIL with a trace on both bad
+  copies, as it must).
+
+  An earlier run of record, on a clean checkout begun at commit 9f9477f, took three fixes of the
+  project's checks into its checkout while it ran (commits c4ceaed, 4c3ed72 and 13955f4, none changing
+  an input of any layout) and ended with make's exit status 2: the standard layout's equivalence proof
+  ran before commit 4c3ed72 gave its target the proof netlist as a prerequisite, and read a netlist
+  not yet written. Its layouts and figures are those above; the run above is the one on record.
 
 ECO 2 against the layouts before it, by sign-off
   Each column pair is a whole sign-off run: before ECO 2 from release 1.4's record (``runs/signoff.csv``
@@ -160,17 +164,40 @@ ECO 2 against the layouts before it, by sign-off
   run of record::
 
     SIGNOFF PASS epp_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    PASS  frozen       7 of 7 items passed, 751 s
+    PASS  frozen       7 of 7 items passed, 644 s
             note: clock_tree: frozen.except allows 2 changes
     ir drop/VDD 0.82032 % (at most 2.5), 5.17 mV at output1023 (87.966, 120.69)
     ir drop/VSS 1.524 % (at most 2.5), 9.6 mV at u_corrector.g_lane[1].u_staging.u_macro (224.348, 19.224)
     SIGNOFF PASS epp_compact_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS epp_fast_eco2: 28 passed
-    ir 1.1048 % (at most 2.5), 6.96 mV at clkbuf_0__020226_ (217.566, 140.13)
-    ir 1.5829 % (at most 2.5), 9.97 mV at u_corrector.g_lane[1].u_staging.u_macro (224.348, 19.224)
+    ir drop/VDD 0.70111 % (at most 2.5), 4.42 mV at clkbuf_leaf_10_chclk_tree8752 (34.83, 2.97)
+    ir drop/VSS 1.1424 % (at most 2.5), 7.2 mV at u_corrector.g_lane[0].u_staging.u_macro (211.388, 116.688)
+    SIGNOFF PASS epp_fast_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    ir drop/VDD 1.1048 % (at most 2.5), 6.96 mV at clkbuf_0__020226_ (217.566, 140.13)
+    ir drop/VSS 1.5829 % (at most 2.5), 9.97 mV at u_corrector.g_lane[1].u_staging.u_macro (224.348, 19.224)
+
+Verdict of the release runs
+  ``signoff run signoff/NAME.toml --release`` on each ECO 2 configuration, one at a time, on the
+  layouts of the run of record (the project's build folders ``flow``, ``eco1``, ``eco2``, ``compact``,
+  ``fast`` and ``fast_eco2`` linked to that checkout's), from the project's own checkout at commit
+  cd2d0d4 with the committed ``runs/signoff.csv``, so that the lock and the record are compared::
+
+    epp_eco2          15:52 to 16:21   SIGNOFF PASS epp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    epp_compact_eco2  16:21 to 16:49   SIGNOFF PASS epp_compact_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    epp_fast_eco2     16:49 to 17:18   SIGNOFF PASS epp_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  with, in each::
+
+    PASS  lock         3 of 3 items passed
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+  Every check that applies passed under the release bars: each configuration's locked limits, the
+  frozen ports, pins, outline and clock tree of its released layout, and the figures of the record that
+  the run of record wrote. An earlier release run of ``epp_eco2`` from a checkout of 851d905 failed on
+  the lock alone, as the run of record section says.
 
 Not run or not judged
-  The release runs of sign-off (``--release``) were not run on the three ECO 2 layouts. The pin
+  The pin
   order and pin rectangle checks of the derivatives (``compact-check-pins``, ``fast-check-lef``), the
   spare listings' bad copies and the routed layout checks were not run again on the ECO 2 layouts: their
   LEFs equal the released ones byte for byte, and sign-off's frozen, routing and placement checks pass

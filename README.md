@@ -40,22 +40,23 @@ derivative and the grade, which ECO 2 changes only in metal.
 
 ## Released blocks
 
-Release 1.5 is commit 3040596 (tag `release-1.5`, a local tag), recorded from the run of record of `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout, which began at commit
-9f9477f and took commits c4ceaed, 4c3ed72 and 13955f4 before the checks that
-they change ran (they change only the project's checks of the ECO 2 layouts,
-and no stage of any layout). In 218 minutes it rebuilt release 1.1,
-ECO 1, the compact derivative and the grade from synthesis, found their final
+Release 1.5 is commit cd2d0d4 (tag `release-1.5`, a local tag). On a clean
+checkout of commit 851d905, `make signoff SIGNOFF_ARGS=--record` ran from
+start to end in 174 minutes with make's exit status 0: it rebuilt release
+1.1, ECO 1, the compact derivative and the grade from synthesis, with final
 DEFs byte for byte equal to release 1.4's record, applied ECO 2 to release
-1.2, the compact and the grade, and gave SIGNOFF PASS on `epp_eco2`,
-`epp_compact_eco2` and `epp_fast_eco2`, run one at a time. Every project
-check on the three ECO 2 layouts and on the sources passed but one: the
-standard layout's equivalence proof ran before commit 4c3ed72 gave it its
-netlist, and failed for want of the file; run again in that checkout on the
-same netlist after the run, it proved the netlist EQUIVALENT. make therefore
-exited with status 2. The figures below are sign-off's on the
-layouts of that run (record `runs/release-1.5.rst`, figures in
-`runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
+1.2, the compact and the grade, gave SIGNOFF PASS on `epp_eco2`,
+`epp_compact_eco2` and `epp_fast_eco2`, run one at a time, and passed every
+project check on the three ECO 2 layouts and on the sources in the same run.
+That checkout had no lock beside it, so the lock was not compared there;
+commit 851d905 had changed a comment in the four-state bench, a locked file,
+and commit cd2d0d4 restores its locked text and changes nothing else. From
+a checkout of cd2d0d4, `signoff run ... --release` then gave SIGNOFF PASS on
+each of the three configurations on the layouts of that run, with the lock
+and the record compared. A `make signoff` from start to end on cd2d0d4
+itself was not run.
+The figures below are sign-off's on the layouts of that run (record
+`runs/release-1.5.rst`, figures in `runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
 1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their scripts and
 configurations stay in the tree, since ECO 2 starts from their final
 databases, and `make signoff-before-eco2` signs them off as they were.
@@ -98,11 +99,19 @@ written with the reason that holds for its layout; the documents'
 corrections of the copy and tag timing, the busy window (65 cycles), sticky
 framing flags, pending in the status byte, latency counted between sampling
 edges, pending under `ch_rst_n`, the beat in a delay-load cycle, a request
-met by a reset, a stopped `ring_clk` and a new delay in sustained traffic.
+met by a reset, a stopped `ring_clk` and a new delay in sustained traffic;
+the specification's `ring_dout` in a ring reset, as the block drives it, and
+its derivative sections with ECO 2; `make signoff` from start to end on one
+clean checkout with every check passing, and the release runs of the three
+ECO 2 configurations.
 `signoff/pending` is empty.
 
 Open, and why:
 
+- `make signoff` from start to end ran on commit 851d905, not on the release
+  commit cd2d0d4, which differs from it by one comment line of the four-state
+  bench restored to its locked text. A run on cd2d0d4 takes about three hours
+  and was not started.
 - The bench cannot show the synchronizer's resolution skew, since the
   simulator passes both bits of the request crossing in one cycle and
   sign-off refuses a bench that reaches inside the design. A one-flop history
@@ -116,6 +125,9 @@ Open, and why:
 - The bench runs each reset form at one phase: the pulse starts 1 ns after a
   rising `ring_clk` edge, and the stopped clock restarts half a period after
   the release.
+- The standard block's hold at FF with ECO 2 is +10.78 ps, at `wpn_data[119]`
+  into the write path's first stage, 0.82 ps below release 1.2's; ECO 2 does
+  not connect that path, and the change was not traced.
 - In the grade, the spare island that ECO 2 takes, the one whose farther
   spare flip-flop stands nearest the copy decision's register, lies 38.7 um
   from it; the new paths have hundreds of ps to spare.
