@@ -196,6 +196,13 @@ Verdict of the release runs
   the run of record wrote. An earlier release run of ``epp_eco2`` from a checkout of 851d905 failed on
   the lock alone, as the run of record section says.
 
+Pictures
+  ``release-1.5.png`` (0.5 um a pixel) and ``release-1.5-large.png`` (0.19 um a pixel), the routed
+  standard block with ECO 2 without its supply, drawn with ``flow/picture.tcl`` from the final DEF of
+  the ECO 2 stage on release 1.2 and reduced to 64 colours with ImageMagick's convert. Drawn again from
+  the final DEF of the run of record and reduced the same way, both differ in no pixel from the
+  committed ones (ImageMagick's compare, AE 0).
+
 Not run or not judged
   The pin
   order and pin rectangle checks of the derivatives (``compact-check-pins``, ``fast-check-lef``), the
