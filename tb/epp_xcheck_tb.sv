@@ -141,7 +141,7 @@ module epp_xcheck_tb;
 
   initial begin
     // ring domain alone, from the unknown start
-    // ring_dout is 0 while the ring is in reset; after release it carries
+    // ring_dout is 0 from the first ring_clk edge in reset; after release it carries
     // chclk status, which is not yet reset, so it is watched from the next step.
     #1.3;
     ring_rst_n = 1'b0;
