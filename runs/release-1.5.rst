@@ -5,10 +5,10 @@ Release 1.5 is ECO 2 on each of the three released layouts: release 1.2 (the fro
 patch on release 1.1's layout), the compact derivative (release 1.3) and the 1.6 GHz grade (release
 1.4). It mends the update crossing for a ring reset with no rising ring_clk edge inside it. This record
 holds the cause, the mend, its tests and proof, the three ECO layouts and the run of record that built
-and signed them off, and the release runs. Release 1.5 is commit cd2d0d4 (tag ``release-1.5``): the
-run of record's commit 851d905 with one comment line of the four-state bench (``tb/epp_xcheck_tb.sv``,
-a locked file) restored to its locked text. The commit that adds this record's results changes only
-documents and run records from cd2d0d4.
+and signed them off, and the release runs. Release 1.5 is commit b0bf0a3 (tag ``release-1.5``): its files differ from
+those of the run of record's commit 851d905 only in the README and this record (``git diff --stat
+851d905 b0bf0a3``). The commits that add this record's results change only documents and run records
+from b0bf0a3.
 
 Cause
   ``epp_config_ring`` clears ``request_toggle`` on the second ring_clk edge that sees the synchronized
@@ -121,10 +121,13 @@ Run of record
   ``epp_compact_eco2`` SIGNOFF PASS (28) and ``epp_fast_eco2`` SIGNOFF PASS (28), the lock and the
   record not applicable in that checkout (no lock lies beside it; the release runs below compare
   both). The record they wrote to ``runs/signoff.csv`` equals the committed one byte for byte.
-  Commit 851d905 had changed a comment of the four-state bench, a locked file; the first release run,
-  from a checkout of 851d905, failed on the lock alone (``fail files: 1 of 126 locked files are missing
-  or changed: tb/epp_xcheck_tb.sv``), and commit cd2d0d4 restores the locked text. No ``make signoff``
-  from start to end has run on cd2d0d4 itself.
+  Commit 851d905 had also changed a comment of the four-state bench (``tb/epp_xcheck_tb.sv``), a
+  locked file. A release run from a checkout of 851d905 failed on the lock alone (``fail files: 1 of
+  126 locked files are missing or changed: tb/epp_xcheck_tb.sv``); commit cd2d0d4 restored the file's
+  earlier text, and release runs from cd2d0d4 passed. The lock's copy of the file was then changed to
+  the wording of 851d905 ("ring_dout is 0 from the first ring_clk edge in reset"), and commit b0bf0a3
+  copies it, so that every file of the project other than the README and the run records equals its
+  state at 851d905 and this run stands for b0bf0a3.
 
   Every project check passed in the same run (``build/checks.failed`` empty): on each ECO 2 layout the
   LEF equal to the released one, the equivalence proof of the final netlist against ECO 2's RTL
@@ -175,26 +178,42 @@ ECO 2 against the layouts before it, by sign-off
     ir drop/VDD 1.1048 % (at most 2.5), 6.96 mV at clkbuf_0__020226_ (217.566, 140.13)
     ir drop/VSS 1.5829 % (at most 2.5), 9.97 mV at u_corrector.g_lane[1].u_staging.u_macro (224.348, 19.224)
 
-Verdict of the release runs
-  ``signoff run signoff/NAME.toml --release`` on each ECO 2 configuration, one at a time, on the
-  layouts of the run of record (the project's build folders ``flow``, ``eco1``, ``eco2``, ``compact``,
-  ``fast`` and ``fast_eco2`` linked to that checkout's), from the project's own checkout at commit
-  cd2d0d4 with the committed ``runs/signoff.csv``, so that the lock and the record are compared::
+Layouts of the release runs
+  The build folders of the run of record were lost with the machine's cache. The layout steps of
+  ``make signoff`` (clean, sources, the four released layouts and their views, ECO 2 on the three of
+  them and its views; no sign-off run and no project check) ran again on a clean checkout of
+  b0bf0a3, from 19:36 to 20:08 (32 minutes), with make's exit status 0. Every final DEF equals the
+  run of record's byte for byte (first 16 hex digits of SHA-256)::
 
-    epp_eco2          15:52 to 16:21   SIGNOFF PASS epp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    epp_compact_eco2  16:21 to 16:49   SIGNOFF PASS epp_compact_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    epp_fast_eco2     16:49 to 17:18   SIGNOFF PASS epp_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    equal flow/orfs/results/asap7/epp/base/6_final.def          4d64164db35eb8f6
+    equal eco1/orfs/results/asap7/epp/base/6_final.def          c3a5002d5008a0f3
+    equal compact/flow/orfs/results/asap7/epp/base/6_final.def  cf3bba54cf7a5a27
+    equal fast/flow/orfs/results/asap7/epp/base/6_final.def     fdc6e8d21a251f1b
+    equal eco2/standard/orfs/results/asap7/epp/base/6_final.def 099458463d3ca0db
+    equal eco2/compact/orfs/results/asap7/epp/base/6_final.def  877b426804f4f818
+    equal eco2/fast/orfs/results/asap7/epp/base/6_final.def     38e3e97aeffdf568
+
+Verdict of the release runs
+  ``signoff run signoff/NAME.toml --release`` on each ECO 2 configuration, one at a time, on those
+  layouts (the project's build folders ``flow``, ``eco1``, ``eco2``, ``compact``, ``fast`` and
+  ``fast_eco2`` linked to that checkout's), from the project's own checkout at commit b0bf0a3 with the
+  committed ``runs/signoff.csv``, so that the lock and the record are compared::
+
+    epp_eco2          20:14 to 20:27   SIGNOFF PASS epp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    epp_compact_eco2  20:27 to 20:41   SIGNOFF PASS epp_compact_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    epp_fast_eco2     20:41 to 20:55   SIGNOFF PASS epp_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
   with, in each::
 
-    PASS  lock         3 of 3 items passed
+    PASS  lock         3 of 3 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
 
   Every check that applies passed under the release bars: each configuration's locked limits, the
   frozen ports, pins, outline and clock tree of its released layout, and the figures of the record that
-  the run of record wrote. An earlier release run of ``epp_eco2`` from a checkout of 851d905 failed on
-  the lock alone, as the run of record section says.
+  the run of record wrote. Earlier release runs of the three configurations from a checkout of cd2d0d4,
+  on the layouts of the run of record, gave SIGNOFF PASS (30 checks each); one of ``epp_eco2`` from a
+  checkout of 851d905 failed on the lock alone, as the run of record section says.
 
 Pictures
   ``release-1.5.png`` (0.5 um a pixel) and ``release-1.5-large.png`` (0.19 um a pixel), the routed

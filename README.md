@@ -40,7 +40,9 @@ derivative and the grade, which ECO 2 changes only in metal.
 
 ## Released blocks
 
-Release 1.5 is commit cd2d0d4 (tag `release-1.5`, a local tag). On a clean
+Release 1.5 is commit b0bf0a3 (tag `release-1.5`, a local tag). Its files
+differ from those of commit 851d905 only in this README and the run record
+`runs/release-1.5.rst` (`git diff --stat 851d905 b0bf0a3`). On a clean
 checkout of commit 851d905, `make signoff SIGNOFF_ARGS=--record` ran from
 start to end in 174 minutes with make's exit status 0: it rebuilt release
 1.1, ECO 1, the compact derivative and the grade from synthesis, with final
@@ -48,13 +50,10 @@ DEFs byte for byte equal to release 1.4's record, applied ECO 2 to release
 1.2, the compact and the grade, gave SIGNOFF PASS on `epp_eco2`,
 `epp_compact_eco2` and `epp_fast_eco2`, run one at a time, and passed every
 project check on the three ECO 2 layouts and on the sources in the same run.
-That checkout had no lock beside it, so the lock was not compared there;
-commit 851d905 had changed a comment in the four-state bench, a locked file,
-and commit cd2d0d4 restores its locked text and changes nothing else. From
-a checkout of cd2d0d4, `signoff run ... --release` then gave SIGNOFF PASS on
-each of the three configurations on the layouts of that run, with the lock
-and the record compared. A `make signoff` from start to end on cd2d0d4
-itself was not run.
+The lock and the record are compared in the release runs: from a checkout
+of b0bf0a3, `signoff run ... --release` gave SIGNOFF PASS on each of the
+three configurations, on the layouts as make rebuilt them from a clean
+checkout of b0bf0a3, whose seven final DEFs equal that run's byte for byte.
 The figures below are sign-off's on the layouts of that run (record
 `runs/release-1.5.rst`, figures in `runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
 1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their scripts and
@@ -108,10 +107,6 @@ ECO 2 configurations.
 
 Open, and why:
 
-- `make signoff` from start to end ran on commit 851d905, not on the release
-  commit cd2d0d4, which differs from it by one comment line of the four-state
-  bench restored to its locked text. A run on cd2d0d4 takes about three hours
-  and was not started.
 - The bench cannot show the synchronizer's resolution skew, since the
   simulator passes both bits of the request crossing in one cycle and
   sign-off refuses a bench that reaches inside the design. A one-flop history
