@@ -237,10 +237,9 @@ the grade's patched copy, run its model tests, compare its case generator at
 689.6 ps with ECO 1's cases and at 625.0 ps against them, run its lock, design
 and bench at 625.0 ps, write its ECO 2 copy and run that copy's model tests,
 lock, design and bench, and take its layout through detailed routing with its
-layout checks and early check. On this machine the whole took 98 minutes on a
-clean clone of commit cd2d0d4 with an empty HOME, at the lowest priority
-beside sign-off's release runs, every step passing (73 minutes alone on
-commit 2bcf8c2).
+layout checks and early check. On this machine the whole took 54 minutes on a
+clean clone of commit b0bf0a3 with an empty HOME, at the lowest priority
+beside sign-off's release runs for its first 39 minutes, every step passing.
 
 | command | result |
 |---|---|
