@@ -54,8 +54,10 @@ The lock and the record are compared in the release runs: from a checkout
 of b0bf0a3, `signoff run ... --release` gave SIGNOFF PASS on each of the
 three configurations, on the layouts as make rebuilt them from a clean
 checkout of b0bf0a3, whose seven final DEFs equal that run's byte for byte.
-The figures below are sign-off's on the layouts of that run (record
-`runs/release-1.5.rst`, figures in `runs/signoff.csv`). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
+The figures below are sign-off's in that `make signoff` run on commit
+851d905 (record `runs/release-1.5.rst`, figures in `runs/signoff.csv`); the
+release runs on b0bf0a3 read the same layouts and passed sign-off's record
+check against them (18 of 18 items). Releases 1.2 (commit fe8cc1d), 1.3 (commit 31f90b1) and
 1.4 (commit 229eb8d) carry the fault that ECO 2 mends. Their scripts and
 configurations stay in the tree, since ECO 2 starts from their final
 databases, and `make signoff-before-eco2` signs them off as they were.
@@ -107,6 +109,11 @@ ECO 2 configurations.
 
 Open, and why:
 
+- The main bench's assertion on `ring_dout` in a ring reset checks it from
+  the first `ring_clk` edge in reset, as the specification says, but its
+  failure message still reads "ring_dout not 0 while the ring is in reset".
+  The bench is a locked file of the specification, so the message was not
+  changed.
 - The bench cannot show the synchronizer's resolution skew, since the
   simulator passes both bits of the request crossing in one cycle and
   sign-off refuses a bench that reaches inside the design. A one-flop history
